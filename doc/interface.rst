@@ -171,7 +171,8 @@ Phase rotation: the chain's phase accumulator A (u32) starts at zero after a
 core reset and adds the active frequency word once per output of the chain,
 after the output. The output uses the angle T = A + (phase << 16). With
 q = T[31:30], i = T[29:20] and the table S[n] = round(32768 sin(pi n / 2048)),
-n = 0..1024:
+n = 0..1024 (unsigned, 17 bits, since S[1024] = 32768), and cos and sin taken
+as s17:
 
 ==  ==============  ==============
 q   cos             sin
@@ -242,9 +243,12 @@ the chain and starts a capture.
 
 A capture takes 1,024 consecutive samples of chain c at the top's sample input
 (before any delay or rotation), and, after ``OBS_OFFSET`` observation samples,
-1,024 consecutive observation samples. The chain-sample counter value of the
-first reference sample and the observation sample counter value of the first
-observation sample are kept with the capture. The correlator then forms, for
+1,024 consecutive observation samples. Two free-running 16-bit counters give
+the time stamps. The chain-sample counter is read at the observed lane's
+chain 0 slot, so all four chains of one sample index get the same count, and
+T_ref is its value for the first reference sample. The observation sample
+counter steps once per ``obs_clk`` cycle, and T_obs is its value at the first
+observation sample. The correlator then forms, for
 k = 0..15,
 
     R[k] = (sum over n = 0..1008 of obs[n+k] conj(ref[n])) >>> 10

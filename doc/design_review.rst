@@ -1,0 +1,189 @@
+TXCAL design review
+===================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. They worked concrete
+cases through it, recomputed its budgets and reported eleven faults (R1 to
+R11), each with a failing case. A second reading of the plan found six more
+(S1 to S6). Every case was fixed in the specification, and no requirement was
+eased.
+
+A bench run is named by its test (bench run farrow is the testbench run with
+``+test=farrow``). Bench runs stay marked planned until they pass, and timing
+and synthesis runs stay marked to be recorded until their records are in
+runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 14 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - With the same symmetric pre-add in every Farrow branch, the response is
+       symmetric about tap 2.5 for any fraction. The fraction then changes only
+       the magnitude, and at mu = 0 an impulse comes out on two taps.
+     - high
+     - Centred fraction v = mu - 1/2, pre-add in branches 0 and 2 and
+       pre-subtract in 1 and 3, coefficients that return x[n-2] at mu = 0.
+     - bench run farrow
+     - planned
+   * - R2
+     - At the top, lane data and forwarded clock are two Liberty arcs of 430 to
+       515 ps through the partition, and 5% OCV on both gives 43 to 51 ps of
+       skew that the layout does not have. No rows were left for the top's
+       port buffers.
+     - high
+     - Window signed in the partition on its layout, partition instances
+       derated at the top by the unshared share with a written reason, flat
+       check of every bit at SS and FF. An 8 um north strip holds one matched
+       port buffer per ``tx`` pin.
+     - partition and top sign-off of the lane ports, flat lane skew script
+     - to be recorded
+   * - R3
+     - A standard scan flop with RVT port buffers makes the output stage 165 to
+       178 ps at SS. The forwarded insertion reaches 785 to 798 ps against
+       765 ps, and rise and fall differ by 13 ps.
+     - high
+     - One balanced LVT flop for data, marker and divider on one final clock
+       buffer, one balanced LVT port buffer, stage budget 130 ps, core tree
+       budget 580 ps.
+     - flat lane skew script at SS and FF on both edges, flat insertion delay
+     - to be recorded
+   * - R4
+     - An observation reset in mid-capture clears the done toggle, so the core
+       sees a false done, correlates new and stale samples, and the buffer
+       pointers of the two sides disagree from then on. A core reset alone
+       starts a capture nobody asked for.
+     - high
+     - Each reset synchronized into the other domain, crossing registers held
+       while either side is in reset, start and done tagged with buffer index
+       and capture number, a mismatched done dropped.
+     - bench runs core_reset and obs_reset
+     - planned
+   * - R5
+     - The core reset can be released on any cycle of the four-cycle
+       interleave, so in three resets of four each chain gets another chain's
+       settings, and nothing ever realigns it.
+     - high
+     - Chain counter aligned by the first marker run after reset, zeros until
+       then, misaligned runs realign and are counted.
+     - bench run align
+     - planned
+   * - R6
+     - In a receive period the reference is zero, every lag is zero, the peak
+       ties at lag 0 and the fraction is 0/0, so the loop drives the delay to a
+       clamp. Saturated lag sums give ties in the same way.
+     - high
+     - A result only with a valid reference, energy and peak above thresholds,
+       no clipping, the peak in lags 1 to 14 and a positive denominator. Lag
+       sums scaled, not wrapped.
+     - bench run meas_fail
+     - planned
+   * - R7
+     - Up to 12 measurements see one active setting within a symbol, and
+       adding each update makes a gain of 1/4 diverge. A write that lands
+       while a marker is between the delay and fraction stages gives one symbol
+       the old integer and the new fraction.
+     - high
+     - Update taken from the active copy, pending flag until it is active, one
+       snapshot of every setting per symbol carried with the marker.
+     - bench run markers
+     - planned
+   * - R8
+     - The capture start lands on whichever ``obs_clk`` edge follows, a whole
+       chain sample. Equal delays on two chains then read one sample apart, and
+       a phase near the synchronizer window jumps by a sample between
+       captures.
+     - high
+     - Free-running sample counters in both domains latched at the first
+       reference and observation samples, their difference corrects the lag.
+       ``obs_clk`` assumed frequency-locked.
+     - bench run obs_phase
+     - planned
+   * - R9
+     - A free-running sequencer can measure chain 6 while the coupler still
+       shows antenna 5. The loop also leaves the coupler network's own spread
+       at the antennas.
+     - medium
+     - A measurement starts on a software write naming the chain, after the
+       coupler is switched. Per-chain delay and phase set points are
+       subtracted from the error.
+     - bench run loop
+     - planned
+   * - R10
+     - One lane per partition puts the filter centre at 16 cycles (latency 29
+       against 23) and moves 4 samples a cycle against 8, and a rule of
+       "nearest to 62,000 cells" could choose it.
+     - medium
+     - Two lanes kept while a partition synthesizes under about 110,000 cells,
+       the planned size corrected instead.
+     - first synthesis cell count
+     - to be recorded
+   * - R11
+     - OpenSTA moves a setup multicycle by the end clock's period unless told
+       otherwise, so multicycle 0 against the 1,356 ps forwarded clock can put
+       the capture before the launch and fail every bit by about 660 ps.
+     - medium
+     - Exceptions written so that launch and capture coincide, and one lane
+       shown to pair same-instant edges for the rising and falling reference.
+     - first timing run's rising and falling pairing report
+     - to be recorded
+   * - S1
+     - The loop wrote shadow = active + gain x error. A later signal measures
+       larger, so adding the error pushes the delay further the wrong way
+       until it reaches a clamp.
+     - high
+     - new = active - gain x (measurement - set point).
+     - bench run loop
+     - planned
+   * - S2
+     - A reset of one domain restarts that domain's time-stamp counter, so the
+       origin difference between the two counters changes. The measured delay
+       of every chain jumps by it, and the loop sends each delay to a clamp.
+     - high
+     - Common offset register, invalid after either reset. The first
+       measurement after that only sets it and sends no result.
+     - bench runs core_reset and obs_reset
+     - planned
+   * - S3
+     - When the integer delay grows, the marked sample leaves the old tap and
+       comes out again after the switch, so the marker is repeated. The last
+       output of the old symbol is filtered from a window that mixes two
+       settings.
+     - high
+     - Each output reads its window at one delay, the setting switches at the
+       output whose centre is the marked sample, and the marker goes out once.
+     - bench run markers
+     - planned
+   * - S4
+     - The converter cannot tell which of the four chains of a lane is which,
+       since the divider phase after reset is arbitrary and the samples carry
+       no identity.
+     - high
+     - Forwarded clock started at alignment rising with chains 0 and 2,
+       training word in chain 0's slot.
+     - bench run align
+     - planned
+   * - S5
+     - The chain-sample counter can advance in the middle of a sample index,
+       so the reference time stamp of two chains of one lane differs by one
+       sample and so do their measured delays.
+     - high
+     - Counter advanced in the observed lane's chain-0 slot, one count for all
+       four chains of a sample index.
+     - bench run obs_phase
+     - planned
+   * - S6
+     - A software write during a measurement is overwritten by a result taken
+       against the old setting, or the result corrects an error that the write
+       already removed.
+     - medium
+     - Result dropped when the chain's settings changed after its measurement
+       started. Software wins a write in the same cycle.
+     - bench run conflicts
+     - planned
