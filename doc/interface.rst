@@ -13,17 +13,17 @@ We write unsigned fixed point as uM.F and signed as sM.F (M integer bits
 including the sign, F fraction bits). Complex samples are packed with I in bits
 15:0 and Q in bits 31:16, each s16 (s1.15 of full scale).
 
-========================  ========  =============================================
-quantity                  format    meaning
-========================  ========  =============================================
-delay setting             u4.12     integer chain samples 15:12, fraction mu 11:0
-phase offset              u0.16     one turn is 2^16, rotation counter-clockwise
-frequency word            u0.32     added to the chain's phase each chain sample
-measured delay            s8.12     chain samples, larger is later
-measured phase            s0.16     turns, angle of obs times conj(ref)
-delay set point           s8.12     same units as the measured delay
-phase set point           u0.16     same units as the measured phase
-========================  ========  =============================================
+===============  ======  =============================================
+quantity         format  meaning
+===============  ======  =============================================
+delay setting    u4.12   integer chain samples 15:12, fraction mu 11:0
+phase offset     u0.16   one turn is 2^16, rotation counter-clockwise
+frequency word   u0.32   added to the chain's phase each chain sample
+measured delay   s8.12   chain samples, larger is later
+measured phase   s0.16   turns, angle of obs times conj(ref)
+delay set point  s8.12   same units as the measured delay
+phase set point  u0.16   same units as the measured phase
+===============  ======  =============================================
 
 Top level ports (``txcal``)
 ---------------------------
@@ -31,36 +31,36 @@ Top level ports (``txcal``)
 Lane k (k = 0..7) belongs to channel partition k / 2 and carries chains
 4k to 4k+3.
 
-=====================  ====  =====  ============  =============================================
-port                   dir   width  clock         function
-=====================  ====  =====  ============  =============================================
-``clk``                in    1      --            core clock, 1474.56 MHz
-``rst_n``              in    1      async         core reset, active low
-``smp<k>_data``        in    32     ``clk``       sample of the chain in this slot, I 15:0, Q 31:16
-``smp<k>_valid``       in    1      ``clk``       sample present; low is taken as a zero sample
-``smp<k>_slot``        in    1      ``clk``       first sample of a symbol of this chain
-``tx<k>_data``         out   32     ``tx<k>_clk`` calibrated sample, DDR, edge aligned
-``tx<k>_slot``         out   1      ``tx<k>_clk`` symbol start of this chain, DDR, edge aligned
-``tx<k>_clk``          out   1      --            forwarded lane clock, ``clk`` / 2
-``obs_clk``            in    1      --            observation clock, 368.64 MHz
-``obs_rst_n``          in    1      async         observation reset, active low
-``obs_data``           in    32     ``obs_clk``   observation sample, I 15:0, Q 31:16
-``obs_valid``          in    1      ``obs_clk``   observation sample present
-``pclk``               in    1      --            APB clock, 100 MHz
-``presetn``            in    1      async         APB reset, active low
-``apb_sel``            in    1      ``pclk``      PSEL
-``apb_enable``         in    1      ``pclk``      PENABLE
-``apb_write``          in    1      ``pclk``      PWRITE
-``apb_addr``           in    13     ``pclk``      PADDR, byte address, bits 1:0 ignored
-``apb_wdata``          in    32     ``pclk``      PWDATA
-``apb_rdata``          out   32     ``pclk``      PRDATA
-``apb_ready``          out   1      ``pclk``      PREADY
-``apb_slverr``         out   1      ``pclk``      PSLVERR
-``scan_en``            in    1      --            scan shift enable
-``test_mode``          in    1      --            holds reset synchronizers inactive, enables clock gates
-``scan_in``            in    20     see below     scan chain inputs
-``scan_out``           out   20     see below     scan chain outputs
-=====================  ====  =====  ============  =============================================
+================  ===  =====  =============  =======================================================
+port              dir  width  clock          function
+================  ===  =====  =============  =======================================================
+``clk``           in   1      --             core clock, 1474.56 MHz
+``rst_n``         in   1      async          core reset, active low
+``smp<k>_data``   in   32     ``clk``        sample of the chain in this slot, I 15:0, Q 31:16
+``smp<k>_valid``  in   1      ``clk``        sample present; low is taken as a zero sample
+``smp<k>_slot``   in   1      ``clk``        first sample of a symbol of this chain
+``tx<k>_data``    out  32     ``tx<k>_clk``  calibrated sample, DDR, edge aligned
+``tx<k>_slot``    out  1      ``tx<k>_clk``  symbol start of this chain, DDR, edge aligned
+``tx<k>_clk``     out  1      --             forwarded lane clock, ``clk`` / 2
+``obs_clk``       in   1      --             observation clock, 368.64 MHz
+``obs_rst_n``     in   1      async          observation reset, active low
+``obs_data``      in   32     ``obs_clk``    observation sample, I 15:0, Q 31:16
+``obs_valid``     in   1      ``obs_clk``    observation sample present
+``pclk``          in   1      --             APB clock, 100 MHz
+``presetn``       in   1      async          APB reset, active low
+``apb_sel``       in   1      ``pclk``       PSEL
+``apb_enable``    in   1      ``pclk``       PENABLE
+``apb_write``     in   1      ``pclk``       PWRITE
+``apb_addr``      in   13     ``pclk``       PADDR, byte address, bits 1:0 ignored
+``apb_wdata``     in   32     ``pclk``       PWDATA
+``apb_rdata``     out  32     ``pclk``       PRDATA
+``apb_ready``     out  1      ``pclk``       PREADY
+``apb_slverr``    out  1      ``pclk``       PSLVERR
+``scan_en``       in   1      --             scan shift enable
+``test_mode``     in   1      --             holds reset synchronizers inactive, enables clock gates
+``scan_in``       in   20     see below      scan chain inputs
+``scan_out``      out  20     see below      scan chain outputs
+================  ===  =====  =============  =======================================================
 
 Scan chains 0 and 1 are the top's own on ``clk``, chain 2 is on ``obs_clk``,
 chain 3 on ``pclk``, and chains 4 + 4p + i are chain i of partition p. Scan
@@ -72,31 +72,33 @@ Channel partition ports (``txcal_chan``)
 Every input is registered inside the partition, and every output but the lane
 outputs comes from a register.
 
-=====================  ====  =====  ===============================================
-port                   dir   width  function
-=====================  ====  =====  ===============================================
-``clk``                in    1      core clock
-``rst_n``              in    1      core reset, active low, synchronous to ``clk``
-``chan_id``            in    2      partition number p, tied at the top
-``smp0_*``, ``smp1_*`` in    34     lanes 2p and 2p+1, as at the top
-``tx0_*``, ``tx1_*``   out   34     lanes 2p and 2p+1, as at the top
-``cfg_valid``          in    1      configuration request
-``cfg_write``          in    1      1 for a write
-``cfg_addr``           in    10     word address, ``apb_addr[11:2]``
-``cfg_wdata``          in    32     write data
-``cfg_rdata``          out   32     read data, zero when ``cfg_rvalid`` is low
-``cfg_rvalid``         out   1      read data valid
-``meas_valid``         in    1      measurement bus transfer
-``meas_start``         in    1      1: a measurement of ``meas_chain`` has started; 0: a result
-``meas_chain``         in    5      chain number 0..31
-``meas_delay_err``     in    20     measured delay, s8.12
-``meas_phase_err``     in    16     measured phase, s0.16
-``meas_pending``       out   8      pending flag of each of the partition's chains
-``scan_en``            in    1      scan shift enable
-``test_mode``          in    1      test mode
-``scan_in``            in    4      scan chain inputs
-``scan_out``           out   4      scan chain outputs
-=====================  ====  =====  ===============================================
+======================  ====  =====  ===============================================
+port                    dir   width  function
+======================  ====  =====  ===============================================
+``clk``                 in    1      core clock
+``rst_n``               in    1      core reset, active low, synchronous to ``clk``
+``chan_id``             in    2      partition number p, tied at the top
+``smp0_*``              in    34     lane 2p, as at the top
+``smp1_*``              in    34     lane 2p+1, as at the top
+``tx0_*``               out   34     lane 2p, as at the top
+``tx1_*``               out   34     lane 2p+1, as at the top
+``cfg_valid``           in    1      configuration request
+``cfg_write``           in    1      1 for a write
+``cfg_addr``            in    10     word address, ``apb_addr[11:2]``
+``cfg_wdata``           in    32     write data
+``cfg_rdata``           out   32     read data, zero when ``cfg_rvalid`` is low
+``cfg_rvalid``          out   1      read data valid
+``meas_valid``          in    1      measurement bus transfer
+``meas_start``          in    1      1: a measurement of ``meas_chain`` has started; 0: a result
+``meas_chain``          in    5      chain number 0..31
+``meas_delay_err``      in    20     measured delay, s8.12
+``meas_phase_err``      in    16     measured phase, s0.16
+``meas_pending``        out   8      pending flag of each of the partition's chains
+``scan_en``             in    1      scan shift enable
+``test_mode``           in    1      test mode
+``scan_in``             in    4      scan chain inputs
+``scan_out``            out   4      scan chain outputs
+======================  ====  =====  ===============================================
 
 The configuration bus carries one request per cycle. A partition takes a
 request whose address decodes to one of its chains or lanes, and answers each
@@ -115,8 +117,9 @@ lane. After a core reset a lane is unaligned. It sends zero samples with
 first marker run aligns it. A later run that does not start on chain 0
 realigns the lane and adds one to its misaligned count.
 
-A slot marker on a valid sample of chain c marks the first sample of a symbol
-of chain c. A sample with valid low enters the lane as zero, and its marker is
+Samples that arrive before the aligning run enter the delay line as zero, and
+the first marker sent is that of the run's chain 0 sample. A slot marker on a
+valid sample of chain c marks the first sample of a symbol of chain c. A sample with valid low enters the lane as zero, and its marker is
 ignored. Markers of one chain must be at least 24 chain samples apart.
 
 Lane output
@@ -133,7 +136,9 @@ In training (``LANE_CTRL.train``), chain 0's slot carries the word 0x8000_7FFF
 with ``tx<k>_slot`` high, and the other three slots carry consecutive words of
 a PRBS-15 sequence with ``tx<k>_slot`` low. The generator x^15 + x^14 + 1 is
 set to all ones when training is switched on and gives 32 bits per word, most
-significant bit first: for each bit, b = s[14] xor s[13], then s = {s[13:0], b}.
+significant bit first: for each bit, b = s[14] xor s[13], then s = {s[13:0], b},
+and the word's bits are the successive values of b. Which of the three slots
+gets the first word after training is switched on is not fixed.
 
 The latency from a marked sample at the ``smp`` pins to the same marker at the
 ``tx`` pins is at most 23 core cycles with zero delay, zero phase and zero
@@ -155,14 +160,14 @@ Fractional delay (Farrow, one rail of I or Q):
 - Y = B0 + ((V * B1) >>> 9) + ((V2 * B2) >>> 10) + ((V3 * B3) >>> 10).
 - y = saturate16((Y + 4096) >>> 13).
 
-================  =====  =======  ======
-coefficient       i = 0  i = 1    i = 2
-================  =====  =======  ======
-C0 (x 2^-13)      262    -1116    4974
-C1 (x 2^-10)      -11    88       -1236
-C2 (x 2^-10)      -131   558      -439
-C3 (x 2^-10)      44     -352     848
-================  =====  =======  ======
+============  =====  =====  =====
+coefficient   i = 0  i = 1  i = 2
+============  =====  =====  =====
+C0 (x 2^-13)  262    -1116  4974
+C1 (x 2^-10)  -11    88     -1236
+C2 (x 2^-10)  -131   558    -439
+C3 (x 2^-10)  44     -352   848
+============  =====  =====  =====
 
 With mu = 0 the output is exactly w[2], and as mu approaches 1 it approaches
 w[3].
@@ -174,14 +179,14 @@ q = T[31:30], i = T[29:20] and the table S[n] = round(32768 sin(pi n / 2048)),
 n = 0..1024 (unsigned, 17 bits, since S[1024] = 32768), and cos and sin taken
 as s17:
 
-==  ==============  ==============
-q   cos             sin
-==  ==============  ==============
-0   S[1024 - i]     S[i]
-1   -S[i]           S[1024 - i]
-2   -S[1024 - i]    -S[i]
-3   S[i]            -S[1024 - i]
-==  ==============  ==============
+=  ============  ============
+q  cos           sin
+=  ============  ============
+0  S[1024 - i]   S[i]
+1  -S[i]         S[1024 - i]
+2  -S[1024 - i]  -S[i]
+3  S[i]          -S[1024 - i]
+=  ============  ============
 
 The rotated sample is I' = sat16((I cos - Q sin + 16384) >>> 15) and
 Q' = sat16((I sin + Q cos + 16384) >>> 15). With zero phase and frequency the
@@ -220,7 +225,7 @@ chain's set points and gain shifts from its ``LOOP`` register:
   (active_freq - ((e_p << 8) >>> freq_shift)) mod 2^32, with e_p sign extended.
 
 Each enabled part is written to the shadow copy, the chain's pending flag is
-set, and the update count advances. The update takes effect at the chain's
+set, and the update count advances, also when no part is enabled. The update takes effect at the chain's
 next marker, and the pending flag clears when the snapshot that carries it
 becomes active. Because each result is taken against the active copy, results
 that arrive before the marker replace one another instead of adding up.
@@ -229,7 +234,11 @@ The result is dropped, and ``LOOP.dropped`` set, when the chain's settings
 changed after its measurement started: a software write to its ``DELAY``,
 ``PHASE`` or ``FREQ`` register, or an activation of a snapshot that differs
 from the active copy. When software and a result write the same chain in the
-same cycle, software wins and the result is dropped.
+same cycle, software wins and the result is dropped. A result for a chain with
+no ``meas_start`` since the core reset is dropped too.
+
+``LOOP`` bit 17 is set by any write of the shadow copy, by software or by a
+result, and cleared when the snapshot that holds the write becomes active.
 
 Measurement
 -----------
@@ -258,28 +267,36 @@ the error detector, which computes P[k] = Re(R[k])^2 + Im(R[k])^2 and the peak
 k* (the lowest k of the largest P). It sends a result only if all of the
 following hold, and otherwise records the first failed check:
 
-===  =====================  =================================================
-code name                   condition for a result
-===  =====================  =================================================
-6    ``FAIL_REF_INVALID``   every reference sample had valid high
-7    ``FAIL_REF_ENERGY``    (sum of I^2 + Q^2 over the 1,024 reference samples) >> 10 >= ``REF_ENERGY_MIN``
-8    ``FAIL_PEAK``          P[k*] >> 32 >= ``PEAK_MIN``
-9    ``FAIL_CLIP``          no observation I or Q equal to -32768 or 32767
-10   ``FAIL_EDGE``          1 <= k* <= 14
-11   ``FAIL_DENOM``         D = 2 P[k*] - P[k*-1] - P[k*+1] > 0
-12   ``FAIL_RANGE``         -120 <= k* + t <= 120
-===  =====================  =================================================
+====  =====================  =================================================
+cod e name                   condition for a result
+====  =====================  =================================================
+6     ``FAIL_REF_INVALID``   every reference sample had valid high
+7     ``FAIL_REF_ENERGY``    (sum of I^2 + Q^2 over the 1,024 reference samples) >> 10 >= ``REF_ENERGY_MIN``
+8     ``FAIL_PEAK``          P[k*] >> 32 >= ``PEAK_MIN``
+9     ``FAIL_CLIP``          no observation I or Q equal to -32768 or 32767
+10    ``FAIL_EDGE``          1 <= k* <= 14
+11    ``FAIL_DENOM``         D = 2 P[k*] - P[k*-1] - P[k*+1] > 0
+12    ``FAIL_RANGE``         -120 <= k* + t <= 120
+====  =====================  =================================================
 
-With N = P[k*+1] - P[k*-1], the fraction is f = sign(N) floor(|N| 2^11 / D)
+With N = P[k*+1] - P[k*-1], the fraction is f = sign(N) floor(abs(N) 2^11 / D)
 (s.12, within +-2048). The time stamp term is
 t = (T_obs - T_ref - offset) mod 2^16 taken as s16, where offset is the common
 offset. The measured delay is ((k* + t) << 12) + f, and the measured phase is
-the angle of R[k*] from the CORDIC below.
+the angle of R[k*] from the CORDIC below. Because k* is the lowest lag of the largest P, D is positive
+whenever check 10 passes, so check 11 is a guard and code 11 is not expected.
 
 The common offset is invalid after a core or an observation reset, and after a
 write of 1 to ``COMMON_OFFSET[31]``. A measurement that completes while it is
 invalid sets offset = (T_obs - T_ref) mod 2^16, makes it valid, records code 2
-(``OFFSET_SET``) and sends nothing.
+(``OFFSET_SET``) and sends nothing. Its checks are not evaluated and
+``COUNT_FAILED`` does not advance. That capture fixes the zero of the measured
+delay, including which ``obs_clk`` edge caught its start, so after a reset every
+chain's measured delay can move by one sample, all chains together. Software
+keeps each delay at least one sample inside its range to allow for this.
+
+Observation samples with ``obs_valid`` low are captured as zero, and the
+observation sample counter counts them.
 
 Phase (CORDIC): with x, y = Re, Im of R[k*] as s34 and z = 0 (u16); if x < 0,
 then x, y = -x, -y and z = 0x8000. For i = 0..15: if y >= 0 then
@@ -294,14 +311,14 @@ Byte addresses. Every register is 32 bits wide, with unused bits reading as
 zero. Unmapped addresses read as zero and ignore writes. Every register except
 ``BLOCK_STATUS`` is in the core clock domain.
 
-===========  ===============================  =================================
-address      block                            contents
-===========  ===============================  =================================
-0x0000       top registers                    below
-0x0400       chain c registers                0x0400 + 0x20 c, c = 0..31
-0x0800       lane k registers                 0x0800 + 0x20 k, k = 0..7
-0x1000       lag store                        0x1000 + 0x80 c + 0x8 k: Re R[k], +0x4: Im R[k]
-===========  ===============================  =================================
+=======  =================  ===============================================
+address  block              contents
+=======  =================  ===============================================
+0x0000   top registers      below
+0x0400   chain c registers  0x0400 + 0x20 c, c = 0..31
+0x0800   lane k registers   0x0800 + 0x20 k, k = 0..7
+0x1000   lag store          0x1000 + 0x80 c + 0x8 k: Re R[k], +0x4: Im R[k]
+=======  =================  ===============================================
 
 Top registers:
 
@@ -325,6 +342,11 @@ offset  name                type  fields
 0x040   ``REF_ENERGY``      RO    reference energy >> 10 of the last measurement
 0x044   ``PEAK_POWER``      RO    P[k*] >> 32 of the last measurement
 ======  ==================  ====  ================================================
+
+``MEAS_DELAY`` and ``MEAS_PHASE`` change only with code 1. ``REF_ENERGY`` and
+``PEAK_POWER`` change at every completed correlation. ``COUNT_FAILED`` counts
+codes 6 to 12. When several refusals apply, the first in the order pending,
+invalid, busy is recorded.
 
 Codes in ``MEAS_STATUS``: 0 none, 1 ``SENT``, 2 ``OFFSET_SET``,
 3 ``REFUSED_PENDING``, 4 ``REFUSED_INVALID``, 5 ``REFUSED_BUSY``, 6 to 12 as in
