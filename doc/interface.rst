@@ -268,7 +268,7 @@ k* (the lowest k of the largest P). It sends a result only if all of the
 following hold, and otherwise records the first failed check:
 
 ====  =====================  =================================================
-cod e name                   condition for a result
+code  name                   condition for a result
 ====  =====================  =================================================
 6     ``FAIL_REF_INVALID``   every reference sample had valid high
 7     ``FAIL_REF_ENERGY``    (sum of I^2 + Q^2 over the 1,024 reference samples) >> 10 >= ``REF_ENERGY_MIN``
