@@ -1,0 +1,123 @@
+// Sample input registers, transport to the channel partitions and the reference tap.
+module smp_in
+  import txcal_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // SOUTH PINS
+  input  logic [LANES-1:0][31:0] smp_data,
+  input  logic [LANES-1:0]       smp_valid,
+  input  logic [LANES-1:0]       smp_slot,
+
+  // PARTITION PORTS
+  output logic [LANES-1:0][31:0] lane_data,
+  output logic [LANES-1:0]       lane_valid,
+  output logic [LANES-1:0]       lane_slot,
+
+  // LANE STATE
+  output logic [LANES-1:0]       lane_aligned,
+  output logic [CHAINS-1:0]      chain_valid,    // last sample of the chain had valid high
+
+  // REFERENCE TAP
+  input  logic [4:0]             tap_chain,
+  output logic [31:0]            tap_sample,     // zero when not valid
+  output logic                   tap_valid,
+  output logic                   tap_hit,        // sample of tap_chain
+  output logic                   tap_chain0      // chain 0 slot of the lane of tap_chain
+);
+
+  logic [LANES-1:0][31:0] in_data;
+  logic [LANES-1:0]       in_valid;
+  logic [LANES-1:0]       in_slot;
+  logic [LANES-1:0]       prev_mark;
+  logic [LANES-1:0]       run_start;
+  logic [LANES-1:0]       aligned_now;
+  logic [LANES-1:0][1:0]  chain_now;
+  logic [LANES-1:0][1:0]  chain_next;
+
+  // INPUT AND TRANSPORT REGISTERS
+  always_ff @(posedge clk) begin
+    in_data    <= smp_data;
+    in_valid   <= smp_valid;
+    in_slot    <= smp_slot;
+    lane_data  <= in_data;
+    lane_valid <= in_valid;
+    lane_slot  <= in_slot;
+  end
+
+  // CHAIN COUNTERS
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      run_start[l]   = in_valid[l] & in_slot[l] & ~prev_mark[l];
+      aligned_now[l] = lane_aligned[l] | run_start[l];
+      chain_now[l]   = run_start[l] ? 2'd0 : chain_next[l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prev_mark    <= '0;
+      chain_next   <= '0;
+      lane_aligned <= '0;
+      chain_valid  <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
+        prev_mark[l]    <= in_valid[l] & in_slot[l];
+        chain_next[l]   <= chain_now[l] + 2'd1;
+        lane_aligned[l] <= aligned_now[l];
+        chain_valid[l * CHAINS_PER_LANE + int'(chain_now[l])] <= in_valid[l];
+      end
+    end
+  end
+
+  // REFERENCE TAP, LANE SELECT AT EACH PARTITION
+  // Chain c is on lane c[4:2], which is lane c[2] of partition c[4:3].
+  logic [CHANS-1:0][31:0] part_sample;
+  logic [CHANS-1:0]       part_valid;
+  logic [CHANS-1:0]       part_hit;
+  logic [CHANS-1:0]       part_chain0;
+  logic [CHANS-1:0][2:0]  tap_lane;
+
+  always_comb begin
+    for (int p = 0; p < CHANS; p++) begin
+      tap_lane[p] = {2'(p), tap_chain[2]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < CHANS; p++) begin
+      part_sample[p] <= in_valid[tap_lane[p]] ? in_data[tap_lane[p]] : '0;
+      part_valid[p]  <= in_valid[tap_lane[p]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_hit    <= '0;
+      part_chain0 <= '0;
+    end else begin
+      for (int p = 0; p < CHANS; p++) begin
+        part_hit[p]    <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == tap_chain[1:0]);
+        part_chain0[p] <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == 2'd0);
+      end
+    end
+  end
+
+  // REFERENCE TAP, PARTITION SELECT
+  always_ff @(posedge clk) begin
+    tap_sample <= part_sample[tap_chain[4:3]];
+    tap_valid  <= part_valid[tap_chain[4:3]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tap_hit    <= 1'b0;
+      tap_chain0 <= 1'b0;
+    end else begin
+      tap_hit    <= part_hit[tap_chain[4:3]];
+      tap_chain0 <= part_chain0[tap_chain[4:3]];
+    end
+  end
+
+endmodule

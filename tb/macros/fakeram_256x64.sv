@@ -1,0 +1,22 @@
+// Behavioural model of the fakeram_256x64 single-port SRAM macro.
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+
+  // Read data holds between reads, and a write leaves it unchanged
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
