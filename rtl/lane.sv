@@ -1,0 +1,436 @@
+// One transmit lane of four interleaved chains, from the input register to the lane port.
+module lane
+  import txcal_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+  input  logic                                    test_enable,
+
+  // SAMPLES FROM THE PARTITION'S INPUT REGISTERS
+  input  logic [31:0]                             sample_data,
+  input  logic                                    sample_valid,
+  input  logic                                    sample_slot,
+
+  // SETTINGS OF THE LANE'S CHAINS
+  input  logic [CHAINS_PER_LANE-1:0][DELAY_W-1:0] shadow_delay,
+  input  logic [CHAINS_PER_LANE-1:0][PHASE_W-1:0] shadow_phase,
+  input  logic [CHAINS_PER_LANE-1:0][FREQ_W-1:0]  shadow_freq,
+  output logic [CHAINS_PER_LANE-1:0][DELAY_W-1:0] active_delay,
+  output logic [CHAINS_PER_LANE-1:0][PHASE_W-1:0] active_phase,
+  output logic [CHAINS_PER_LANE-1:0][FREQ_W-1:0]  active_freq,
+
+  // SNAPSHOT EVENTS
+  output logic                                    take_valid,        // same cycle as the copy
+  output logic [1:0]                              take_chain,
+  output logic                                    activate_valid,    // cycle after the activation
+  output logic [1:0]                              activate_chain,
+  output logic                                    activate_differs,
+
+  // CONTROL AND STATUS
+  input  logic                                    train,
+  output logic                                    aligned,
+  output logic [7:0]                              misaligned_count,
+
+  // LANE PORT
+  output logic [31:0]                             tx_data,
+  output logic                                    tx_slot,
+  output logic                                    tx_clk
+);
+
+  localparam int OUTPUT_STAGES = 9;   // window register to the rotator's second stage
+
+  logic                                     mark_now;
+  logic                                     run_start;
+  logic                                     previous_mark;
+  logic [1:0]                               chain_previous;
+  logic [1:0]                               chain_expected;
+  logic [1:0]                               chain_now;
+  logic                                     live_now;
+
+  logic [CHAINS_PER_LANE-1:0][DELAY_W-1:0]  pending_delay;
+  logic [CHAINS_PER_LANE-1:0][PHASE_W-1:0]  pending_phase;
+  logic [CHAINS_PER_LANE-1:0][FREQ_W-1:0]   pending_freq;
+  logic [CHAINS_PER_LANE-1:0][12:0]         pending_v2;
+  logic [CHAINS_PER_LANE-1:0][10:0]         pending_v3;
+  logic [CHAINS_PER_LANE-1:0][12:0]         active_v2;
+  logic [CHAINS_PER_LANE-1:0][10:0]         active_v3;
+
+  logic                                     power_valid_a;
+  logic [1:0]                               power_chain_a;
+  logic [11:0]                              power_mu;
+  logic signed [11:0]                       power_v;
+  logic signed [23:0]                       power_square;
+  logic                                     power_valid_b;
+  logic [1:0]                               power_chain_b;
+  logic signed [11:0]                       power_v_b;
+  logic                                     power_valid_c;
+  logic [1:0]                               power_chain_c;
+  logic signed [11:0]                       power_v_c;
+  logic signed [12:0]                       power_v2_c;
+  logic                                     power_valid_d;
+  logic [1:0]                               power_chain_d;
+  logic signed [12:0]                       power_v2_d;
+  logic signed [18:0]                       power_cube_high_d;
+  logic signed [19:0]                       power_cube_low_d;
+  logic signed [24:0]                       power_cube;
+  logic                                     power_valid_e;
+  logic [1:0]                               power_chain_e;
+  logic signed [12:0]                       power_v2_e;
+  logic signed [10:0]                       power_v3_e;
+
+  logic [CHAINS_PER_LANE-1:0][3:0]          active_integer;
+  logic [CHAINS_PER_LANE-1:0][3:0]          pending_integer;
+  logic [CHAINS_PER_LANE-1:0]               lookahead_mark;
+  logic [CHAINS_PER_LANE-1:0][1:0]          lookahead_tag;
+  logic [CHAINS_PER_LANE-1:0][3:0]          delay_next;
+  logic [1:0]                               chain_following;
+  logic                                     activate_following;
+  logic [1:0]                               tag_following;
+  logic [1:0][3:0]                          delay_following;   // one copy for each rail
+  logic [3:0]                               old_delay_following;
+  logic                                     activate_restart;
+  logic [1:0]                               tag_restart;
+  logic [1:0][3:0]                          delay_restart;
+  logic [3:0]                               old_delay_restart;
+  logic                                     activate_now;
+  logic [1:0]                               tag_now;
+  logic [1:0][3:0]                          delay_now;
+  logic [3:0]                               old_delay_now;
+  logic [DELAY_W-1:0]                       snapshot_delay;
+  logic [PHASE_W-1:0]                       snapshot_phase;
+  logic [FREQ_W-1:0]                        snapshot_freq;
+  logic [12:0]                              snapshot_v2;
+  logic [10:0]                              snapshot_v3;
+
+  logic [OUTPUT_STAGES-1:0]                 slot_pipeline;
+  logic [1:0]                               chain_pipeline [OUTPUT_STAGES];
+  logic [1:0]                               output_chain;
+  logic [11:0]                              output_mu;
+  logic signed [11:0]                       output_v;
+  logic signed [12:0]                       output_v2;
+  logic signed [10:0]                       output_v3;
+
+  logic [FARROW_TAPS-1:0][31:0]             window;
+  logic [1:0][31:0]                         interpolated;
+  logic signed [1:0][16:0]                  cosine;
+  logic signed [1:0][16:0]                  sine;
+  logic [31:0]                              rotated;
+
+  // CHAIN COUNTER AND ALIGNMENT
+  assign mark_now       = sample_valid & sample_slot;
+  assign run_start      = mark_now & !previous_mark;
+  assign chain_expected = chain_previous + 2'd1;
+  assign chain_now      = run_start ? 2'd0 : chain_expected;
+
+  // An unaligned lane sees a marked sample only at the start of a run, which aligns it.
+  // Samples that arrive before alignment count as zero.
+  assign live_now = sample_valid & (aligned | sample_slot);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_mark    <= 1'b0;
+      chain_previous   <= 2'd0;
+      aligned          <= 1'b0;
+      misaligned_count <= '0;
+    end else begin
+      previous_mark  <= mark_now;
+      chain_previous <= chain_now;
+      if (run_start) begin
+        aligned <= 1'b1;
+      end
+      if (run_start && aligned && chain_expected != 2'd0 && misaligned_count != 8'hFF) begin
+        misaligned_count <= misaligned_count + 8'd1;
+      end
+    end
+  end
+
+  // SNAPSHOTS
+  assign take_valid = mark_now;
+  assign take_chain = chain_now;
+
+  for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_pending
+    logic               enable;
+    logic               gated_clk;
+    logic [DELAY_W-1:0] delay_reg;
+    logic [PHASE_W-1:0] phase_reg;
+    logic [FREQ_W-1:0]  freq_reg;
+
+    // The gate opens in reset so that the bank clears
+    assign enable = !rst_n || (take_valid && chain_now == 2'(chain));
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        delay_reg <= '0;
+        phase_reg <= '0;
+        freq_reg  <= '0;
+      end else begin
+        delay_reg <= shadow_delay[chain];
+        phase_reg <= shadow_phase[chain];
+        freq_reg  <= shadow_freq[chain];
+      end
+    end
+
+    assign pending_delay[chain] = delay_reg;
+    assign pending_phase[chain] = phase_reg;
+    assign pending_freq[chain]  = freq_reg;
+  end
+
+  // Fraction powers of a new snapshot, ready five cycles after the copy
+  assign power_mu     = pending_delay[power_chain_a][DELAY_FRAC_W-1:0];
+  assign power_v      = {~power_mu[11], power_mu[10:0]};
+  assign power_square = 24'(power_v_b) * 24'(power_v_b);
+  assign power_cube   = (25'(power_cube_high_d) <<< 6) + 25'(power_cube_low_d);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      power_valid_a <= 1'b0;
+      power_valid_b <= 1'b0;
+      power_valid_c <= 1'b0;
+      power_valid_d <= 1'b0;
+      power_valid_e <= 1'b0;
+    end else begin
+      power_valid_a <= take_valid;
+      power_valid_b <= power_valid_a;
+      power_valid_c <= power_valid_b;
+      power_valid_d <= power_valid_c;
+      power_valid_e <= power_valid_d;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    power_chain_a     <= chain_now;
+    power_chain_b     <= power_chain_a;
+    power_chain_c     <= power_chain_b;
+    power_chain_d     <= power_chain_c;
+    power_chain_e     <= power_chain_d;
+    power_v_b         <= power_v;
+    power_v_c         <= power_v_b;
+    power_v2_c        <= 13'(power_square >>> 11);
+    power_v2_d        <= power_v2_c;
+    power_cube_high_d <= 19'(power_v2_c) * 19'(signed'(power_v_c[11:6]));
+    power_cube_low_d  <= 20'(power_v2_c) * 20'({1'b0, power_v_c[5:0]});
+    power_v2_e        <= power_v2_d;
+    power_v3_e        <= 11'(power_cube >>> 12);
+  end
+
+  for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_pending_powers
+    logic        enable;
+    logic        gated_clk;
+    logic [12:0] v2_reg;
+    logic [10:0] v3_reg;
+
+    assign enable = !rst_n || (power_valid_e && power_chain_e == 2'(chain));
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    // Reset values are the powers of mu = 0
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        v2_reg <= 13'd2048;
+        v3_reg <= -11'sd1024;
+      end else begin
+        v2_reg <= power_v2_e;
+        v3_reg <= power_v3_e;
+      end
+    end
+
+    assign pending_v2[chain] = v2_reg;
+    assign pending_v3[chain] = v3_reg;
+  end
+
+  // ACTIVATION
+  // A marked sample carries the number of the chain whose snapshot it took. The decision for a
+  // chain's next output is taken one cycle ahead from the stage before its centre, for the chain
+  // that follows and for chain 0. Only the choice between them, by the start of a marker run, is
+  // left for the cycle itself, because it steers the whole window read.
+  for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_lookahead
+    assign active_integer[chain]  = active_delay[chain][DELAY_W-1:DELAY_FRAC_W];
+    assign pending_integer[chain] = pending_delay[chain][DELAY_W-1:DELAY_FRAC_W];
+    assign delay_next[chain]      = lookahead_mark[chain] ? pending_integer[lookahead_tag[chain]] : active_integer[chain];
+  end
+
+  assign chain_following = chain_now + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activate_following  <= 1'b0;
+      tag_following       <= 2'd0;
+      delay_following     <= '0;
+      old_delay_following <= '0;
+      activate_restart    <= 1'b0;
+      tag_restart         <= 2'd0;
+      delay_restart       <= '0;
+      old_delay_restart   <= '0;
+    end else begin
+      activate_following  <= lookahead_mark[chain_following];
+      tag_following       <= lookahead_tag[chain_following];
+      delay_following     <= {2{delay_next[chain_following]}};
+      old_delay_following <= active_integer[chain_following];
+      activate_restart    <= lookahead_mark[0];
+      tag_restart         <= lookahead_tag[0];
+      delay_restart       <= {2{delay_next[0]}};
+      old_delay_restart   <= active_integer[0];
+    end
+  end
+
+  assign activate_now  = run_start ? activate_restart : activate_following;
+  assign tag_now       = run_start ? tag_restart : tag_following;
+  assign delay_now     = run_start ? delay_restart : delay_following;
+  assign old_delay_now = run_start ? old_delay_restart : old_delay_following;
+
+  assign snapshot_delay = pending_delay[tag_now];
+  assign snapshot_phase = pending_phase[tag_now];
+  assign snapshot_freq  = pending_freq[tag_now];
+  assign snapshot_v2    = pending_v2[tag_now];
+  assign snapshot_v3    = pending_v3[tag_now];
+
+  for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_active
+    logic               enable;
+    logic               gated_clk;
+    logic [DELAY_W-1:0] delay_reg;
+    logic [PHASE_W-1:0] phase_reg;
+    logic [FREQ_W-1:0]  freq_reg;
+    logic [12:0]        v2_reg;
+    logic [10:0]        v3_reg;
+
+    assign enable = !rst_n || (activate_now && chain_now == 2'(chain));
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (enable),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      if (!rst_n) begin
+        delay_reg <= '0;
+        phase_reg <= '0;
+        freq_reg  <= '0;
+        v2_reg    <= 13'd2048;
+        v3_reg    <= -11'sd1024;
+      end else begin
+        delay_reg <= snapshot_delay;
+        phase_reg <= snapshot_phase;
+        freq_reg  <= snapshot_freq;
+        v2_reg    <= snapshot_v2;
+        v3_reg    <= snapshot_v3;
+      end
+    end
+
+    assign active_delay[chain] = delay_reg;
+    assign active_phase[chain] = phase_reg;
+    assign active_freq[chain]  = freq_reg;
+    assign active_v2[chain]    = v2_reg;
+    assign active_v3[chain]    = v3_reg;
+  end
+
+  // Snapshot against active copy, for the measurement's dirty flag
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      activate_valid   <= 1'b0;
+      activate_chain   <= 2'd0;
+      activate_differs <= 1'b0;
+    end else begin
+      activate_valid   <= activate_now;
+      activate_chain   <= chain_now;
+      activate_differs <= {snapshot_delay, snapshot_phase, snapshot_freq}
+                       != {active_delay[chain_now], active_phase[chain_now], active_freq[chain_now]};
+    end
+  end
+
+  // DELAY LINE AND WINDOW
+  lane_delay u_delay (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .sample          (sample_data),
+    .live            (live_now),
+    .mark            (mark_now),
+    .tag             (chain_now),
+    .delay           (delay_now),
+    .consume         (activate_now),
+    .consume_delay   (old_delay_now),
+    .lookahead_delay (active_integer),
+    .lookahead_mark  (lookahead_mark),
+    .lookahead_tag   (lookahead_tag),
+    .window          (window)
+  );
+
+  // OUTPUT CONTROL PIPELINE
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_pipeline <= '0;
+    end else begin
+      slot_pipeline <= {slot_pipeline[OUTPUT_STAGES-2:0], activate_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_pipeline[0] <= chain_now;
+    for (int stage = 1; stage < OUTPUT_STAGES; stage++) begin
+      chain_pipeline[stage] <= chain_pipeline[stage-1];
+    end
+  end
+
+  // The active copy already holds this output's setting one cycle after the window read
+  assign output_chain = chain_pipeline[0];
+  assign output_mu    = active_delay[output_chain][DELAY_FRAC_W-1:0];
+  assign output_v     = {~output_mu[11], output_mu[10:0]};
+  assign output_v2    = active_v2[output_chain];
+  assign output_v3    = active_v3[output_chain];
+
+  // FRACTIONAL DELAY
+  lane_farrow u_farrow (
+    .clk    (clk),
+    .window (window),
+    .v      (output_v),
+    .v2     (output_v2),
+    .v3     (output_v3),
+    .sample (interpolated)
+  );
+
+  // PHASE
+  lane_nco u_nco (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .chain  (output_chain),
+    .phase  (active_phase),
+    .freq   (active_freq),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  lane_rotator u_rotator (
+    .clk     (clk),
+    .sample  (interpolated),
+    .cosine  (cosine),
+    .sine    (sine),
+    .rotated (rotated)
+  );
+
+  // LANE PORT
+  lane_tx u_tx (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .sample  (rotated),
+    .slot    (slot_pipeline[OUTPUT_STAGES-1]),
+    .chain   (chain_pipeline[OUTPUT_STAGES-1]),
+    .train   (train),
+    .tx_data (tx_data),
+    .tx_slot (tx_slot),
+    .tx_clk  (tx_clk)
+  );
+
+endmodule
