@@ -1,0 +1,92 @@
+include = "signoff/txcal.limits.toml"
+design = "design.json"
+
+# The partition's timing views, written one corner a session. An early run can take others by -D chan_views=FOLDER.
+[vars]
+chan_views = "build/txcal_chan/abstract"
+
+[files]
+synth = "build/txcal/synth/synth.v"
+def = "build/txcal/final.def"
+gds = "build/txcal/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txcal.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txcal.shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "txcal_chan"
+lef = "$chan_views/txcal_chan.lef"
+gds = "build/txcal_chan/final.gds"
+lib = { slow = "$chan_views/txcal_chan_slow.lib", typical = "$chan_views/txcal_chan_typical.lib", fast = "$chan_views/txcal_chan_fast.lib" }
+
+# LANE WINDOW THROUGH THE PARTITION VIEW
+[timing]
+depth_derates = """The partition instances are derated by 1.6% instead of 5%. Their timing view gives a lane's data \
+and its forwarded clock two arcs of about 430 ps each, from the partition's clock pin, with no common point, although \
+both run on one clock path up to the lane's final clock buffer. Only the stage from that buffer to the top's pin is \
+apart, budgeted at 130 ps with both port buffers. A 5% derate on 130 ps is 6.5 ps, which over a 430 ps arc is 1.5%, \
+rounded up to 1.6%. A full derate on the arcs would add about 43 ps of skew that the layout does not have, more than \
+the 40 ps window. The partition's own sign-off times its inside with 5%, and the flat timing of both levels measures \
+every lane bit with full derates."""
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "obs_rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through a two-stage reset synchronizer in every domain that it clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_up", "obs_up", "u_apb_reset_sync.held"]
+gated_by = ["core_rst_n"]
+reason = "each domain's out-of-reset level, seen in the other domains through two-stage synchronizers that the core reset pipeline clears"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req_toggle", "u_apb_regs.commit_toggle", "u_apb_regs.ack_toggle"]
+gated_by = ["core_rst_n", "core_up", "u_apb_up_core.sync_out", "u_core_up_apb.sync_out"]
+reason = "request, commit and acknowledge toggles of the register crossing, whose synchronizers are held in reset while either domain is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_meas_seq.start_toggle", "u_obs_capture.done_toggle"]
+gated_by = ["core_rst_n", "core_up", "obs_up", "u_obs_up_core.sync_out", "u_core_up_obs.sync_out"]
+reason = "capture start and done toggles, whose synchronizers are held in reset while either domain is down"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_addr", "u_apb_regs.req_write", "u_apb_regs.req_wdata", "u_apb_regs.ack_rdata"]
+reason = "address, write data and read answer held in registers from before the toggle until it has been seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_meas_seq.start_tag", "u_meas_seq.start_offset", "u_obs_capture.done_tag", "u_obs_capture.done_stamp", "u_obs_capture.done_clip"]
+reason = "capture tag and offset, and the done tag, time stamp and clip flag, held in registers from before the toggle until it has been seen"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en", "test_mode"]
+reason = "test controls, held low in functional operation and changed only with the clocks stopped or at the shift rate"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout replaces the flip-flops by scan flip-flops and stitches the chains, and the RTL drives scan_out low"
