@@ -21,7 +21,43 @@
     {"port": "clk", "period_ns": 0.678, "target_ns": 0.678}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": null,
+  "bench": {
+    "top": "txcal_tb",
+    "instance": "dut.u_chan0",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/regfile_128x64.sv",
+      "rtl/smp_in.sv",
+      "rtl/ref_capture.sv",
+      "rtl/obs_capture.sv",
+      "rtl/corr.sv",
+      "rtl/corr_err.sv",
+      "rtl/lag_store.sv",
+      "rtl/meas_seq.sv",
+      "rtl/apb_regs.sv",
+      "rtl/cfg_bus.sv",
+      "rtl/txcal.sv",
+      "tb/txcal_tb_pkg.sv",
+      "tb/txcal_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=farrow",
+      "+test=marker",
+      "+test=align",
+      "+test=core_reset",
+      "+test=obs_reset",
+      "+test=apb_reset",
+      "+test=fail_codes",
+      "+test=obs_phase",
+      "+test=loop",
+      "+test=contention",
+      "+test=arith"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/txcal_model.py",
   "macros": [],

@@ -6,6 +6,15 @@ synth = "build/txcal_chan/synth/synth.v"
 def = "build/txcal_chan/final.def"
 gds = "build/txcal_chan/final.gds"
 
+# MACROS OF THE TOP, for the bench that tests the partition where it stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
 # MODES
 [[mode]]
 name = "func"

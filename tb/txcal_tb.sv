@@ -1,0 +1,2267 @@
+`timescale 1ns/1ps
+
+module txcal_tb;
+
+  import txcal_tb_pkg::*;
+
+  localparam int LANES        = 8;
+  localparam int CHAINS       = 32;
+  localparam int SYMBOL       = 64;      // chain samples between slot markers
+  localparam int OBS_OFFSET   = 6;       // observation samples from capture start
+  localparam int PATH_DELAY   = 6;       // coupler path of every chain, chain samples
+  localparam int MARGIN       = 4;       // coupler model frames behind the newest lane output
+  localparam int CAPTURE      = 1024;
+  localparam int PRODUCTS     = 1009;
+  localparam int POSTED       = 64;      // core cycles a completed register write may still take to reach a chain
+
+  localparam int MODE_WHITE   = 0;
+  localparam int MODE_SMOOTH  = 1;
+  localparam int MODE_DC      = 2;
+  localparam int MODE_ZERO    = 3;
+  localparam int MODE_PULSE   = 4;
+  localparam int MODE_FULL    = 5;
+
+  // DESIGN PORTS
+  logic        clk;
+  logic        rst_n;
+  logic [31:0] smp_data  [LANES];
+  logic        smp_valid [LANES];
+  logic        smp_slot  [LANES];
+  logic [31:0] tx_data   [LANES];
+  logic        tx_slot   [LANES];
+  logic        tx_clk    [LANES];
+  logic        obs_clk;
+  logic        obs_rst_n;
+  logic [31:0] obs_data;
+  logic        obs_valid;
+  logic        pclk;
+  logic        presetn;
+  logic        apb_sel;
+  logic        apb_enable;
+  logic        apb_write;
+  logic [12:0] apb_addr;
+  logic [31:0] apb_wdata;
+  logic [31:0] apb_rdata;
+  logic        apb_ready;
+  logic        apb_slverr;
+  logic        scan_en;
+  logic        test_mode;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  txcal dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .smp0_data   (smp_data[0]),
+    .smp0_valid  (smp_valid[0]),
+    .smp0_slot   (smp_slot[0]),
+    .smp1_data   (smp_data[1]),
+    .smp1_valid  (smp_valid[1]),
+    .smp1_slot   (smp_slot[1]),
+    .smp2_data   (smp_data[2]),
+    .smp2_valid  (smp_valid[2]),
+    .smp2_slot   (smp_slot[2]),
+    .smp3_data   (smp_data[3]),
+    .smp3_valid  (smp_valid[3]),
+    .smp3_slot   (smp_slot[3]),
+    .smp4_data   (smp_data[4]),
+    .smp4_valid  (smp_valid[4]),
+    .smp4_slot   (smp_slot[4]),
+    .smp5_data   (smp_data[5]),
+    .smp5_valid  (smp_valid[5]),
+    .smp5_slot   (smp_slot[5]),
+    .smp6_data   (smp_data[6]),
+    .smp6_valid  (smp_valid[6]),
+    .smp6_slot   (smp_slot[6]),
+    .smp7_data   (smp_data[7]),
+    .smp7_valid  (smp_valid[7]),
+    .smp7_slot   (smp_slot[7]),
+    .tx0_data    (tx_data[0]),
+    .tx0_slot    (tx_slot[0]),
+    .tx0_clk     (tx_clk[0]),
+    .tx1_data    (tx_data[1]),
+    .tx1_slot    (tx_slot[1]),
+    .tx1_clk     (tx_clk[1]),
+    .tx2_data    (tx_data[2]),
+    .tx2_slot    (tx_slot[2]),
+    .tx2_clk     (tx_clk[2]),
+    .tx3_data    (tx_data[3]),
+    .tx3_slot    (tx_slot[3]),
+    .tx3_clk     (tx_clk[3]),
+    .tx4_data    (tx_data[4]),
+    .tx4_slot    (tx_slot[4]),
+    .tx4_clk     (tx_clk[4]),
+    .tx5_data    (tx_data[5]),
+    .tx5_slot    (tx_slot[5]),
+    .tx5_clk     (tx_clk[5]),
+    .tx6_data    (tx_data[6]),
+    .tx6_slot    (tx_slot[6]),
+    .tx6_clk     (tx_clk[6]),
+    .tx7_data    (tx_data[7]),
+    .tx7_slot    (tx_slot[7]),
+    .tx7_clk     (tx_clk[7]),
+    .obs_clk     (obs_clk),
+    .obs_rst_n   (obs_rst_n),
+    .obs_data    (obs_data),
+    .obs_valid   (obs_valid),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_sel     (apb_sel),
+    .apb_enable  (apb_enable),
+    .apb_write   (apb_write),
+    .apb_addr    (apb_addr),
+    .apb_wdata   (apb_wdata),
+    .apb_rdata   (apb_rdata),
+    .apb_ready   (apb_ready),
+    .apb_slverr  (apb_slverr),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // RESULT KEEPING
+  int errors;
+  int checks;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint got, longint expected);
+    checks++;
+    if (got != expected)
+      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
+  endfunction
+
+  // CLOCKS
+  real period_ns;
+  real obs_stretch_ns;
+  int  cyc;
+  int  obs_count;
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.678;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The observation clock is four core periods, so it stays frequency locked. Its phase moves only when a
+  // test stretches one high phase.
+  initial begin
+    obs_clk = 1'b0;
+    obs_stretch_ns = 0.0;
+    #(0.41);
+    forever begin
+      obs_clk = 1'b1;
+      #(2.0 * period_ns + obs_stretch_ns);
+      obs_stretch_ns = 0.0;
+      obs_clk = 1'b0;
+      #(2.0 * period_ns);
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(3.1);
+    forever begin
+      #(5.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // SAMPLE GENERATORS AND INPUT RECORD
+  int          gen_chain     [LANES];
+  int          gen_frame     [LANES];
+  int          gen_mode      [LANES];
+  bit          gen_markers   [LANES];
+  bit   [3:0]  gen_invalid   [LANES];    // chains sent with valid low
+  bit          gen_skip      [LANES];    // cut the current frame short to shift the interleave
+  bit          gen_garbage   [LANES];    // random data on samples with valid low
+  int          smooth_i      [LANES][4];
+  int          smooth_q      [LANES][4];
+
+  byte         rec_chain     [LANES][$];  // per core cycle
+  int          rec_frame     [LANES][$];
+  logic [31:0] xs            [LANES][4][$]; // per chain sample, zero where valid was low
+  bit          xvalid        [LANES][4][$];
+  int          xcyc          [LANES][4][$];
+  int          marks         [LANES][4][$];
+  int          run_start     [LANES][$];
+
+  // quiet window: zero data, slot and clock from quiet_from until the output of the aligning run
+  bit          quiet_on      [LANES];
+  int          quiet_from    [LANES];
+  int          quiet_end     [LANES];
+  int          quiet_after   [LANES];
+  bit          quiet_wait    [LANES];
+
+  function automatic int random_rail(int amplitude);
+    return int'($urandom_range(2 * amplitude)) - amplitude;
+  endfunction
+
+  function automatic logic [31:0] next_sample(int lane, int chain, int frame);
+    int position;
+    case (gen_mode[lane])
+      MODE_SMOOTH: begin
+        smooth_i[lane][chain] += (random_rail(30000) - smooth_i[lane][chain]) >>> 2;
+        smooth_q[lane][chain] += (random_rail(30000) - smooth_q[lane][chain]) >>> 2;
+        return pack(smooth_i[lane][chain], smooth_q[lane][chain]);
+      end
+      MODE_DC:
+        return pack(6000, -3000);
+      MODE_ZERO:
+        return 32'h0;
+      MODE_PULSE: begin
+        position = frame % SYMBOL;
+        if (position == 16)
+          return pack(12000, -6000);
+        if (position >= 36)
+          return pack(8000, 4000);
+        return 32'h0;
+      end
+      MODE_FULL:
+        return pack(random_rail(32767), random_rail(32767));
+      default:
+        return pack(random_rail(8000), random_rail(8000));
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    int chain;
+    int frame;
+    logic [31:0] value;
+    bit valid;
+    bit slot;
+    cyc = cyc + 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (gen_skip[lane] && gen_chain[lane] != 0) begin
+        for (int missing = gen_chain[lane]; missing < 4; missing++) begin
+          xs[lane][missing].push_back(32'h0);
+          xvalid[lane][missing].push_back(1'b0);
+          xcyc[lane][missing].push_back(-1);
+        end
+        gen_chain[lane] = 0;
+        gen_frame[lane] = gen_frame[lane] + 1;
+        gen_skip[lane] = 1'b0;
+      end
+      chain = gen_chain[lane];
+      frame = gen_frame[lane];
+      value = next_sample(lane, chain, frame);
+      valid = !gen_invalid[lane][chain];
+      slot  = gen_markers[lane] && (frame % SYMBOL == 0);
+      smp_data[lane]  <= (valid || gen_garbage[lane]) ? value : 32'h0;
+      smp_valid[lane] <= valid;
+      smp_slot[lane]  <= slot;
+      rec_chain[lane].push_back(byte'(chain));
+      rec_frame[lane].push_back(frame);
+      xs[lane][chain].push_back(valid ? value : 32'h0);
+      xvalid[lane][chain].push_back(valid);
+      xcyc[lane][chain].push_back(cyc);
+      if (valid && slot)
+        marks[lane][chain].push_back(frame);
+      if (valid && slot && chain == 0) begin
+        run_start[lane].push_back(cyc);
+        if (quiet_wait[lane] && cyc >= quiet_after[lane]) begin
+          quiet_end[lane] = cyc + 4;
+          quiet_wait[lane] = 1'b0;
+        end
+      end
+      gen_chain[lane] = (chain + 1) % 4;
+      if (chain == 3)
+        gen_frame[lane] = frame + 1;
+    end
+  end
+
+  // LANE MONITOR
+  int          latency;                   // core cycles from smp pins to tx pins, zero delay
+  int          lane_latency  [LANES];
+  bit          clk_running   [LANES];
+  bit          clk_phase_on  [LANES];
+  bit          prev_clk      [LANES];
+  bit          prev_slot     [LANES];
+  logic [31:0] out_data      [LANES][$];  // per core cycle
+  bit          out_slot      [LANES][$];
+  bit          out_clk       [LANES][$];
+  logic [31:0] txf           [LANES][4][4096]; // lane outputs by chain and output index
+  int          txf_last      [LANES][4];
+
+  always @(negedge clk) begin
+    int index;
+    int chain;
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_data[lane].push_back(tx_data[lane]);
+      out_slot[lane].push_back(tx_slot[lane]);
+      out_clk[lane].push_back(tx_clk[lane]);
+
+      if (quiet_on[lane] && cyc >= quiet_from[lane]) begin
+        if (quiet_end[lane] >= 0 && cyc > quiet_end[lane]) begin
+          quiet_on[lane] = 1'b0;
+        end else if (tx_data[lane] != 32'h0 || tx_slot[lane] || tx_clk[lane]) begin
+          fail($sformatf("lane %0d is not quiet before alignment or in reset: data 0x%h slot %0d clock %0d",
+                         lane, tx_data[lane], tx_slot[lane], tx_clk[lane]));
+          quiet_on[lane] = 1'b0;
+        end
+      end
+
+      if (clk_running[lane]) begin
+        if (tx_clk[lane] == prev_clk[lane])
+          fail($sformatf("forwarded clock of lane %0d stopped at cycle %0d", lane, cyc));
+      end else if (tx_clk[lane] && !quiet_on[lane] && rst_n) begin
+        clk_running[lane] = 1'b1;
+        clk_phase_on[lane] = 1'b1;
+      end
+
+      if (latency > 0 && cyc - latency + 8 >= 0) begin
+        index = cyc - latency + 8;
+        chain = int'(rec_chain[lane][index]);
+        if (clk_running[lane] && clk_phase_on[lane] && tx_clk[lane] != (chain == 0 || chain == 2)) begin
+          fail($sformatf("forwarded clock of lane %0d is %0d while chain %0d is sent", lane, tx_clk[lane], chain));
+          clk_phase_on[lane] = 1'b0;
+        end
+        txf[lane][chain][rec_frame[lane][index] & 4095] = tx_data[lane];
+        txf_last[lane][chain] = rec_frame[lane][index];
+      end
+
+      if (lane_latency[lane] == 0 && clk_running[lane] && tx_slot[lane] && !prev_slot[lane]) begin
+        for (int k = run_start[lane].size() - 1; k >= 0; k--)
+          if (run_start[lane][k] <= cyc - 9) begin
+            lane_latency[lane] = cyc - run_start[lane][k];
+            break;
+          end
+      end
+
+      prev_clk[lane] = tx_clk[lane];
+      prev_slot[lane] = tx_slot[lane];
+    end
+  end
+
+  // COUPLER MODEL
+  // obs_data carries the observed chain's lane output, delayed by its path and rotated by its path phase, one
+  // output of the chain per observation clock. Frame numbering is fixed when the coupler first runs, so the
+  // observation clock phase never moves the data.
+  int          coupler_chain;
+  bit          coupler_mute;
+  bit          coupler_clip;
+  int          coupler_k;
+  bit          coupler_k_set;
+  int          path_int  [CHAINS];
+  bit          path_half [CHAINS];
+  logic [15:0] path_turn [CHAINS];
+  logic [31:0] obs_hist  [$];
+
+  always @(posedge obs_clk) begin
+    int lane;
+    int chain;
+    int frame;
+    logic [31:0] value;
+    logic [31:0] earlier;
+    obs_count = obs_count + 1;
+    lane = coupler_chain / 4;
+    chain = coupler_chain % 4;
+    if (!coupler_k_set && latency > 0 && txf_last[lane][chain] > 0) begin
+      coupler_k = obs_count - txf_last[lane][chain] + MARGIN;
+      coupler_k_set = 1'b1;
+    end
+    value = 32'h0;
+    if (coupler_k_set && !coupler_mute) begin
+      frame = obs_count - coupler_k - path_int[coupler_chain];
+      if (frame > txf_last[lane][chain])
+        fail($sformatf("coupler model is ahead of lane %0d chain %0d", lane, chain));
+      value = txf[lane][chain][frame & 4095];
+      if (path_half[coupler_chain]) begin
+        earlier = txf[lane][chain][(frame - 1) & 4095];
+        value = pack((rail_i(value) + rail_i(earlier)) >>> 1, (rail_q(value) + rail_q(earlier)) >>> 1);
+      end
+      value = rotate(value, {path_turn[coupler_chain], 16'h0});
+      if (coupler_clip && obs_count % 16 == 0)
+        value[15:0] = 16'h7FFF;
+    end
+    obs_data  <= value;
+    obs_valid <= 1'b1;
+    obs_hist.push_back(value);
+  end
+
+  // APB MASTER
+  // One process drives the bus and the tests post their accesses to it. Verilator inlines every task at each
+  // call, so a bench whose tests call the bus directly builds into one very large function.
+  bit          apb_request = 1'b0;
+  bit          apb_request_write;
+  logic [12:0] apb_request_addr;
+  logic [31:0] apb_request_wdata;
+  logic [31:0] apb_answer_data;
+  bit          apb_answer_error;
+  int          apb_answer_waited;
+
+  task automatic apb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waited);
+    apb_request_write = write;
+    apb_request_addr  = addr;
+    apb_request_wdata = wdata;
+    apb_request = 1'b1;
+    wait (!apb_request);
+    rdata  = apb_answer_data;
+    error  = apb_answer_error;
+    waited = apb_answer_waited;
+  endtask
+
+  initial begin : apb_master
+    logic [12:0] addr;
+    bit write;
+    int waited;
+    forever begin
+      wait (apb_request);
+      write = apb_request_write;
+      addr = apb_request_addr;
+      @(posedge pclk);
+      apb_sel    <= 1'b1;
+      apb_enable <= 1'b0;
+      apb_write  <= write;
+      apb_addr   <= addr;
+      apb_wdata  <= apb_request_wdata;
+      @(posedge pclk);
+      apb_enable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!apb_ready && waited < 400);
+      apb_answer_data = apb_rdata;
+      apb_answer_error = apb_slverr;
+      apb_answer_waited = waited;
+      if (!apb_ready) begin
+        fail($sformatf("APB %s of 0x%h got no ready", write ? "write" : "read", addr));
+        apb_answer_error = 1'b1;
+      end
+      apb_sel    <= 1'b0;
+      apb_enable <= 1'b0;
+      apb_write  <= 1'b0;
+      apb_request = 1'b0;
+    end
+  end
+
+  task automatic reg_write(input logic [12:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int waited;
+    apb_access(1'b1, addr, data, unused, error, waited);
+    checks++;
+    if (error)
+      fail($sformatf("APB write of 0x%h answered with an error", addr));
+  endtask
+
+  task automatic reg_read(input logic [12:0] addr, output logic [31:0] data);
+    bit error;
+    int waited;
+    apb_access(1'b0, addr, 32'h0, data, error, waited);
+    checks++;
+    if (error)
+      fail($sformatf("APB read of 0x%h answered with an error", addr));
+  endtask
+
+  task automatic expect_reg(input logic [12:0] addr, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    expect_equal(what, data & mask, expected & mask);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // SETTINGS AND THEIR HISTORY
+  // Every shadow value that a chain may have held is kept with the first cycle it could have reached the
+  // partition and a cycle by which it certainly had. The lane check picks one of them at each marker.
+  typedef struct packed {
+    int       earliest;
+    int       latest;
+    int       epoch;
+    setting_t value;
+  } history_t;
+
+  history_t    history    [CHAINS][$];
+  setting_t    shadow     [CHAINS];
+  int          epoch;                     // core resets so far
+  logic [31:0] loop_reg   [CHAINS];
+  logic [19:0] set_delay  [CHAINS];
+  logic [15:0] set_phase  [CHAINS];
+
+  function automatic void remember(int chain, int earliest, int latest);
+    history_t entry;
+    int place;
+    entry.earliest = earliest;
+    entry.latest   = latest;
+    entry.epoch    = epoch;
+    entry.value    = shadow[chain];
+    place = history[chain].size();
+    while (place > 0 && history[chain][place - 1].earliest > earliest)
+      place--;
+    history[chain].insert(place, entry);
+  endfunction
+
+  task automatic write_setting(input int chain, input int offset, input logic [31:0] value);
+    int start;
+    start = cyc;
+    reg_write(chain_addr(chain, offset), value);
+    case (offset)
+      R_DELAY: shadow[chain].delay = value[15:0];
+      R_PHASE: shadow[chain].phase = value[15:0];
+      default: shadow[chain].freq  = value;
+    endcase
+    remember(chain, start, cyc);
+  endtask
+
+  task automatic write_all(input int chain, input setting_t value);
+    write_setting(chain, R_DELAY, {16'h0, value.delay});
+    write_setting(chain, R_PHASE, {16'h0, value.phase});
+    write_setting(chain, R_FREQ, value.freq);
+  endtask
+
+  task automatic read_shadow(input int chain, input int earliest);
+    logic [31:0] delay, phase, freq;
+    reg_read(chain_addr(chain, R_DELAY), delay);
+    reg_read(chain_addr(chain, R_PHASE), phase);
+    reg_read(chain_addr(chain, R_FREQ), freq);
+    shadow[chain] = {delay[15:0], phase[15:0], freq};
+    remember(chain, earliest, cyc);
+  endtask
+
+  task automatic write_loop(input int chain, input int delay_shift, input int phase_shift, input int freq_shift,
+                            input bit delay_on, input bit phase_on, input bit freq_on);
+    loop_reg[chain] = {17'h0, freq_on, phase_on, delay_on, 4'(freq_shift), 4'(phase_shift), 4'(delay_shift)};
+    reg_write(chain_addr(chain, R_LOOP), loop_reg[chain]);
+  endtask
+
+  task automatic write_set_points(input int chain, input logic [19:0] delay, input logic [15:0] phase);
+    set_delay[chain] = delay;
+    set_phase[chain] = phase;
+    reg_write(chain_addr(chain, R_SET_DELAY), {12'h0, delay});
+    reg_write(chain_addr(chain, R_SET_PHASE), {16'h0, phase});
+  endtask
+
+  // wait for the chain's next marker to have passed the lane
+  task automatic wait_marker_out(input int chain);
+    int lane;
+    int target;
+    lane = chain / 4;
+    target = run_start[lane].size() + 1;
+    while (run_start[lane].size() <= target)
+      @(posedge clk);
+    wait_cycles(latency + 16 * 4 + 8);
+  endtask
+
+  task automatic wait_frame(input int lane, input int position);
+    do
+      @(negedge clk);
+    while (gen_frame[lane] % SYMBOL != position);
+  endtask
+
+  // RESETS AND BRING-UP
+  task automatic quiet_lanes(input int from);
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet_on[lane]    = 1'b1;
+      quiet_from[lane]  = from;
+      quiet_end[lane]   = -1;
+      quiet_wait[lane]  = 1'b0;
+      clk_running[lane] = 1'b0;
+      clk_phase_on[lane] = 1'b0;
+    end
+  endtask
+
+  // release the core reset in the cycle in which lane 0 carries the given chain, far from a marker run
+  task automatic release_core(input int phase);
+    do
+      @(negedge clk);
+    while (!(int'(rec_chain[0][cyc]) == phase && rec_frame[0][cyc] % SYMBOL >= 20 && rec_frame[0][cyc] % SYMBOL < 40));
+    rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      quiet_after[lane] = cyc + 12;
+      quiet_wait[lane]  = 1'b1;
+    end
+  endtask
+
+  task automatic assert_core_reset();
+    #(0.13);
+    rst_n = 1'b0;
+    epoch++;
+    offset_valid = 1'b0;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      shadow[chain]    = '0;
+      loop_reg[chain]  = '0;
+      set_delay[chain] = '0;
+      set_phase[chain] = '0;
+    end
+    close_segments();
+    quiet_lanes(cyc + 16);
+  endtask
+
+  // wait until every streaming lane runs its clock again, then check from the next marker on
+  task automatic wait_aligned();
+    int waited;
+    waited = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      while (gen_markers[lane] && !clk_running[lane] && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    if (waited >= 2000)
+      fail("a lane did not align after the core reset");
+    open_segments();
+  endtask
+
+  task automatic bring_up(input int phase);
+    rst_n = 1'b0;
+    obs_rst_n = 1'b0;
+    presetn = 1'b0;
+    quiet_lanes(16);
+    wait_cycles(40);
+    #(1.7);
+    presetn = 1'b1;
+    #(0.9);
+    obs_rst_n = 1'b1;
+    release_core(phase);
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      int waited;
+      waited = 0;
+      while (gen_markers[lane] && lane_latency[lane] == 0 && waited < 3000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (gen_markers[lane] && lane_latency[lane] == 0)
+        fail($sformatf("lane %0d sent no slot marker after reset", lane));
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      if (gen_markers[lane]) begin
+        if (latency == 0)
+          latency = lane_latency[lane];
+        else if (lane_latency[lane] != latency)
+          fail($sformatf("lane %0d latency %0d differs from %0d", lane, lane_latency[lane], latency));
+      end
+    $display("latency from smp pins to tx pins: %0d cycles", latency);
+    if (latency < 9) begin
+      fail("no usable latency; lane checks need it");
+      latency = 9;
+    end
+    open_segments();
+    expect_reg(A_BLOCK_STATUS, 32'h3, 32'h3, "BLOCK_STATUS after reset");
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+  endtask
+
+  // LANE CHECK SEGMENTS
+  // A segment starts with zero settings and a zero phase accumulator, after a core reset, and ends at the
+  // next core reset, realignment or training.
+  int seg_start [LANES][$];
+  int seg_end   [LANES][$];
+  int seg_epoch [LANES][$];
+
+  function automatic void open_segments();
+    for (int lane = 0; lane < LANES; lane++)
+      if (gen_markers[lane] && clk_running[lane] && (seg_start[lane].size() == 0 || seg_end[lane][seg_end[lane].size() - 1] >= 0)) begin
+        seg_start[lane].push_back(cyc);
+        seg_end[lane].push_back(-1);
+        seg_epoch[lane].push_back(epoch);
+      end
+  endfunction
+
+  function automatic void close_segment(int lane);
+    int last;
+    last = seg_end[lane].size() - 1;
+    if (last >= 0 && seg_end[lane][last] < 0)
+      seg_end[lane][last] = cyc;
+  endfunction
+
+  function automatic void close_segments();
+    for (int lane = 0; lane < LANES; lane++)
+      close_segment(lane);
+  endfunction
+
+  // LANE REFERENCE
+  function automatic int output_cycle(int lane, int chain, int index);
+    if (index < 0 || index >= xcyc[lane][chain].size() || xcyc[lane][chain][index] < 0)
+      return -1;
+    return xcyc[lane][chain][index] + latency - 8;
+  endfunction
+
+  function automatic logic [31:0] expected_output(int lane, int chain, int index, setting_t value, logic [31:0] accumulator);
+    int whole;
+    int fraction;
+    int sample;
+    int wi [6];
+    int wq [6];
+    logic [31:0] x;
+    whole = int'(value.delay[15:12]);
+    fraction = int'(value.delay[11:0]);
+    for (int i = 0; i < 6; i++) begin
+      sample = index - whole - i;
+      x = (sample >= 0 && sample < xs[lane][chain].size()) ? xs[lane][chain][sample] : 32'h0;
+      wi[i] = rail_i(x);
+      wq[i] = rail_q(x);
+    end
+    return rotate(pack(farrow_rail(wi[0], wi[1], wi[2], wi[3], wi[4], wi[5], fraction),
+                       farrow_rail(wq[0], wq[1], wq[2], wq[3], wq[4], wq[5], fraction)),
+                  accumulator + {value.phase, 16'h0});
+  endfunction
+
+  // index of the first output from first to stop that differs from the setting, or -1
+  function automatic int first_difference(int lane, int chain, int first, int stop, setting_t value,
+                                          logic [31:0] accumulator, int last_cycle);
+    int cycle;
+    for (int index = first; index < stop; index++) begin
+      cycle = output_cycle(lane, chain, index);
+      if (cycle < 0 || cycle > last_cycle || cycle >= out_data[lane].size())
+        return -1;
+      if (out_data[lane][cycle] != expected_output(lane, chain, index, value, accumulator + 32'(index - first) * value.freq))
+        return index;
+    end
+    return -1;
+  endfunction
+
+  int checked_outputs;
+  int tx_edges;
+  logic [31:0] corr_cycles;
+  int window_outputs;
+  int window_from;
+  int window_to;
+  int lane_errors;
+
+  // Walk one chain through a segment symbol by symbol. At each marker the new active setting is the newest
+  // shadow value that could have been taken, or an older one back to the newest that certainly had landed.
+  // The whole symbol must match that one setting, and the marker must appear where the old delay puts it.
+  // A register write is posted: it may reach the chain some cycles after its APB access has completed.
+  function automatic void walk_chain(int lane, int chain, int start, int stop, int segment_epoch);
+    setting_t active;
+    setting_t candidate;
+    setting_t chosen;
+    setting_t part;
+    logic [31:0] accumulator;
+    int adopted;
+    int required;
+    int first_mark;
+    int mark, next_mark, mark_cycle;
+    int position, stop_index, cycle;
+    int found, difference, chosen_index, count;
+    int candidates [$];
+    active = '0;
+    accumulator = 32'h0;
+    adopted = -1;
+    first_mark = 0;
+    while (first_mark < marks[lane][chain].size() && xcyc[lane][chain][marks[lane][chain][first_mark]] < start)
+      first_mark++;
+    for (int m = first_mark; m < marks[lane][chain].size(); m++) begin
+      mark = marks[lane][chain][m];
+      mark_cycle = xcyc[lane][chain][mark];
+      position = mark + int'(active.delay[15:12]) + 2;
+      cycle = output_cycle(lane, chain, position);
+      if (cycle < 0 || cycle > stop || cycle >= out_data[lane].size())
+        break;
+      next_mark = (m + 1 < marks[lane][chain].size()) ? marks[lane][chain][m + 1] : -1;
+
+      required = -1;
+      for (int h = 0; h < history[lane * 4 + chain].size(); h++)
+        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].latest < mark_cycle - POSTED)
+          required = h;
+      candidates.delete();
+      for (int h = history[lane * 4 + chain].size() - 1; h >= 0 && h >= required && h >= adopted; h--)
+        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].earliest <= mark_cycle + 8)
+          candidates.push_back(h);
+      if (required <= adopted)
+        candidates.push_back(-1);
+
+      found = 0;
+      chosen = active;
+      chosen_index = adopted;
+      difference = -1;
+      foreach (candidates[c]) begin
+        candidate = candidates[c] < 0 ? active : history[lane * 4 + chain][candidates[c]].value;
+        stop_index = next_mark >= 0 ? next_mark + int'(candidate.delay[15:12]) + 2 : position + 100000;
+        difference = first_difference(lane, chain, position, stop_index, candidate, accumulator, stop);
+        if (difference < 0) begin
+          found = 1;
+          chosen = candidate;
+          chosen_index = candidates[c] < 0 ? adopted : candidates[c];
+          break;
+        end
+      end
+      checks++;
+      if (!found) begin
+        candidate = candidates[0] < 0 ? active : history[lane * 4 + chain][candidates[0]].value;
+        stop_index = next_mark >= 0 ? next_mark + int'(candidate.delay[15:12]) + 2 : position + 100000;
+        difference = first_difference(lane, chain, position, stop_index, candidate, accumulator, stop);
+        lane_errors++;
+        if (lane_errors <= 12)
+          fail($sformatf("lane %0d chain %0d symbol at output %0d (cycle %0d, marker input cycle %0d) matches no setting; with delay 0x%h phase 0x%h freq 0x%h output %0d is 0x%h, expected 0x%h",
+                         lane, chain, position, cycle, mark_cycle, candidate.delay, candidate.phase, candidate.freq, difference,
+                         out_data[lane][output_cycle(lane, chain, difference)],
+                         expected_output(lane, chain, difference, candidate,
+                                         accumulator + 32'(difference - position) * candidate.freq)));
+        chosen = candidate;
+        chosen_index = candidates[0] < 0 ? adopted : candidates[0];
+        if (lane_errors <= 12)
+          for (int shift = -4; shift <= 4; shift++)
+            if (shift != 0 && out_data[lane][output_cycle(lane, chain, difference) + shift] ==
+                expected_output(lane, chain, difference, candidate, accumulator + 32'(difference - position) * candidate.freq))
+              $display("  the expected word appears %0d cycles from there (negative is earlier)", shift);
+
+        // a symbol built from parts of two shadow values, so that the walk can go on
+        foreach (candidates[d]) foreach (candidates[p]) foreach (candidates[f]) begin
+          if (found)
+            continue;
+          part = candidates[d] < 0 ? active : history[lane * 4 + chain][candidates[d]].value;
+          candidate.delay = part.delay;
+          part = candidates[p] < 0 ? active : history[lane * 4 + chain][candidates[p]].value;
+          candidate.phase = part.phase;
+          part = candidates[f] < 0 ? active : history[lane * 4 + chain][candidates[f]].value;
+          candidate.freq  = part.freq;
+          stop_index = next_mark >= 0 ? next_mark + int'(candidate.delay[15:12]) + 2 : position + 100000;
+          if (first_difference(lane, chain, position, stop_index, candidate, accumulator, stop) < 0) begin
+            found = 1;
+            chosen = candidate;
+            if (lane_errors <= 12)
+              $display("  that symbol mixes two settings: delay 0x%h, phase 0x%h, frequency 0x%h", candidate.delay,
+                       candidate.phase, candidate.freq);
+          end
+        end
+        if (!found) begin
+          if (lane_errors <= 12)
+            $display("  lane %0d chain %0d not checked further in this segment", lane, chain);
+          break;
+        end
+        if (lane_errors <= 12)
+          for (int h = 0; h < history[lane * 4 + chain].size(); h++)
+            $display("  shadow 0x%h/0x%h/0x%h from cycle %0d, landed by %0d", history[lane * 4 + chain][h].value.delay,
+                     history[lane * 4 + chain][h].value.phase, history[lane * 4 + chain][h].value.freq,
+                     history[lane * 4 + chain][h].earliest, history[lane * 4 + chain][h].latest);
+      end
+
+      stop_index = next_mark >= 0 ? next_mark + int'(chosen.delay[15:12]) + 2 : position + 100000;
+      count = 0;
+      for (int index = position; index < stop_index; index++) begin
+        cycle = output_cycle(lane, chain, index);
+        if (cycle < 0 || cycle > stop || cycle >= out_data[lane].size())
+          break;
+        count++;
+        if (out_slot[lane][cycle] != (index == position)) begin
+          lane_errors++;
+          if (lane_errors <= 12)
+            fail($sformatf("lane %0d chain %0d output %0d (cycle %0d) has slot %0d, expected %0d",
+                           lane, chain, index, cycle, out_slot[lane][cycle], index == position));
+        end
+        if (cycle >= window_from && cycle < window_to)
+          window_outputs++;
+      end
+      checked_outputs += count;
+      accumulator = accumulator + 32'(count) * chosen.freq;
+      active = chosen;
+      adopted = chosen_index;
+    end
+  endfunction
+
+  function automatic void check_lanes();
+    int stop;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int s = 0; s < seg_start[lane].size(); s++) begin
+        stop = seg_end[lane][s] < 0 ? cyc - 2 : seg_end[lane][s];
+        for (int chain = 0; chain < 4; chain++)
+          walk_chain(lane, chain, seg_start[lane][s], stop, seg_epoch[lane][s]);
+      end
+    $display("lane check: %0d outputs compared with the reference, %0d symbols in error", checked_outputs, lane_errors);
+    if (checked_outputs == 0)
+      fail("no lane output was checked");
+  endfunction
+
+  // MEASUREMENTS
+  typedef struct {
+    int          chain;
+    int          code;
+    logic [31:0] status;
+    logic [31:0] delay;
+    logic [31:0] phase;
+    logic [31:0] corr_cycles;
+    logic [31:0] energy;
+    logic [31:0] peak_power;
+    int          start_cycle;
+    int          done_cycle;
+    int          frame_at_start;
+    int          obs_at_start;
+    logic [31:0] status_before;      // MEAS_STATUS when the request was made
+  } measurement_t;
+
+  bit          offset_valid;
+  int          offset_reference;   // observation index minus reference index of the capture that set the offset
+  logic [31:0] ref_energy_min;
+  logic [31:0] peak_min;
+
+  // MEASUREMENT SEQUENCER PROCESS
+  int           meas_request = 0;    // 1 start, 2 wait, 3 analyse, 4 measure, 5 start when free, 6 collect
+  int           meas_request_chain;
+  bit           meas_request_analyse;
+  measurement_t meas_record;
+  bit           meas_request_known = 1'b0;  // start at once, with the status the caller has just read
+  logic [31:0]  meas_request_status;
+
+  task automatic start_measurement(input int chain, output measurement_t m);
+    meas_request_chain = chain;
+    meas_request = 1;
+    wait (meas_request == 0);
+    m = meas_record;
+  endtask
+
+  task automatic start_now(input int chain, input logic [31:0] status, output measurement_t m);
+    meas_request_known = 1'b1;
+    meas_request_status = status;
+    start_measurement(chain, m);
+  endtask
+
+  task automatic wait_measurement(inout measurement_t m);
+    meas_record = m;
+    meas_request = 2;
+    wait (meas_request == 0);
+    m = meas_record;
+  endtask
+
+  task automatic analyse_capture(input measurement_t m);
+    meas_record = m;
+    meas_request = 3;
+    wait (meas_request == 0);
+  endtask
+
+  // switch the coupler and start once the previous capture has ended, during the previous correlation
+  task automatic start_when_free(input int chain, output measurement_t m);
+    meas_request_chain = chain;
+    meas_request = 5;
+    wait (meas_request == 0);
+    m = meas_record;
+  endtask
+
+  task automatic wait_capture_free();
+    meas_request = 7;
+    wait (meas_request == 0);
+  endtask
+
+  // result of a started measurement, found by its chain in MEAS_STATUS
+  task automatic collect(inout measurement_t m, input bit analyse);
+    meas_record = m;
+    meas_request_analyse = analyse;
+    meas_request = 6;
+    wait (meas_request == 0);
+    m = meas_record;
+  endtask
+
+  task automatic measure(input int chain, input bit analyse, output measurement_t m);
+    meas_request_chain = chain;
+    meas_request_analyse = analyse;
+    meas_request = 4;
+    wait (meas_request == 0);
+    m = meas_record;
+  endtask
+
+  initial begin : measurement_sequencer
+    forever begin
+      wait (meas_request != 0);
+      case (meas_request)
+        1: begin
+          start_body(meas_request_chain, meas_record);
+        end
+        2: begin
+          wait_body(meas_record);
+        end
+        3: begin
+          analyse_body(meas_record);
+        end
+        5, 7: begin
+          logic [31:0] status;
+          do
+            reg_read(A_MEAS_STATUS, status);
+          while (status[0]);
+          if (meas_request == 5) begin
+            coupler_chain = meas_request_chain;
+            start_body(meas_request_chain, meas_record);
+          end
+        end
+        6: begin
+          collect_body(meas_record, meas_request_analyse);
+        end
+        default: begin
+          measure_body(meas_request_chain, meas_request_analyse, meas_record);
+        end
+      endcase
+      meas_request = 0;
+    end
+  end
+
+  task automatic start_body(input int chain, output measurement_t m);
+    if (meas_request_known)
+      m.status_before = meas_request_status;
+    else
+      reg_read(A_MEAS_STATUS, m.status_before);
+    meas_request_known = 1'b0;
+    m.chain = chain;
+    m.start_cycle = cyc;
+    m.frame_at_start = gen_frame[chain / 4];
+    m.obs_at_start = obs_count;
+    reg_write(A_MEAS_START, chain);
+  endtask
+
+  task automatic wait_body(inout measurement_t m);
+    int polls;
+    polls = 0;
+    do begin
+      #(300.0);
+      reg_read(A_MEAS_STATUS, m.status);
+      polls++;
+    end while (m.status[1:0] != 2'b00 && polls < 200);
+    if (m.status[1:0] != 2'b00)
+      fail($sformatf("measurement of chain %0d did not finish", m.chain));
+    m.done_cycle = cyc;
+    m.code = int'(m.status[11:8]);
+    reg_read(A_MEAS_DELAY, m.delay);
+    reg_read(A_MEAS_PHASE, m.phase);
+    reg_read(A_CORR_CYCLES, m.corr_cycles);
+    reg_read(A_REF_ENERGY, m.energy);
+    reg_read(A_PEAK_POWER, m.peak_power);
+  endtask
+
+  // A result is recognised by its chain. That is safe once MEAS_STATUS has named another chain since the request.
+  int seen_chain = -1;
+  int seen_cycle = 0;
+
+  task automatic collect_body(inout measurement_t m, input bit analyse);
+    int polls;
+    polls = 0;
+    if (int'(m.status_before[20:16]) == m.chain && !(seen_cycle > m.start_cycle && seen_chain != m.chain))
+      fail($sformatf("chain %0d collected after a request that followed its own result; the bench must reorder", m.chain));
+    do begin
+      #(300.0);
+      reg_read(A_MEAS_STATUS, m.status);
+      polls++;
+    end while (!(int'(m.status[20:16]) == m.chain && m.status[11:8] != 4'h0) && polls < 200);
+    if (polls >= 200)
+      fail($sformatf("no result for chain %0d", m.chain));
+    seen_chain = m.chain;
+    seen_cycle = cyc;
+    m.done_cycle = cyc;
+    m.code = int'(m.status[11:8]);
+    reg_read(A_MEAS_DELAY, m.delay);
+    reg_read(A_MEAS_PHASE, m.phase);
+    reg_read(A_CORR_CYCLES, m.corr_cycles);
+    reg_read(A_REF_ENERGY, m.energy);
+    reg_read(A_PEAK_POWER, m.peak_power);
+    if (analyse && (m.code == C_SENT || m.code == C_OFFSET_SET || (m.code >= C_REF_INVALID && m.code <= C_RANGE)))
+      analyse_body(m);
+    else if (m.code == C_OFFSET_SET)
+      offset_valid = 1'b1;
+    $display("measured chain %0d: code %0d delay 0x%05h phase 0x%04h correlation %0d cycles", m.chain, m.code,
+             m.delay[19:0], m.phase[15:0], m.corr_cycles);
+  endtask
+
+  // Run one measurement. With analyse set, read the chain's lags back, find the capture window that gives
+  // them, and check the code, energy, peak, delay and phase against the interface arithmetic.
+  task automatic measure_body(input int chain, input bit analyse, output measurement_t m);
+    start_body(chain, m);
+    wait_body(m);
+    if (m.code != C_REFUSED_PENDING && m.code != C_REFUSED_INVALID && m.code != C_REFUSED_BUSY && m.code != C_ABANDONED)
+      expect_equal($sformatf("last chain in MEAS_STATUS after measuring chain %0d", chain), m.status[20:16], chain);
+    if (analyse && (m.code == C_SENT || m.code == C_OFFSET_SET || (m.code >= C_REF_INVALID && m.code <= C_RANGE)))
+      analyse_body(m);
+    else if (m.code == C_OFFSET_SET)
+      offset_valid = 1'b1;
+    $display("measured chain %0d: code %0d delay 0x%05h phase 0x%04h correlation %0d cycles", chain, m.code,
+             m.delay[19:0], m.phase[15:0], m.corr_cycles);
+  endtask
+
+  function automatic longint lag_sum(int lane, int chain, int ref_start, int obs_start, int lag, bit imag);
+    longint sum;
+    longint oi, oq, ri, rq;
+    logic [31:0] o, r;
+    sum = 0;
+    for (int n = 0; n < PRODUCTS; n++) begin
+      o = obs_hist[obs_start + n + lag];
+      r = xs[lane][chain][ref_start + n];
+      oi = rail_i(o);
+      oq = rail_q(o);
+      ri = rail_i(r);
+      rq = rail_q(r);
+      sum += imag ? (oq * ri - oi * rq) : (oi * ri + oq * rq);
+    end
+    return sum >>> 10;
+  endfunction
+
+  task automatic analyse_body(input measurement_t m);
+    int lane, chain;
+    longint re [16];
+    longint im [16];
+    logic [31:0] word;
+    int ref_start, obs_start, base;
+    int matched;
+    bit lags_match;
+    longint energy;
+    bit all_valid, clipped;
+    peak_t peak;
+    int stamp, expected_code;
+    logic [19:0] expected_delay;
+    logic [15:0] expected_phase;
+    lane = m.chain / 4;
+    chain = m.chain % 4;
+    for (int k = 0; k < 16; k++) begin
+      reg_read(lag_addr(m.chain, k, 0), word);
+      re[k] = longint'(signed'(word));
+      reg_read(lag_addr(m.chain, k, 1), word);
+      im[k] = longint'(signed'(word));
+    end
+    peak = find_peak(re, im, peak_min);
+
+    // capture window: reference start near the request, observation start from the coupler model. Windows
+    // whose energy matches REF_ENERGY are tried first, since with no signal at the coupler every window gives
+    // the same lags.
+    matched = 0;
+    ref_start = 0;
+    obs_start = 0;
+    for (int pass = 0; pass < 2 && matched == 0; pass++)
+      for (int candidate = m.frame_at_start - 2; candidate < m.frame_at_start + 160 && matched == 0; candidate++) begin
+        if (candidate < 0 || candidate + CAPTURE > xs[lane][chain].size())
+          continue;
+        energy = 0;
+        for (int n = 0; n < CAPTURE; n++)
+          energy += longint'(rail_i(xs[lane][chain][candidate + n])) * rail_i(xs[lane][chain][candidate + n]) +
+                    longint'(rail_q(xs[lane][chain][candidate + n])) * rail_q(xs[lane][chain][candidate + n]);
+        if (pass == 0 && (energy >> 10) != longint'(m.energy))
+          continue;
+        base = candidate + coupler_k + path_int[m.chain] + 2 - peak.peak;
+        for (int shift = -6; shift <= 22 && matched == 0; shift++) begin
+          if (base + shift < 0 || base + shift + CAPTURE > obs_hist.size())
+            continue;
+          if (lag_sum(lane, chain, candidate, base + shift, peak.peak, 0) != re[peak.peak] ||
+              lag_sum(lane, chain, candidate, base + shift, peak.peak, 1) != im[peak.peak])
+            continue;
+          lags_match = 1;
+          for (int k = 0; k < 16 && lags_match; k++)
+            lags_match = lag_sum(lane, chain, candidate, base + shift, k, 0) == re[k] &&
+                         lag_sum(lane, chain, candidate, base + shift, k, 1) == im[k];
+          if (lags_match) begin
+            ref_start = candidate;
+            obs_start = base + shift;
+            matched = 1;
+          end
+        end
+      end
+    checks++;
+    if (matched == 0) begin
+      fail($sformatf("lags of chain %0d in the lag store match no 1,024-sample capture window near the request (R[%0d] = %0d, %0d; R[0] = %0d, %0d)",
+                     m.chain, peak.peak, re[peak.peak], im[peak.peak], re[0], im[0]));
+      return;
+    end
+
+    all_valid = 1;
+    energy = 0;
+    for (int n = 0; n < CAPTURE; n++) begin
+      all_valid &= xvalid[lane][chain][ref_start + n];
+      energy += longint'(rail_i(xs[lane][chain][ref_start + n])) * rail_i(xs[lane][chain][ref_start + n]) +
+                longint'(rail_q(xs[lane][chain][ref_start + n])) * rail_q(xs[lane][chain][ref_start + n]);
+    end
+    clipped = 0;
+    for (int n = 0; n < CAPTURE; n++) begin
+      word = obs_hist[obs_start + n];
+      clipped |= word[15:0] == 16'h7FFF || word[15:0] == 16'h8000 || word[31:16] == 16'h7FFF || word[31:16] == 16'h8000;
+    end
+    stamp = int'(16'(obs_start - ref_start - offset_reference));
+    stamp = stamp >= 32768 ? stamp - 65536 : stamp;
+
+    if (!all_valid)
+      expected_code = C_REF_INVALID;
+    else if ((energy >> 10) < longint'(ref_energy_min))
+      expected_code = C_REF_ENERGY;
+    else if (peak.below_min)
+      expected_code = C_PEAK;
+    else if (clipped)
+      expected_code = C_CLIP;
+    else if (peak.at_edge)
+      expected_code = C_EDGE;
+    else if (peak.flat)
+      expected_code = C_DENOM;
+    else if (!offset_valid)
+      expected_code = C_OFFSET_SET;
+    else if (peak.peak + stamp < -120 || peak.peak + stamp > 120)
+      expected_code = C_RANGE;
+    else
+      expected_code = C_SENT;
+
+    expect_equal($sformatf("code of the measurement of chain %0d", m.chain), m.code, expected_code);
+    if (expected_code >= C_REF_ENERGY || expected_code <= C_OFFSET_SET)
+      expect_equal($sformatf("REF_ENERGY of chain %0d", m.chain), m.energy, energy >> 10);
+    if (expected_code >= C_PEAK || expected_code <= C_OFFSET_SET)
+      expect_equal($sformatf("PEAK_POWER of chain %0d", m.chain), m.peak_power, peak.peak_power >> 32);
+    if (expected_code == C_SENT) begin
+      expected_delay = 20'(((peak.peak + stamp) << 12) + peak.fraction);
+      expected_phase = cordic_phase(re[peak.peak], im[peak.peak]);
+      expect_equal($sformatf("MEAS_DELAY of chain %0d", m.chain), m.delay[19:0], expected_delay);
+      expect_equal($sformatf("MEAS_PHASE of chain %0d", m.chain), m.phase[15:0], expected_phase);
+    end
+    if (m.code == C_OFFSET_SET) begin
+      offset_valid = 1'b1;
+      offset_reference = obs_start - ref_start;
+    end
+    last_peak = peak.peak;
+  endtask
+
+  int last_peak;
+
+  // First measurement after a reset: it only sets the common offset. The coupler frames are then moved once so
+  // that later measured delays read as path plus programmed delay.
+  task automatic set_offset(input int chain, input bit move_frames);
+    measurement_t m;
+    int moved;
+    coupler_chain = chain;
+    wait_cycles(200);
+    measure(chain, 1, m);
+    expect_equal($sformatf("code of the first measurement after reset, chain %0d", chain), m.code, C_OFFSET_SET);
+    expect_reg(A_MEAS_STATUS, 32'h4, 32'h4, "offset valid in MEAS_STATUS");
+    if (move_frames) begin
+      moved = last_peak - path_int[chain] - int'(shadow[chain].delay[15:12]);
+      if (moved > MARGIN - 1)
+        moved = MARGIN - 1;
+      coupler_k = coupler_k - moved;
+      $display("coupler frames moved by %0d so that measured delays read as path plus setting", moved);
+    end
+  endtask
+
+  task automatic expect_code(input measurement_t m, input int code, input string what);
+    expect_equal($sformatf("%s: code", what), m.code, code);
+  endtask
+
+  function automatic real delay_real(logic [19:0] value);
+    return real'(int'(signed'(value))) / 4096.0;
+  endfunction
+
+  // expected shadow after a result, from the interface's loop equations
+  function automatic setting_t loop_update(int chain, setting_t active, setting_t previous, logic [19:0] measured_delay,
+                                           logic [15:0] measured_phase);
+    setting_t result;
+    longint error_delay, next_delay;
+    int error_phase;
+    logic [15:0] difference;
+    int delay_shift, phase_shift, freq_shift;
+    delay_shift = int'(loop_reg[chain][3:0]);
+    phase_shift = int'(loop_reg[chain][7:4]);
+    freq_shift  = int'(loop_reg[chain][11:8]);
+    result = previous;
+    error_delay = longint'(signed'(measured_delay)) - longint'(signed'(set_delay[chain]));
+    difference = measured_phase - set_phase[chain];
+    error_phase = int'(signed'(difference));
+    if (loop_reg[chain][12]) begin
+      next_delay = longint'(active.delay) - (error_delay >>> delay_shift);
+      result.delay = next_delay < 0 ? 16'h0 : next_delay > 'hFFFF ? 16'hFFFF : 16'(next_delay);
+    end
+    if (loop_reg[chain][13])
+      result.phase = 16'(int'(active.phase) - (error_phase >>> phase_shift));
+    if (loop_reg[chain][14])
+      result.freq = active.freq - 32'((longint'(error_phase) <<< 8) >>> freq_shift);
+    return result;
+  endfunction
+
+  // Measure a chain whose loop is on, and check the loop's update of the shadow copy.
+  task automatic loop_step(input int chain, input bit analyse, output measurement_t m, output setting_t updated);
+    logic [31:0] active_word, active_freq, loop_before, loop_after;
+    setting_t active;
+    setting_t previous;
+    setting_t expected;
+    coupler_chain = chain;
+    reg_read(chain_addr(chain, R_ACTIVE), active_word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), active_freq);
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    active = {active_word[15:0], active_word[31:16], active_freq};
+    previous = shadow[chain];
+    measure(chain, analyse, m);
+    read_shadow(chain, m.start_cycle);
+    updated = shadow[chain];
+    reg_read(chain_addr(chain, R_LOOP), loop_after);
+    if (m.code == C_SENT) begin
+      expected = loop_update(chain, active, previous, m.delay[19:0], m.phase[15:0]);
+      expect_equal($sformatf("shadow delay of chain %0d after a result", chain), updated.delay, expected.delay);
+      expect_equal($sformatf("shadow phase of chain %0d after a result", chain), updated.phase, expected.phase);
+      expect_equal($sformatf("shadow frequency of chain %0d after a result", chain), updated.freq, expected.freq);
+      expect_equal($sformatf("update count of chain %0d", chain), loop_after[31:24], 8'(loop_before[31:24] + 1));
+      expect_equal($sformatf("LOOP.dropped of chain %0d after an applied result", chain), loop_after[18], 0);
+    end
+  endtask
+
+  // Loop steps on several chains, each capture started during the previous correlation.
+  task automatic loop_steps(input int chains [$]);
+    measurement_t started [$];
+    measurement_t m;
+    setting_t active [$];
+    setting_t previous [$];
+    setting_t expected;
+    logic [31:0] loop_before [$];
+    logic [31:0] word, freq;
+    foreach (chains[c]) begin
+      reg_read(chain_addr(chains[c], R_ACTIVE), word);
+      reg_read(chain_addr(chains[c], R_ACTIVE_FREQ), freq);
+      active.push_back({word[15:0], word[31:16], freq});
+      previous.push_back(shadow[chains[c]]);
+      reg_read(chain_addr(chains[c], R_LOOP), word);
+      loop_before.push_back(word);
+    end
+    foreach (chains[c]) begin
+      start_when_free(chains[c], m);
+      started.push_back(m);
+      if (c > 0) begin
+        m = started[c - 1];
+        collect(m, 0);
+        started[c - 1] = m;
+      end
+    end
+    m = started[started.size() - 1];
+    collect(m, 0);
+    started[started.size() - 1] = m;
+    foreach (chains[c]) begin
+      m = started[c];
+      expect_code(m, C_SENT, $sformatf("loop step on chain %0d", chains[c]));
+      read_shadow(chains[c], m.start_cycle);
+      reg_read(chain_addr(chains[c], R_LOOP), word);
+      if (m.code == C_SENT) begin
+        expected = loop_update(chains[c], active[c], previous[c], m.delay[19:0], m.phase[15:0]);
+        expect_equal($sformatf("shadow of chain %0d after a result", chains[c]), shadow[chains[c]], expected);
+        expect_equal($sformatf("update count of chain %0d", chains[c]), word[31:24], 8'(loop_before[c][31:24] + 1));
+      end
+      last_steps[c] = m;
+    end
+  endtask
+
+  measurement_t last_steps [4];
+
+  // TRAINING CHECK
+  // From the first training word on chain 0, the other slots carry consecutive PRBS-15 words, and the words
+  // sent before it (at most three) are the first of the sequence from the all-ones state.
+  function automatic void check_training(int lane, int from, int to);
+    logic [14:0] state;
+    logic [31:0] sequence_words [$];
+    int chain, first, start, seen, index;
+    state = 15'h7FFF;
+    for (int k = 0; k < 4000; k++)
+      sequence_words.push_back(prbs_word(state));
+    first = -1;
+    for (int cycle = from; cycle < to && first < 0; cycle++)
+      if (int'(rec_chain[lane][cycle - latency + 8]) == 0 && out_data[lane][cycle] == 32'h8000_7FFF && out_slot[lane][cycle])
+        first = cycle;
+    checks++;
+    if (first < 0) begin
+      fail($sformatf("lane %0d sent no training word", lane));
+      return;
+    end
+    start = -1;
+    for (int back = 0; back <= 3 && start < 0; back++) begin
+      index = 0;
+      start = first - back;
+      for (int cycle = first - back; cycle < first; cycle++)
+        if (out_data[lane][cycle] != sequence_words[index++])
+          start = -1;
+      if (start >= 0 && int'(rec_chain[lane][first + 1 - latency + 8]) == 1 && out_data[lane][first + 1] != sequence_words[index])
+        start = -1;
+    end
+    if (start < 0) begin
+      fail($sformatf("lane %0d training does not start with the PRBS-15 sequence from all ones", lane));
+      return;
+    end
+    index = 0;
+    seen = 0;
+    for (int cycle = start; cycle < to && cycle < out_data[lane].size() && index < 4000; cycle++) begin
+      chain = int'(rec_chain[lane][cycle - latency + 8]);
+      if (chain == 0 && cycle >= first) begin
+        if (out_data[lane][cycle] != 32'h8000_7FFF || !out_slot[lane][cycle]) begin
+          fail($sformatf("lane %0d chain 0 slot carries 0x%h slot %0d in training", lane, out_data[lane][cycle], out_slot[lane][cycle]));
+          return;
+        end
+      end else if (chain != 0) begin
+        if (out_data[lane][cycle] != sequence_words[index] || out_slot[lane][cycle]) begin
+          fail($sformatf("lane %0d training word %0d is 0x%h slot %0d, expected 0x%h", lane, index, out_data[lane][cycle],
+                         out_slot[lane][cycle], sequence_words[index]));
+          return;
+        end
+        index++;
+        seen++;
+      end
+    end
+    if (seen < 30)
+      fail($sformatf("lane %0d sent %0d training words, too few to check", lane, seen));
+    else
+      $display("lane %0d training: word on chain 0 and %0d PRBS-15 words as expected", lane, seen);
+  endfunction
+
+  // TESTS
+
+  // Sustained traffic on all lanes, with settings on every chain and loop measurements through the coupler.
+  task automatic test_workload();
+    setting_t value;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      value.delay = 16'((chain % 5) * 16'h1000 + chain * 16'h0123);
+      value.phase = 16'(chain * 16'h0731);
+      value.freq  = (chain % 3 == 0) ? 32'(chain * 32'h0001_3579) : 32'h0;
+      write_setting(chain, R_DELAY, {16'h0, value.delay});
+      write_setting(chain, R_PHASE, {16'h0, value.phase});
+      if (value.freq != 0)
+        write_setting(chain, R_FREQ, value.freq);
+    end
+    window_from = cyc + 400;
+    window_to = window_from + 8192;
+
+    set_offset(9, 1);
+    write_set_points(13, 20'h07000, 16'h0400);
+    write_loop(13, 1, 1, 6, 1, 1, 1);
+    write_set_points(22, 20'h08800, 16'hF000);
+    write_loop(22, 0, 1, 0, 1, 1, 0);
+    write_set_points(27, 20'h06800, 16'h2000);
+    write_loop(27, 2, 0, 0, 1, 1, 0);
+    loop_steps('{13, 22, 27});
+    reg_read(A_CORR_CYCLES, corr_cycles);
+    wait_cycles(600);
+    tx_edges = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int cycle = window_from; cycle < window_to; cycle++)
+        tx_edges += out_clk[lane][cycle] != out_clk[lane][cycle - 1];
+  endtask
+
+  // Farrow impulse and step responses on the four chains of lane 0 at mu = 0, 0.25, 0.5 and 0.999.
+  task automatic test_farrow();
+    setting_t value;
+    int mus [4];
+    int cycle, base, start;
+    real moment, total, level, crossing [4];
+    int response [4][8];
+    mus = '{0, 1024, 2048, 4092};
+    gen_mode[0] = MODE_PULSE;
+    for (int chain = 0; chain < 4; chain++) begin
+      value = '0;
+      value.delay = 16'(mus[chain]);
+      write_all(chain, value);
+    end
+    wait_cycles(SYMBOL * 4 * 3);
+    start = cyc - SYMBOL * 4;
+    for (int chain = 0; chain < 4; chain++) begin
+      // impulse at symbol position 16, centre output at 18 for mu = 0
+      base = -1;
+      for (int m = marks[0][chain].size() - 1; m >= 0 && base < 0; m--)
+        if (xcyc[0][chain][marks[0][chain][m]] < start)
+          base = marks[0][chain][m];
+      moment = 0.0;
+      total = 0.0;
+      for (int k = 0; k < 8; k++) begin
+        cycle = output_cycle(0, chain, base + 16 + k);
+        response[chain][k] = rail_i(out_data[0][cycle]);
+        moment += real'(k) * real'(response[chain][k]);
+        total += real'(response[chain][k]);
+      end
+      $display("mu 0x%03h impulse response (I): %0d %0d %0d %0d %0d %0d %0d %0d, centre of mass %0.3f samples", mus[chain],
+               response[chain][0], response[chain][1], response[chain][2], response[chain][3], response[chain][4],
+               response[chain][5], response[chain][6], response[chain][7], moment / total);
+      checks++;
+      if (chain == 0) begin
+        for (int k = 0; k < 8; k++)
+          if (response[0][k] != (k == 2 ? 12000 : 0))
+            fail($sformatf("mu = 0 does not return exactly the centre sample: output %0d is %0d", k, response[0][k]));
+      end else if (moment / total - 2.0 - real'(mus[chain]) / 4096.0 > 0.08 || moment / total - 2.0 - real'(mus[chain]) / 4096.0 < -0.08) begin
+        fail($sformatf("impulse response at mu 0x%03h is centred at %0.3f samples, expected %0.3f", mus[chain], moment / total,
+                       2.0 + real'(mus[chain]) / 4096.0));
+      end
+      // step of 8000 from position 36: its half-level crossing moves with the fraction
+      crossing[chain] = -1.0;
+      for (int k = 34; k < 46 && crossing[chain] < 0.0; k++) begin
+        level = real'(rail_i(out_data[0][output_cycle(0, chain, base + k)]));
+        if (level >= 4000.0) begin
+          total = real'(rail_i(out_data[0][output_cycle(0, chain, base + k - 1)]));
+          crossing[chain] = real'(k - 1) + (4000.0 - total) / (level - total) - 36.0;
+        end
+      end
+      $display("mu 0x%03h step reaches half level %0.3f samples after the input step", mus[chain], crossing[chain]);
+    end
+    checks++;
+    if (!(crossing[1] > crossing[0] + 0.1 && crossing[2] > crossing[1] + 0.1 && crossing[3] > crossing[2] + 0.1))
+      fail("a fractional step of the delay is not seen as a delay of the step response");
+  endtask
+
+  // Marker rule: snapshot at markers, integer delay up and down, repeated results before a marker.
+  task automatic test_marker();
+    setting_t value;
+    setting_t expected;
+    measurement_t m;
+    logic [31:0] loop_word, active_word;
+    int count_before, marker_cycles [$];
+
+    // delay 3 to 5 and back on chain 4, between markers
+    value = '0;
+    value.delay = 16'h3000;
+    write_all(4, value);
+    wait_marker_out(4);
+    marker_cycles.push_back(cyc);
+    write_setting(4, R_DELAY, 32'h5000);
+    wait_marker_out(4);
+    write_setting(4, R_DELAY, 32'h3000);
+    wait_marker_out(4);
+    marker_cycles.push_back(cyc);
+    begin
+      int previous;
+      string spacing;
+      previous = -1;
+      spacing = "";
+      for (int cycle = marker_cycles[0]; cycle < marker_cycles[1]; cycle++)
+        if (out_slot[1][cycle] && int'(rec_chain[1][cycle - latency + 8]) == 0) begin
+          if (previous >= 0)
+            spacing = {spacing, $sformatf(" %0d", (cycle - previous) / 4)};
+          previous = cycle;
+        end
+      $display("chain 4 marker spacing at the pins across delay 3 to 5 to 3 (outputs):%s", spacing);
+    end
+
+    // whole settings written at times swept across the passage of chain 8's marker through the lane
+    for (int step = 0; step < 12; step++) begin
+      int runs;
+      runs = run_start[2].size();
+      while (run_start[2].size() == runs)
+        @(posedge clk);
+      #(110.0 + 3.7 * real'(step));
+      value.delay = (step % 2 == 0) ? 16'h2FFF : 16'h3001;
+      value.phase = 16'(step * 16'h0931);
+      value.freq  = 32'(step * 32'h0002_0001);
+      write_setting(8, R_DELAY, {16'h0, value.delay});
+      write_setting(8, R_PHASE, {16'h0, value.phase});
+      write_setting(8, R_FREQ, value.freq);
+    end
+    wait_cycles(SYMBOL * 8);
+
+    // two results before a marker leave one update
+    set_offset(12, 1);
+    gen_markers[3] = 1'b0;
+    wait_cycles(SYMBOL * 4 + 100);
+    coupler_chain = 13;
+    write_set_points(13, 20'h08000, 16'h0);
+    write_loop(13, 1, 0, 0, 1, 0, 0);
+    reg_read(chain_addr(13, R_LOOP), loop_word);
+    count_before = int'(loop_word[31:24]);
+    start_measurement(13, m);
+    do
+      reg_read(A_MEAS_STATUS, m.status);
+    while (m.status[0]);
+    measure(13, 1, m);
+    expect_code(m, C_SENT, "second of two measurements before a marker");
+    expected = loop_update(13, '0, shadow[13], m.delay[19:0], m.phase[15:0]);
+    read_shadow(13, m.start_cycle - 9000);
+    reg_read(chain_addr(13, R_LOOP), loop_word);
+    expect_equal("update count after two results", loop_word[31:24], 8'(count_before + 2));
+    expect_equal("pending flag before the marker", loop_word[16], 1);
+    expect_equal("shadow delay after two results (one update, not their sum)", shadow[13].delay, expected.delay);
+    reg_read(chain_addr(13, R_ACTIVE), active_word);
+    expect_equal("active delay before the marker", active_word[15:0], 16'h0);
+    gen_markers[3] = 1'b1;
+    wait_marker_out(13);
+    reg_read(chain_addr(13, R_LOOP), loop_word);
+    expect_equal("pending flag after the marker", loop_word[16], 0);
+    reg_read(chain_addr(13, R_ACTIVE), active_word);
+    expect_equal("active delay after the marker", active_word[15:0], shadow[13].delay);
+  endtask
+
+  // Core reset released at each phase of the interleave, realignment, training.
+  task automatic test_align();
+    setting_t value;
+    int train_from;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int chain = 0; chain < 8; chain++) begin
+        value.delay = 16'(chain % 4 * 16'h1400);
+        value.phase = 16'(chain * 16'h2000 + phase * 16'h0111);
+        value.freq  = 32'h0;
+        write_setting(chain * 3, R_DELAY, {16'h0, value.delay});
+        write_setting(chain * 3, R_PHASE, {16'h0, value.phase});
+      end
+      wait_cycles(SYMBOL * 4 * 2);
+      expect_reg(lane_addr(phase, R_LANE_STATUS), 32'h0000_FF01, 32'h1, $sformatf("LANE_STATUS of lane %0d after alignment", phase));
+      @(posedge clk);
+      assert_core_reset();
+      wait_cycles(30);
+      release_core(phase);
+      $display("core reset released with chain %0d at lane 0's input", phase);
+      wait_aligned();
+    end
+    for (int chain = 0; chain < CHAINS; chain += 3) begin
+      value.delay = 16'(chain % 4 * 16'h1400 + 16'h0800);
+      value.phase = 16'(chain * 16'h0800);
+      value.freq  = 32'(chain * 32'h0000_1000);
+      write_all(chain, value);
+    end
+    wait_cycles(SYMBOL * 4 * 2);
+
+    // shift lane 3's interleave by two chains, so that its next marker run starts on its chain 2
+    close_segment(3);
+    clk_phase_on[3] = 1'b0;
+    do
+      @(negedge clk);
+    while (gen_chain[3] != 2);
+    gen_skip[3] = 1'b1;
+    wait_cycles(SYMBOL * 4 * 2);
+    expect_reg(lane_addr(3, R_LANE_STATUS), 32'h0000_FF01, 32'h0000_0101, "LANE_STATUS of lane 3 after a misaligned run");
+
+    // training on lane 1 and on the realigned lane 3
+    close_segment(1);
+    train_from = cyc;
+    reg_write(lane_addr(1, R_LANE_CTRL), 32'h1);
+    reg_write(lane_addr(3, R_LANE_CTRL), 32'h1);
+    wait_cycles(1200);
+    for (int lane = 1; lane <= 3; lane += 2)
+      check_training(lane, train_from, cyc);
+  endtask
+
+  // Core reset alone in mid-traffic and mid-capture.
+  task automatic test_core_reset();
+    setting_t value;
+    measurement_t m;
+    logic [31:0] data;
+    bit error, first_error;
+    int waited;
+    for (int chain = 0; chain < CHAINS; chain += 3) begin
+      value.delay = 16'(16'h2400 + chain * 16'h0040);
+      value.phase = 16'(chain * 16'h0321);
+      value.freq  = 32'h0;
+      write_all(chain, value);
+    end
+    wait_cycles(SYMBOL * 4 * 2);
+
+    // a capture in progress when the core reset comes
+    coupler_chain = 6;
+    start_measurement(6, m);
+    #(800.0);
+    @(posedge clk);
+    assert_core_reset();
+    wait_cycles(40);
+    apb_access(1'b1, chain_addr(3, R_DELAY), 32'h0000_7000, data, error, waited);
+    expect_equal("slverr of a write in core reset", error, 1);
+    expect_equal("access cycles of a write in core reset", waited, 1);
+    apb_access(1'b0, A_MEAS_STATUS, 32'h0, data, error, waited);
+    expect_equal("slverr of a read in core reset", error, 1);
+    expect_equal("access cycles of a read in core reset", waited, 1);
+    apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+    expect_equal("slverr of BLOCK_STATUS in core reset", error, 0);
+    expect_equal("BLOCK_STATUS in core reset", data[1:0], 2'b10);
+    wait_cycles(200);
+
+    // an access at the first APB edge after the release is either refused whole or served
+    release_core(1);
+    apb_access(1'b1, chain_addr(3, R_SET_PHASE), 32'h0000_1234, data, first_error, waited);
+    $display("write at the first APB edge after the core reset: slverr %0d after %0d access cycles", first_error, waited);
+    do
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+    while (!data[0]);
+
+    // the first access once the port reports the core out of reset
+    apb_access(1'b1, chain_addr(3, R_SET_DELAY), 32'h0000_2000, data, error, waited);
+    expect_equal("slverr of the first write after the core reset", error, 0);
+    reg_read(chain_addr(3, R_SET_PHASE), data);
+    expect_equal("SET_PHASE of chain 3 after the write at the release", data, first_error ? 32'h0 : 32'h1234);
+    reg_read(chain_addr(3, R_SET_DELAY), data);
+    expect_equal("SET_DELAY of chain 3 after the first write after reset", data, 32'h2000);
+    reg_read(chain_addr(3, R_DELAY), data);
+    expect_equal("DELAY of chain 3 (cleared by the reset; the write in reset had no effect)", data, 32'h0);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("MEAS_STATUS after the core reset (capture abandoned, offset invalid)", data & 32'h7, 32'h0);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, 32'h0, "COUNT_SENT after the core reset");
+    expect_reg(A_OBS_OFFSET, 32'hFFFF, 32'h0, "OBS_OFFSET after the core reset");
+    wait_aligned();
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+
+    // measurements work again and the offset is set anew
+    set_offset(5, 1);
+  endtask
+
+  // Observation reset alone in mid-capture.
+  task automatic test_obs_reset();
+    measurement_t m;
+    measurement_t first;
+    measurement_t second;
+    measurement_t third;
+    logic [31:0] sent_before, data;
+    bit error;
+    int waited, offset_lag, expected;
+    path_int[19] = PATH_DELAY + 3;
+    set_offset(17, 1);
+    start_when_free(18, first);
+    start_when_free(19, second);
+    collect(first, 0);
+    expect_code(first, C_SENT, "chain 18 before the observation reset");
+    collect(second, 0);
+    expect_code(second, C_SENT, "chain 19 before the observation reset");
+    reg_read(A_COUNT_SENT, sent_before);
+
+    // the fourth capture is cut
+    coupler_chain = 18;
+    start_measurement(18, m);
+    #(1200.0);
+    #(0.37);
+    obs_rst_n = 1'b0;
+    offset_valid = 1'b0;
+    #(250.0);
+    apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+    expect_equal("BLOCK_STATUS in observation reset", data[1:0], 2'b01);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("code of the capture cut by the observation reset", data[11:8], C_ABANDONED);
+    expect_equal("busy flags after the observation reset", data[1:0], 2'b00);
+    expect_equal("offset valid after the observation reset", data[2], 0);
+
+    // a measurement requested at the first APB edge after the reset ends, on a chain with the same path as 18
+    coupler_chain = 17;
+    @(negedge pclk);
+    obs_rst_n = 1'b1;
+    start_now(17, data, m);
+    start_when_free(19, third);
+    collect(m, 1);
+    expect_code(m, C_OFFSET_SET, "first measurement after the observation reset");
+    offset_lag = last_peak;
+    reg_read(A_COUNT_SENT, data);
+    expect_equal("COUNT_SENT after the abandoned capture (no stale done)", data, sent_before);
+    m = third;
+    collect(m, 1);
+    expect_code(m, C_SENT, "chain 19 after the observation reset");
+    expected = (offset_lag << 12) + int'(signed'(second.delay[19:0])) - int'(signed'(first.delay[19:0]));
+    checks++;
+    if (int'(signed'(m.delay[19:0])) - expected > 40 || expected - int'(signed'(m.delay[19:0])) > 40)
+      fail($sformatf("chain 19 reads 0x%05h after the observation reset, expected about 0x%05h from the new offset", m.delay[19:0],
+                     20'(expected)));
+  endtask
+
+  // APB reset alone in the middle of an access; lanes, loop and sequencer run on.
+  task automatic test_apb_reset();
+    measurement_t m;
+    setting_t value;
+    logic [31:0] data, loop_word;
+    bit error;
+    int waited;
+    for (int chain = 0; chain < CHAINS; chain += 3) begin
+      value.delay = 16'(16'h1800 + chain * 16'h0100);
+      value.phase = 16'(chain * 16'h0555);
+      value.freq  = 32'h0;
+      write_all(chain, value);
+    end
+    set_offset(1, 1);
+    write_set_points(2, 20'h08000, 16'h0);
+    write_loop(2, 0, 0, 0, 1, 1, 0);
+    reg_read(chain_addr(2, R_LOOP), loop_word);
+
+    // a measurement with the loop on runs while the APB side is in reset
+    coupler_chain = 2;
+    start_measurement(2, m);
+
+    // a write cut just after its setup edge
+    @(posedge pclk);
+    apb_sel <= 1'b1;
+    apb_write <= 1'b1;
+    apb_addr <= chain_addr(9, R_PHASE);
+    apb_wdata <= 32'h0000_ABCD;
+    apb_enable <= 1'b0;
+    @(posedge pclk);
+    #(0.2);
+    presetn = 1'b0;
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_write <= 1'b0;
+    #(6000.0);
+    @(negedge pclk);
+    presetn = 1'b1;
+
+    // access at the first edge after the reset ends
+    apb_access(1'b0, chain_addr(9, R_PHASE), 32'h0, data, error, waited);
+    expect_equal("slverr of the first read after the APB reset", error, 0);
+    expect_equal("PHASE of chain 9 after a write cut by the APB reset", data[15:0], shadow[9].phase);
+    wait_measurement(m);
+    expect_code(m, C_SENT, "measurement across the APB reset");
+    read_shadow(2, m.start_cycle);
+    reg_read(chain_addr(2, R_LOOP), data);
+    expect_equal("update count of chain 2 across the APB reset", data[31:24], 8'(loop_word[31:24] + 1));
+
+    // a second cut, in the access phase; the value is either old or new and the port recovers
+    @(posedge pclk);
+    apb_sel <= 1'b1;
+    apb_write <= 1'b1;
+    apb_addr <= chain_addr(10, R_PHASE);
+    apb_wdata <= 32'h0000_4321;
+    apb_enable <= 1'b0;
+    @(posedge pclk);
+    apb_enable <= 1'b1;
+    @(posedge pclk);
+    #(0.4);
+    presetn = 1'b0;
+    apb_sel <= 1'b0;
+    apb_enable <= 1'b0;
+    apb_write <= 1'b0;
+    #(200.0);
+    presetn = 1'b1;
+    reg_read(chain_addr(10, R_PHASE), data);
+    checks++;
+    if (data[15:0] != 16'h4321 && data[15:0] != shadow[10].phase)
+      fail($sformatf("PHASE of chain 10 is 0x%h after a cut write, neither old nor new", data[15:0]));
+    if (data[15:0] == 16'h4321) begin
+      shadow[10].phase = 16'h4321;
+      remember(10, cyc - 2000, cyc);
+    end
+    write_setting(11, R_PHASE, 32'h0000_0777);
+    expect_reg(chain_addr(11, R_PHASE), 32'hFFFF, 32'h0777, "PHASE of chain 11 after the APB reset");
+    wait_cycles(SYMBOL * 8);
+  endtask
+
+  // Captures that must not update a chain.
+  task automatic test_fail_codes();
+    measurement_t m;
+    measurement_t started [6];
+    logic [31:0] active_before [6];
+    logic [31:0] loop_before [6];
+    logic [31:0] data, failed_before;
+    int expected [6];
+    string what [6];
+    set_offset(0, 1);
+
+    // Put the whole lane in its receive period. A marker with chain 0 alone invalid would start a run on chain 1.
+    gen_invalid[1] = 4'hF;
+    wait_cycles(40);
+    coupler_chain = 5;
+    measure(5, 0, m);
+    expect_code(m, C_REFUSED_INVALID, "request while the chain is in a receive period");
+    gen_invalid[1] = 4'h0;
+
+    // six captures that must fail, chains 8 to 13, each started during the previous correlation
+    expected = '{C_REF_INVALID, C_REF_ENERGY, C_PEAK, C_CLIP, C_EDGE, C_EDGE};
+    what = '{"receive period in the capture", "zero reference", "no signal at the coupler", "clipped observation",
+             "correlated signal peaking beyond lag 15", "constant signal, all lags tie and lag 0 wins"};
+    for (int kind = 0; kind < 6; kind++) begin
+      write_set_points(8 + kind, 20'h0, 16'h0);
+      write_loop(8 + kind, 0, 0, 0, 1, 1, 1);
+      reg_read(chain_addr(8 + kind, R_ACTIVE), active_before[kind]);
+      reg_read(chain_addr(8 + kind, R_LOOP), loop_before[kind]);
+    end
+    reg_read(A_COUNT_FAILED, failed_before);
+    for (int kind = 0; kind <= 6; kind++) begin
+      if (kind < 6) begin
+        wait_capture_free();
+        gen_mode[2] = MODE_WHITE;
+        gen_mode[3] = MODE_WHITE;
+        coupler_mute = 1'b0;
+        coupler_clip = 1'b0;
+        path_int[12] = PATH_DELAY;
+        case (kind)
+          1: gen_mode[2] = MODE_ZERO;
+          2: coupler_mute = 1'b1;
+          3: coupler_clip = 1'b1;
+          4: begin
+            gen_mode[3] = MODE_SMOOTH;
+            path_int[12] = PATH_DELAY + 13;
+          end
+          5: gen_mode[3] = MODE_DC;
+          default: ;
+        endcase
+        coupler_chain = 8 + kind;
+        wait_cycles(40);
+        start_measurement(8 + kind, m);
+        started[kind] = m;
+        if (kind == 0) begin
+          #(900.0);
+          gen_invalid[2] = 4'hF;
+          #(400.0);
+          gen_invalid[2] = 4'h0;
+        end
+      end
+      if (kind > 0) begin
+        m = started[kind - 1];
+        collect(m, 1);
+        expect_code(m, expected[kind - 1], what[kind - 1]);
+      end
+    end
+    gen_mode[2] = MODE_WHITE;
+    gen_mode[3] = MODE_WHITE;
+    path_int[12] = PATH_DELAY;
+    reg_read(A_COUNT_FAILED, data);
+    expect_equal("COUNT_FAILED after six failed captures", data[15:0], 16'(failed_before + 6));
+    expect_reg(lane_addr(2, R_LANE_STATUS), 32'h0000_FF01, 32'h1, "LANE_STATUS of lane 2 after a receive period");
+
+    // no update reaches a chain
+    wait_cycles(SYMBOL * 4 * 2);
+    for (int kind = 0; kind < 6; kind++) begin
+      expect_reg(chain_addr(8 + kind, R_ACTIVE), 32'hFFFF_FFFF, active_before[kind],
+                 $sformatf("ACTIVE of chain %0d after a failed capture", 8 + kind));
+      reg_read(chain_addr(8 + kind, R_LOOP), data);
+      expect_equal($sformatf("LOOP of chain %0d after a failed capture", 8 + kind), data & 32'hFF03_0000,
+                   loop_before[kind] & 32'hFF03_0000);
+    end
+  endtask
+
+  // Equal path delays on the four chains of lane 2 read the same delay at several observation clock phases.
+  // Each capture starts while the previous correlation runs; the clock moves between two captures.
+  task automatic test_obs_phase();
+    measurement_t m;
+    measurement_t started [$];
+    int first, now;
+    int chains [$];
+    int phases [$];
+    set_offset(20, 1);
+    chains = '{8, 9, 10, 11, 8, 11, 10};
+    phases = '{0, 0, 0, 0, 1, 1, 2};
+    foreach (chains[c]) begin
+      if (c > 0 && phases[c] != phases[c - 1]) begin
+        wait_capture_free();
+        @(posedge obs_clk);
+        obs_stretch_ns = 0.9 + 0.17 * real'(phases[c]);
+        wait_cycles(20);
+        $display("observation clock moved %0.2f ns later against the core clock", 0.9 + 0.17 * real'(phases[c]));
+      end
+      start_when_free(chains[c], m);
+      started.push_back(m);
+      if (c > 0) begin
+        m = started[c - 1];
+        collect(m, phases[c - 1] != phases[c] || c == 1);
+        started[c - 1] = m;
+      end
+    end
+    m = started[started.size() - 1];
+    collect(m, 1);
+    started[started.size() - 1] = m;
+    first = int'(signed'(started[0].delay[19:0]));
+    foreach (started[c]) begin
+      expect_code(started[c], C_SENT, $sformatf("chain %0d at observation phase step %0d", started[c].chain, phases[c]));
+      now = int'(signed'(started[c].delay[19:0]));
+      checks++;
+      if (now - first > 24 || first - now > 24)
+        fail($sformatf("chain %0d reads delay 0x%05h at phase step %0d, chain 8 read 0x%05h", started[c].chain,
+                       started[c].delay[19:0], phases[c], 20'(first)));
+    end
+  endtask
+
+  // Loop sign and convergence, set points, and a refused request for a pending chain.
+  task automatic test_loop();
+    measurement_t m;
+    setting_t value, updated;
+    real error_now, error_before, size;
+    real delay_a, delay_b;
+    logic [15:0] phase_a, phase_b;
+    logic [31:0] data;
+    set_offset(0, 1);
+    for (int chain = 20; chain <= 22; chain++) begin
+      path_int[chain] = PATH_DELAY;
+      path_half[chain] = 1'b1;
+      path_turn[chain] = 16'h2345;
+      value.delay = 16'h4000;
+      value.phase = 16'h0;
+      value.freq = 32'h0;
+      write_all(chain, value);
+    end
+    write_set_points(20, 20'h07000, 16'h1000);
+    write_loop(20, 1, 1, 0, 1, 1, 0);
+    write_set_points(21, 20'h09000, 16'h1000);
+    write_loop(21, 0, 0, 0, 1, 1, 0);
+    write_set_points(22, 20'h0B000, 16'h3000);
+    write_loop(22, 0, 0, 0, 1, 1, 0);
+    wait_marker_out(20);
+
+    // gain 1/2 from 4.0 towards 0.5: the path is 6.5 and the set point 7.0. The last two steps share their
+    // correlations with steps of chains 22 and 21 (set points 2.0 and 0x2000 apart, gain 1), and the second of
+    // those is left pending by stopping the markers.
+    error_before = 100.0;
+    for (int step = 0; step < 6; step++) begin
+      if (step < 4) begin
+        loop_step(20, step == 0, m, updated);
+      end else begin
+        if (step == 5)
+          gen_markers[5] = 1'b0;
+        loop_steps('{22, 21, 20});
+        m = last_steps[2];
+        updated = shadow[20];
+      end
+      expect_code(m, C_SENT, "loop on chain 20");
+      error_now = delay_real(m.delay[19:0]) - 7.0;
+      size = error_now < 0.0 ? -error_now : error_now;
+      $display("chain 20 update %0d: delay error %0.4f samples, new delay 0x%04h phase 0x%04h", step, error_now,
+               updated.delay, updated.phase);
+      checks++;
+      if (step == 0 && error_now < 3.0)
+        fail($sformatf("first delay error of chain 20 is %0.4f, expected about 3.5", error_now));
+      if (size > 0.02 && size >= error_before)
+        fail($sformatf("delay error of chain 20 did not shrink: %0.4f after %0.4f", error_now, error_before));
+      error_before = size;
+      if (step < 5)
+        wait_marker_out(20);
+    end
+    checks++;
+    if (error_before > 0.1)
+      fail($sformatf("loop of chain 20 did not converge: error %0.4f samples after six updates", error_before));
+
+    expect_reg(chain_addr(21, R_LOOP), 32'h0001_0000, 32'h0001_0000, "pending flag of chain 21");
+    reg_read(A_COUNT_REFUSED, data);
+    measure(21, 0, m);
+    expect_code(m, C_REFUSED_PENDING, "request for a pending chain");
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, data + 1, "COUNT_REFUSED after a pending refusal");
+    gen_markers[5] = 1'b1;
+    wait_marker_out(21);
+    expect_reg(chain_addr(21, R_LOOP), 32'h0001_0000, 32'h0, "pending flag of chain 21 after the marker");
+
+    reg_read(chain_addr(21, R_ACTIVE), data);
+    delay_a = real'(data[15:0]) / 4096.0;
+    phase_a = data[31:16];
+    reg_read(chain_addr(22, R_ACTIVE), data);
+    delay_b = real'(data[15:0]) / 4096.0;
+    phase_b = data[31:16];
+    $display("settled: chain 21 delay %0.4f phase 0x%04h, chain 22 delay %0.4f phase 0x%04h", delay_a, phase_a, delay_b, phase_b);
+    checks++;
+    if (delay_a < 2.45 || delay_a > 2.55)
+      fail($sformatf("chain 21 settled at delay %0.4f, expected 2.5 (set point 9.0, path 6.5)", delay_a));
+    if (delay_b - delay_a - 2.0 > 0.02 || delay_b - delay_a - 2.0 < -0.02)
+      fail($sformatf("delay set points 2.0 apart moved the delays by %0.4f", delay_b - delay_a));
+    if (int'(signed'(16'(phase_b - phase_a - 16'h2000))) > 256 || int'(signed'(16'(phase_b - phase_a - 16'h2000))) < -256)
+      fail($sformatf("phase set points 0x2000 apart moved the phases by 0x%04h", 16'(phase_b - phase_a)));
+    if (int'(signed'(16'(phase_a + 16'h2345 - 16'h1000))) > 256 || int'(signed'(16'(phase_a + 16'h2345 - 16'h1000))) < -256)
+      fail($sformatf("chain 21 phase 0x%04h plus path 0x2345 does not meet its set point 0x1000", phase_a));
+  endtask
+
+  // Requests that meet on one chain or resource.
+  task automatic test_contention();
+    measurement_t m;
+    measurement_t second;
+    logic [31:0] data, loop_before, refused, sent_before;
+    logic [31:0] old_lags [32];
+    logic [31:0] new_lags [32];
+    logic [31:0] read_value [$];
+    int read_index [$];
+    gen_markers[7] = 1'b0;
+    set_offset(4, 1);
+
+    // lane 7 never aligned
+    measure(28, 0, m);
+    expect_code(m, C_REFUSED_INVALID, "request for a chain of an unaligned lane");
+
+    // Chain 7 is written by software throughout its measurement, so its result must be dropped. A request
+    // during its capture is refused as busy, and chain 13 is started during its correlation. While chain 13 is
+    // correlated, its lag words are read without pause: each read is the old or the new word.
+    for (int k = 0; k < 32; k++)
+      reg_read(lag_addr(13, k / 2, k % 2), old_lags[k]);
+    write_set_points(7, 20'h0, 16'h0);
+    write_loop(7, 0, 0, 0, 1, 1, 0);
+    reg_read(chain_addr(7, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    reg_read(A_COUNT_SENT, sent_before);
+    coupler_chain = 7;
+    start_measurement(7, m);
+    reg_write(A_MEAS_START, 12);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("code of a request during a capture", data[11:8], C_REFUSED_BUSY);
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused + 1, "COUNT_REFUSED after a busy refusal");
+    do begin
+      write_setting(7, R_PHASE, 32'h0000_0C00);
+      reg_read(A_MEAS_STATUS, data);
+    end while (data[0]);
+    expect_equal("correlator busy after the capture", data[1], 1);
+    coupler_chain = 13;
+    start_measurement(13, second);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("capture busy after a request during the correlation", data[0], 1);
+    do begin
+      write_setting(7, R_PHASE, 32'h0000_0C00);
+      reg_read(A_MEAS_STATUS, data);
+    end while (!(data[20:16] == 5'd7 && data[11:8] != 4'h0));
+    write_setting(7, R_PHASE, 32'h0000_0C00);
+    expect_equal("code of the measurement of a chain written throughout", data[11:8], C_SENT);
+    reg_read(chain_addr(7, R_LOOP), data);
+    expect_equal("LOOP.dropped with writes up to the result", data[18], 1);
+    expect_equal("update count after a dropped result", data[31:24], loop_before[31:24]);
+    expect_reg(chain_addr(7, R_PHASE), 32'hFFFF, 32'h0C00, "PHASE of chain 7 keeps the software value");
+    read_shadow(7, m.start_cycle);
+    do begin
+      for (int k = 0; k < 32; k++) begin
+        reg_read(lag_addr(13, k / 2, k % 2), data);
+        read_value.push_back(data);
+        read_index.push_back(k);
+      end
+      reg_read(A_MEAS_STATUS, data);
+    end while (data[1:0] != 2'b00);
+    collect(second, 1);
+    expect_code(second, C_SENT, "measurement started during a correlation");
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, "COUNT_SENT after two overlapping measurements");
+    for (int k = 0; k < 32; k++)
+      reg_read(lag_addr(13, k / 2, k % 2), new_lags[k]);
+    foreach (read_value[r]) begin
+      checks++;
+      if (read_value[r] != old_lags[read_index[r]] && read_value[r] != new_lags[read_index[r]]) begin
+        fail($sformatf("lag store word %0d read 0x%h during the correlation, neither old 0x%h nor new 0x%h", read_index[r],
+                       read_value[r], old_lags[read_index[r]], new_lags[read_index[r]]));
+        break;
+      end
+    end
+    $display("lag store of chain 13 read %0d times while it was correlated", read_value.size());
+
+    // two writes to one register in APB order
+    reg_write(chain_addr(14, R_SET_PHASE), 32'h0000_1111);
+    reg_write(chain_addr(14, R_SET_PHASE), 32'h0000_2222);
+    expect_reg(chain_addr(14, R_SET_PHASE), 32'hFFFF, 32'h2222, "SET_PHASE after two writes");
+  endtask
+
+  // Arithmetic corners: full scale, frequency words, a receive period with markers, delays at the ends.
+  task automatic test_arith();
+    setting_t value;
+    gen_mode[0] = MODE_FULL;
+    gen_mode[1] = MODE_FULL;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      value.delay = chain % 4 == 0 ? 16'hFFFF : chain % 4 == 1 ? 16'hF001 : 16'(chain * 16'h0777);
+      value.phase = 16'(16'h2000 + chain * 16'h4000);
+      value.freq  = 32'(32'h0123_4567 * (chain + 1));
+      write_all(chain, value);
+    end
+    wait_cycles(SYMBOL * 4 * 2);
+    for (int chain = 0; chain < CHAINS; chain += 4) begin
+      value.delay = 16'h0000;
+      value.phase = 16'h0;
+      value.freq = 32'hFFFF_0000;
+      write_all(chain, value);
+    end
+    wait_cycles(SYMBOL * 4);
+
+    // a whole receive period on lane 2 with data on the pins and its marker run: both are ignored
+    gen_garbage[2] = 1'b1;
+    wait_frame(2, 40);
+    gen_invalid[2] = 4'hF;
+    wait_frame(2, 20);
+    gen_invalid[2] = 4'h0;
+    wait_cycles(SYMBOL * 4 * 2);
+    expect_reg(lane_addr(2, R_LANE_STATUS), 32'h0000_FF01, 32'h1, "LANE_STATUS of lane 2 after a receive period");
+  endtask
+
+  // MAIN
+  initial begin
+    string test;
+    int phase;
+    errors = 0;
+    checks = 0;
+    cyc = -1;
+    obs_count = 0;
+    epoch = 0;
+    latency = 0;
+    offset_valid = 1'b0;
+    offset_reference = 0;
+    ref_energy_min = 32'h0000_1000;
+    peak_min = 32'h0000_0001;
+    checked_outputs = 0;
+    window_outputs = 0;
+    window_from = 0;
+    window_to = 0;
+    lane_errors = 0;
+    last_peak = 0;
+    coupler_chain = 0;
+    coupler_mute = 1'b0;
+    coupler_clip = 1'b0;
+    coupler_k = 0;
+    coupler_k_set = 1'b0;
+    rst_n = 1'b0;
+    obs_rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    apb_addr = '0;
+    apb_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    obs_data = '0;
+    obs_valid = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      smp_data[lane] = '0;
+      smp_valid[lane] = 1'b0;
+      smp_slot[lane] = 1'b0;
+      gen_chain[lane] = 0;
+      gen_frame[lane] = 0;
+      gen_mode[lane] = MODE_WHITE;
+      gen_markers[lane] = 1'b1;
+      gen_invalid[lane] = 4'h0;
+      gen_skip[lane] = 1'b0;
+      gen_garbage[lane] = 1'b0;
+      lane_latency[lane] = 0;
+      clk_running[lane] = 1'b0;
+      clk_phase_on[lane] = 1'b0;
+      prev_clk[lane] = 1'b0;
+      prev_slot[lane] = 1'b0;
+      quiet_on[lane] = 1'b0;
+      quiet_wait[lane] = 1'b0;
+      quiet_from[lane] = 0;
+      quiet_end[lane] = -1;
+      quiet_after[lane] = 0;
+      for (int chain = 0; chain < 4; chain++) begin
+        smooth_i[lane][chain] = 0;
+        smooth_q[lane][chain] = 0;
+        txf_last[lane][chain] = 0;
+      end
+    end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      path_int[chain] = PATH_DELAY;
+      path_half[chain] = 1'b0;
+      path_turn[chain] = 16'(chain * 16'h0B11);
+      shadow[chain] = '0;
+      loop_reg[chain] = '0;
+      set_delay[chain] = '0;
+      set_phase[chain] = '0;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    $display("test %s, core clock %0.3f ns", test, period_ns);
+
+    fork
+      begin
+        #(400_000.0);
+        $display("BENCH FAIL watchdog: test %s did not finish", test);
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload", "align", "obs_phase":    phase = 0;
+      "farrow", "obs_reset", "loop", "arith": phase = 1;
+      "marker", "apb_reset", "contention": phase = 2;
+      default: phase = 3;
+    endcase
+    if (test == "farrow")
+      gen_mode[0] = MODE_PULSE;
+    if (test == "contention")
+      gen_markers[7] = 1'b0;
+    bring_up(phase);
+
+    case (test)
+      "workload":    test_workload();
+      "farrow":      test_farrow();
+      "marker":      test_marker();
+      "align":       test_align();
+      "core_reset":  test_core_reset();
+      "obs_reset":   test_obs_reset();
+      "apb_reset":   test_apb_reset();
+      "fail_codes":  test_fail_codes();
+      "obs_phase":   test_obs_phase();
+      "loop":        test_loop();
+      "contention":  test_contention();
+      "arith":       test_arith();
+      default:       fail($sformatf("unknown test %s", test));
+    endcase
+    check_lanes();
+
+    if (test == "workload") begin
+      $display("lane outputs verified in a window of %0d cycles: %0d; forwarded clock edges: %0d",
+               window_to - window_from, window_outputs, tx_edges);
+      checks++;
+      if (tx_edges != window_outputs)
+        fail("forwarded clock edges and verified outputs differ in the throughput window");
+      $display("FIGURE lane_samples_per_cycle %0.3f", real'(window_outputs) / real'(window_to - window_from));
+      $display("FIGURE latency_cycles %0d", latency);
+      $display("FIGURE corr_cycles %0d", corr_cycles);
+    end
+
+    $display("%0d checks, %0d errors", checks, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", errors, test);
+    $finish;
+  end
+
+endmodule
