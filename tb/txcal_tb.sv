@@ -22,7 +22,7 @@ module txcal_tb;
   localparam int MODE_FULL    = 5;
 
   // DESIGN PORTS
-  logic        clk;
+  logic        clk = 1'b0;       // no edge at time zero from a power-up value
   logic        rst_n;
   logic [31:0] smp_data  [LANES];
   logic        smp_valid [LANES];
@@ -30,11 +30,11 @@ module txcal_tb;
   logic [31:0] tx_data   [LANES];
   logic        tx_slot   [LANES];
   logic        tx_clk    [LANES];
-  logic        obs_clk;
+  logic        obs_clk = 1'b0;
   logic        obs_rst_n;
   logic [31:0] obs_data;
   logic        obs_valid;
-  logic        pclk;
+  logic        pclk = 1'b0;
   logic        presetn;
   logic        apb_sel;
   logic        apb_enable;
