@@ -1,0 +1,3 @@
+# FLOORPLAN VIEW
+# The floorplan check judges utilization here, before placement adds buffers.
+write_def $::env(LEVEL_BUILD)/floorplan.def

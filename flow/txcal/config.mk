@@ -1,0 +1,35 @@
+export DESIGN_NAME     = txcal
+export DESIGN_NICKNAME = txcal
+include $(PROJECT_ROOT)/flow/common/asap7.mk
+
+export VERILOG_FILES = $(LEVEL_BUILD)/synth/synth.v
+export SDC_FILE      = $(LEVEL_BUILD)/func.sdc
+
+# MACROS
+# The partitions come as the abstract of their placed layout, a view for each corner. The SRAMs
+# have a typical view only, which serves both corners and is derated in the SDC.
+PARTITION = $(LEVEL_BUILD)/../txcal_chan/abstract
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS      = $(PARTITION)/txcal_chan.lef \
+                              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_SLOW_LIBS = $(PARTITION)/txcal_chan_slow.lib $(SRAM_LIBS)
+export ADDITIONAL_FAST_LIBS = $(PARTITION)/txcal_chan_fast.lib $(SRAM_LIBS)
+export ADDITIONAL_LIBS      = $(PARTITION)/txcal_chan_slow.lib $(SRAM_LIBS)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# FLOORPLAN
+include $(LEVEL_BUILD)/outline.mk
+export MAX_ROUTING_LAYER   = M7
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/txcal/setRC.tcl
+export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/txcal/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/txcal/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/txcal/io.tcl
+export POST_TAPCELL_TCL    = $(PROJECT_ROOT)/flow/common/lane_stage_place.tcl
+export PDN_TCL             = $(PROJECT_ROOT)/flow/txcal/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.55
+export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
