@@ -119,12 +119,10 @@ set_output_delay {*}$apb -max [expr {0.4 * $apb_period}] [get_ports {scan_out[3]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[3]}]
 
 # TEST CONTROLS
-# Scan enable and test mode stay low in functional operation. They are left free here rather than
-# held by case analysis, so that the shift paths are timed and repaired with the functional ones, and
-# each is bounded by one core clock period instead of a budget.
-set static_inputs [get_ports {scan_en test_mode}]
-set_max_delay -ignore_clock_latency $period -from $static_inputs
-set_false_path -hold -from $static_inputs
+# Scan enable and test mode are low in functional operation. Held here by case analysis, so the
+# scan shift paths and the test enables of the clock gates are timed in the shift mode alone.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 
 # RESETS
 # Each reset is asserted asynchronously and released through a two-stage synchronizer in its own

@@ -68,9 +68,7 @@ if {$lane_clocks} {
 }
 
 # TEST CONTROLS
-# Scan enable and test mode stay low in functional operation. They are left free here rather than
-# held by case analysis, so that the shift paths are timed and repaired with the functional ones, and
-# each is bounded by one core clock period instead of a budget.
-set static_inputs [get_ports {scan_en test_mode}]
-set_max_delay -ignore_clock_latency $period -from $static_inputs
-set_false_path -hold -from $static_inputs
+# Scan enable and test mode are low in functional operation. Held here by case analysis, so the
+# scan shift paths and the test enables of the clock gates are timed in the shift mode alone.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]

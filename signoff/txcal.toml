@@ -79,10 +79,6 @@ scheme = "qualified"
 from = ["u_meas_seq.start_tag", "u_meas_seq.start_offset", "u_obs_capture.done_tag", "u_obs_capture.done_stamp", "u_obs_capture.done_clip"]
 reason = "capture tag and offset, and the done tag, time stamp and clip flag, held in registers from before the toggle until it has been seen"
 
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, held low in functional operation and changed only with the clocks stopped or at the shift rate"
 
 # SCAN
 [[inserted]]

@@ -45,12 +45,6 @@ load_ff = 5.0
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# CROSSINGS
-[[crossing]]
-scheme = "static"
-from = ["scan_en", "test_mode"]
-reason = "test controls, held low in functional operation and changed only with the clocks stopped or at the shift rate"
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
