@@ -52,6 +52,7 @@ module corr_err
     WAIT,
     SQUARE,
     SUM,
+    COMPARE,
     PEAK,
     SIDES,
     DENOM,
@@ -67,6 +68,15 @@ module corr_err
   logic        clip;
   logic [3:0]  lag;
   logic [4:0]  count;
+
+  // DATAPATH STEPS, DECODED ONE CYCLE AHEAD
+  // The error detector sits between the lag store and the register port, so
+  // its controls are registered beside the datapath rather than decoded from
+  // the state where they are used.
+  logic        peak_step;
+  logic        denom_step;
+  logic        shift_step;
+  logic        add_step;
 
   // CORDIC ANGLES, round(2^16 atan(2^-i) / (2 pi))
   function automatic logic [15:0] cordic_angle(input logic [3:0] i);
@@ -111,6 +121,8 @@ module corr_err
   logic [63:0] left_power;
   logic [63:0] right_power;
   logic [63:0] previous_power;
+  logic        power_greater;    // lag 0, or above the best so far
+  logic        power_adjacent;   // the lag after the best so far
   logic [3:0]  best_lag;
   logic [31:0] best_re;
   logic [31:0] best_im;
@@ -135,9 +147,7 @@ module corr_err
   logic [33:0] shifted_x;
   logic [33:0] shifted_y;
   logic [15:0] angle;
-  logic [3:0]  iteration;
-
-  assign iteration = count[4:1];
+  logic [3:0]  iteration;        // CORDIC and division step, counted beside the datapath
 
   // OUTCOME
   logic [15:0] stamp_term;
@@ -189,6 +199,10 @@ module corr_err
       lag       <= '0;
       count     <= '0;
       read      <= 1'b0;
+      peak_step    <= 1'b0;
+      denom_step   <= 1'b0;
+      shift_step   <= 1'b0;
+      add_step     <= 1'b0;
       read_addr    <= '0;
       result       <= 1'b0;
       result_code  <= '0;
@@ -198,6 +212,12 @@ module corr_err
       read   <= 1'b0;
       result <= 1'b0;
       send   <= 1'b0;
+
+      peak_step  <= state == COMPARE;
+      denom_step <= state == SIDES;
+      shift_step <= (state == DENOM) | ((state == ITERATE) & count[0] & (count != 5'd31));
+      add_step   <= (state == ITERATE) & ~count[0];
+
       case (state)
         IDLE: begin
           if (start) begin
@@ -228,6 +248,9 @@ module corr_err
           end
         end
         SUM: begin
+          state <= COMPARE;
+        end
+        COMPARE: begin
           state <= PEAK;
         end
         PEAK: begin
@@ -287,63 +310,73 @@ module corr_err
       SUM: begin
         power <= {square_re_high, square_re_low} + {square_im_high, square_im_low};
       end
-      PEAK: begin
-        previous_power <= power;
-        if (lag == 4'd0 || power > best_power) begin
-          best_power  <= power;
-          best_lag    <= lag;
-          best_re     <= lag_re;
-          best_im     <= lag_im;
-          left_power  <= (lag == 4'd0) ? 64'd0 : previous_power;
-          right_power <= '0;
-        end else if (lag == best_lag + 4'd1) begin
-          right_power <= power;
-        end
-      end
-      SIDES: begin
-        side_sum  <= {1'b0, left_power} + {1'b0, right_power};
-        numerator <= {1'b0, right_power} - {1'b0, left_power};
-      end
-      DENOM: begin
-        denominator         <= {1'b0, best_power, 1'b0} - {1'b0, side_sum};
-        numerator_magnitude <= numerator[64] ? -numerator : numerator;
-        remainder           <= '0;
-        quotient            <= '0;
-        cordic_x            <= best_re[31] ? -{{2{best_re[31]}}, best_re} : {{2{best_re[31]}}, best_re};
-        cordic_y            <= best_re[31] ? -{{2{best_im[31]}}, best_im} : {{2{best_im[31]}}, best_im};
-        cordic_z            <= best_re[31] ? 16'h8000 : 16'h0000;
-      end
-      ITERATE: begin
-        if (!count[0]) begin
-          shifted_x <= $signed(cordic_x) >>> iteration;
-          shifted_y <= $signed(cordic_y) >>> iteration;
-          angle     <= cordic_angle(iteration);
-          if (iteration == 4'd0) begin
-            remainder <= {1'b0, numerator_magnitude};
-          end
-        end else begin
-          if (!cordic_y[33]) begin
-            cordic_x <= cordic_x + shifted_y;
-            cordic_y <= cordic_y - shifted_x;
-            cordic_z <= cordic_z + angle;
-          end else begin
-            cordic_x <= cordic_x - shifted_y;
-            cordic_y <= cordic_y + shifted_x;
-            cordic_z <= cordic_z - angle;
-          end
-          if (iteration >= 4'd1 && iteration <= 4'd12) begin
-            quotient <= {quotient[10:0], ~trial[66]};
-            if (!trial[66]) begin
-              remainder <= {trial[64:0], 1'b0};
-            end else begin
-              remainder <= {remainder[64:0], 1'b0};
-            end
-          end
-        end
+      COMPARE: begin
+        power_greater  <= (lag == 4'd0) | (power > best_power);
+        power_adjacent <= lag == best_lag + 4'd1;
       end
       default: begin
       end
     endcase
+
+    if (peak_step) begin
+      previous_power <= power;
+      if (power_greater) begin
+        best_power  <= power;
+        best_lag    <= lag;
+        best_re     <= lag_re;
+        best_im     <= lag_im;
+        left_power  <= (lag == 4'd0) ? 64'd0 : previous_power;
+        right_power <= '0;
+      end else if (power_adjacent) begin
+        right_power <= power;
+      end
+    end
+
+    if (state == SIDES) begin
+      side_sum  <= {1'b0, left_power} + {1'b0, right_power};
+      numerator <= {1'b0, right_power} - {1'b0, left_power};
+    end
+
+    if (denom_step) begin
+      denominator         <= {1'b0, best_power, 1'b0} - {1'b0, side_sum};
+      numerator_magnitude <= numerator[64] ? -numerator : numerator;
+      remainder           <= '0;
+      quotient            <= '0;
+      cordic_x            <= best_re[31] ? -{{2{best_re[31]}}, best_re} : {{2{best_re[31]}}, best_re};
+      cordic_y            <= best_re[31] ? -{{2{best_im[31]}}, best_im} : {{2{best_im[31]}}, best_im};
+      cordic_z            <= best_re[31] ? 16'h8000 : 16'h0000;
+      iteration           <= '0;
+    end
+
+    if (shift_step) begin
+      shifted_x <= $signed(cordic_x) >>> iteration;
+      shifted_y <= $signed(cordic_y) >>> iteration;
+      angle     <= cordic_angle(iteration);
+      if (iteration == 4'd0) begin
+        remainder <= {1'b0, numerator_magnitude};
+      end
+    end
+
+    if (add_step) begin
+      iteration <= iteration + 4'd1;
+      if (!cordic_y[33]) begin
+        cordic_x <= cordic_x + shifted_y;
+        cordic_y <= cordic_y - shifted_x;
+        cordic_z <= cordic_z + angle;
+      end else begin
+        cordic_x <= cordic_x - shifted_y;
+        cordic_y <= cordic_y + shifted_x;
+        cordic_z <= cordic_z - angle;
+      end
+      if (iteration >= 4'd1 && iteration <= 4'd12) begin
+        quotient <= {quotient[10:0], ~trial[66]};
+        if (!trial[66]) begin
+          remainder <= {trial[64:0], 1'b0};
+        end else begin
+          remainder <= {remainder[64:0], 1'b0};
+        end
+      end
+    end
   end
 
   // RECORDS AND THE COMMON OFFSET
