@@ -50,12 +50,15 @@ module chan_cfg
   logic        lane_write_ctrl;
   logic        read_valid;
   logic        read_lane;
-  logic [2:0]  read_index;
-  logic [2:0]  read_reg;
-  logic [31:0] chain_word;
-  logic [31:0] lane_word;
-  logic        answer_valid;
-  logic [31:0] answer_word;
+  logic             read_lane_index;
+  logic [2:0]       read_reg;
+  logic [7:0]       read_chain_select;   // one-hot chain index
+  logic [7:0]       read_reg_select;     // one-hot register offset
+  logic [7:0][31:0] register_word;
+  logic [31:0]      chain_word;
+  logic [31:0]      lane_word;
+  logic             answer_valid;
+  logic [31:0]      answer_word;
 
   // DECODE
   assign chain_hit = req_addr[9:8] == 2'b01 && req_addr[7:6] == chan_id;
@@ -74,14 +77,16 @@ module chan_cfg
   end
 
   always_ff @(posedge clk) begin
-    write_chain      <= req_addr[5:3];
-    write_reg        <= req_addr[2:0];
-    write_data       <= req_wdata;
-    lane_write_index <= req_addr[3];
-    lane_write_ctrl  <= req_addr[2:0] == REG_LANE_CTRL;
-    read_lane        <= lane_hit;
-    read_index       <= req_addr[5:3];
-    read_reg         <= req_addr[2:0];
+    write_chain       <= req_addr[5:3];
+    write_reg         <= req_addr[2:0];
+    write_data        <= req_wdata;
+    lane_write_index  <= req_addr[3];
+    lane_write_ctrl   <= req_addr[2:0] == REG_LANE_CTRL;
+    read_lane         <= lane_hit;
+    read_lane_index   <= req_addr[3];
+    read_reg          <= req_addr[2:0];
+    read_chain_select <= 8'd1 << req_addr[5:3];
+    read_reg_select   <= 8'd1 << req_addr[2:0];
   end
 
   // LANE CONTROL
@@ -94,24 +99,36 @@ module chan_cfg
   end
 
   // READ WORD
+  // The selects are decoded a cycle early, so the word is a plain AND-OR of the chain registers.
+  always_comb begin
+    register_word = '0;
+    for (int chain = 0; chain < CHAINS_PER_CHAN; chain++) begin
+      if (read_chain_select[chain]) begin
+        register_word[REG_DELAY]       = register_word[REG_DELAY] | 32'(shadow_delay[chain]);
+        register_word[REG_PHASE]       = register_word[REG_PHASE] | 32'(shadow_phase[chain]);
+        register_word[REG_FREQ]        = register_word[REG_FREQ] | shadow_freq[chain];
+        register_word[REG_ACTIVE]      = register_word[REG_ACTIVE] | {active_phase[chain], active_delay[chain]};
+        register_word[REG_ACTIVE_FREQ] = register_word[REG_ACTIVE_FREQ] | active_freq[chain];
+        register_word[REG_SET_DELAY]   = register_word[REG_SET_DELAY] | 32'(set_delay[chain]);
+        register_word[REG_SET_PHASE]   = register_word[REG_SET_PHASE] | 32'(set_phase[chain]);
+        register_word[REG_LOOP]        = register_word[REG_LOOP] | {update_count[chain], 5'd0, dropped[chain], changed[chain], pending[chain], 1'b0, loop_control[chain]};
+      end
+    end
+  end
+
   always_comb begin
     chain_word = '0;
-    case (read_reg)
-      REG_DELAY:       chain_word[DELAY_W-1:0] = shadow_delay[read_index];
-      REG_PHASE:       chain_word[PHASE_W-1:0] = shadow_phase[read_index];
-      REG_FREQ:        chain_word = shadow_freq[read_index];
-      REG_ACTIVE:      chain_word = {active_phase[read_index], active_delay[read_index]};
-      REG_ACTIVE_FREQ: chain_word = active_freq[read_index];
-      REG_SET_DELAY:   chain_word[MEAS_DELAY_W-1:0] = set_delay[read_index];
-      REG_SET_PHASE:   chain_word[PHASE_W-1:0] = set_phase[read_index];
-      REG_LOOP:        chain_word = {update_count[read_index], 5'd0, dropped[read_index], changed[read_index], pending[read_index], 1'b0, loop_control[read_index]};
-    endcase
+    for (int index = 0; index < 8; index++) begin
+      if (read_reg_select[index]) begin
+        chain_word = chain_word | register_word[index];
+      end
+    end
   end
 
   always_comb begin
     case (read_reg)
-      REG_LANE_CTRL:   lane_word = {31'd0, train[read_index[0]]};
-      REG_LANE_STATUS: lane_word = {16'd0, misaligned_count[read_index[0]], 7'd0, aligned[read_index[0]]};
+      REG_LANE_CTRL:   lane_word = {31'd0, train[read_lane_index]};
+      REG_LANE_STATUS: lane_word = {16'd0, misaligned_count[read_lane_index], 7'd0, aligned[read_lane_index]};
       default:         lane_word = '0;
     endcase
   end

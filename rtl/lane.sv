@@ -37,7 +37,7 @@ module lane
   output logic                                    tx_clk
 );
 
-  localparam int OUTPUT_STAGES = 9;   // window register to the rotator's second stage
+  localparam int OUTPUT_STAGES = 10;  // window register to the rotator's second stage
 
   logic                                     mark_now;
   logic                                     run_start;
@@ -111,9 +111,12 @@ module lane
   logic signed [10:0]                       output_v3;
 
   logic [FARROW_TAPS-1:0][31:0]             window;
-  logic [1:0][31:0]                         interpolated;
-  logic signed [1:0][16:0]                  cosine;
-  logic signed [1:0][16:0]                  sine;
+  logic [1:0][5:0][15:0]                    interpolated;   // I and Q, six copies each
+  logic [3:0][2:0][15:0]                    operand;        // rotator product and piece
+  logic [3:0][7:0][2:0]                     angle_digit;
+  logic [3:0]                               angle_top;
+  logic                                     differs_restart;
+  logic                                     differs_following;
   logic [31:0]                              rotated;
 
   // CHAIN COUNTER AND ALIGNMENT
@@ -338,6 +341,13 @@ module lane
   end
 
   // Snapshot against active copy, for the measurement's dirty flag
+  // Both outcomes of the marker run test are compared ahead of it, so that the late run start only
+  // picks one.
+  assign differs_restart   = {pending_delay[tag_restart], pending_phase[tag_restart], pending_freq[tag_restart]}
+                          != {active_delay[0], active_phase[0], active_freq[0]};
+  assign differs_following = {pending_delay[tag_following], pending_phase[tag_following], pending_freq[tag_following]}
+                          != {active_delay[chain_expected], active_phase[chain_expected], active_freq[chain_expected]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       activate_valid   <= 1'b0;
@@ -346,8 +356,7 @@ module lane
     end else begin
       activate_valid   <= activate_now;
       activate_chain   <= chain_now;
-      activate_differs <= {snapshot_delay, snapshot_phase, snapshot_freq}
-                       != {active_delay[chain_now], active_phase[chain_now], active_freq[chain_now]};
+      activate_differs <= run_start ? differs_restart : differs_following;
     end
   end
 
@@ -403,21 +412,29 @@ module lane
 
   // PHASE
   lane_nco u_nco (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .chain  (output_chain),
-    .phase  (active_phase),
-    .freq   (active_freq),
-    .cosine (cosine),
-    .sine   (sine)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .chain     (output_chain),
+    .phase     (active_phase),
+    .freq      (active_freq),
+    .digit     (angle_digit),
+    .digit_top (angle_top)
   );
 
+  // Products I cos and I sin take the I copies, Q sin and Q cos the Q copies, three each
+  for (genvar piece = 0; piece < 3; piece++) begin : g_operand
+    assign operand[0][piece] = interpolated[0][piece];
+    assign operand[1][piece] = interpolated[1][piece];
+    assign operand[2][piece] = interpolated[0][3+piece];
+    assign operand[3][piece] = interpolated[1][3+piece];
+  end
+
   lane_rotator u_rotator (
-    .clk     (clk),
-    .sample  (interpolated),
-    .cosine  (cosine),
-    .sine    (sine),
-    .rotated (rotated)
+    .clk         (clk),
+    .sample      (operand),
+    .angle_digit (angle_digit),
+    .angle_top   (angle_top),
+    .rotated     (rotated)
   );
 
   // LANE PORT

@@ -7,7 +7,7 @@ module lane_farrow
   input  logic signed [11:0]             v,        // mu - 2048, same cycle as the window
   input  logic signed [12:0]             v2,
   input  logic signed [10:0]             v3,
-  output logic [1:0][31:0]               sample    // six cycles after the window, in two equal copies
+  output logic [1:0][5:0][15:0]          sample    // seven cycles after the window, six equal copies of I and of Q
 );
 
   // BRANCH TERMS
@@ -110,63 +110,101 @@ module lane_farrow
     return levels;
   endfunction
 
-  // POWERS, DELAYED TO THE PRODUCT STAGE
+  // RADIX-4 BOOTH DIGITS
+  // A digit is {negative, double, single} from the bits {b[2k+1], b[2k], b[2k-1]}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic single;
+    logic double;
+    logic negative;
+    single   = bits[1] ^ bits[0];
+    double   = (bits[2] & !bits[1] & !bits[0]) | (!bits[2] & bits[1] & bits[0]);
+    negative = bits[2] & !(bits[1] & bits[0]);
+    return {negative, double, single};
+  endfunction
+
+  // One branch value times one digit, inverted when negative; the one to add goes in elsewhere
+  function automatic logic [28:0] booth_row(input logic [27:0] x, input logic [2:0] digit);
+    logic [28:0] once;
+    logic [28:0] twice;
+    once  = digit[0] ? {x[27], x} : 29'd0;
+    twice = digit[1] ? {x, 1'b0} : 29'd0;
+    return (once | twice) ^ {29{digit[2]}};
+  endfunction
+
+  // POWERS, RECODED AND DELAYED TO THE PRODUCT STAGE
   logic signed [11:0] v_f1;
   logic signed [12:0] v2_f1;
   logic signed [10:0] v3_f1;
-  logic signed [11:0] v_f2;
-  logic signed [12:0] v2_f2;
-  logic signed [10:0] v3_f2;
+  logic [5:0][2:0]    v_digit_f2;
+  logic [5:0][2:0]    v2_digit_f2;
+  logic               v2_top_f2;
+  logic [5:0][2:0]    v3_digit_f2;
 
   always_ff @(posedge clk) begin
     v_f1  <= v;
     v2_f1 <= v2;
     v3_f1 <= v3;
-    v_f2  <= v_f1;
-    v2_f2 <= v2_f1;
-    v3_f2 <= v3_f1;
+  end
+
+  // V2 is never negative and at most 2048, so its seventh digit is 0 or +1
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 6; k++) begin
+      v_digit_f2[k]  <= booth_digit({v_f1[2*k+1], v_f1[2*k], (k == 0) ? 1'b0 : v_f1[2*k-1]});
+      v2_digit_f2[k] <= booth_digit({v2_f1[2*k+1], v2_f1[2*k], (k == 0) ? 1'b0 : v2_f1[2*k-1]});
+    end
+    for (int k = 0; k < 5; k++) begin
+      v3_digit_f2[k] <= booth_digit({v3_f1[2*k+1], v3_f1[2*k], (k == 0) ? 1'b0 : v3_f1[2*k-1]});
+    end
+    v3_digit_f2[5] <= booth_digit({v3_f1[10], v3_f1[10], v3_f1[9]});
+    v2_top_f2      <= v2_f1[11];
   end
 
   for (genvar rail = 0; rail < 2; rail++) begin : g_rail
     logic signed [15:0]  w [FARROW_TAPS];
-    logic signed [16:0]  s_f1 [3];
-    logic signed [16:0]  e_f1 [3];
+    logic signed [16:0]  s_f1 [2][3];   // copy 0 for branch 0, copy 1 for branch 2
+    logic signed [16:0]  e_f1 [2][3];   // copy 0 for branch 1, copy 1 for branch 3
     logic [BRANCH_W-1:0] sum_f2 [4];
     logic [BRANCH_W-1:0] carry_f2 [4];
     logic signed [29:0]  b0_f3;
     logic signed [27:0]  b1_f3;
     logic signed [27:0]  b2_f3;
     logic signed [27:0]  b3_f3;
-    logic signed [11:0]  v_f3;
-    logic signed [12:0]  v2_f3;
-    logic signed [10:0]  v3_f3;
+    logic [5:0][2:0]     v_digit_f3;
+    logic [5:0][2:0]     v2_digit_f3;
+    logic                v2_top_f3;
+    logic [5:0][2:0]     v3_digit_f3;
+    logic [5:0][28:0]    v_row;
+    logic [6:0][28:0]    v2_row;
+    logic [5:0][28:0]    v3_row;
     logic signed [29:0]  b0_f4;
-    logic signed [31:0]  p1_top_f4;
-    logic signed [32:0]  p1_middle_f4;
-    logic signed [32:0]  p1_low_f4;
-    logic signed [32:0]  p2_top_f4;
-    logic signed [32:0]  p2_middle_f4;
-    logic signed [32:0]  p2_low_f4;
-    logic signed [30:0]  p3_top_f4;
-    logic signed [32:0]  p3_middle_f4;
-    logic signed [32:0]  p3_low_f4;
+    logic signed [33:0]  p1_top_f4;
+    logic signed [33:0]  p1_middle_f4;
+    logic signed [33:0]  p1_low_f4;
+    logic signed [33:0]  p2_top_f4;
+    logic signed [33:0]  p2_middle_f4;
+    logic signed [33:0]  p2_low_f4;
+    logic signed [33:0]  p3_top_f4;
+    logic signed [33:0]  p3_middle_f4;
+    logic signed [33:0]  p3_low_f4;
     logic signed [29:0]  b0_f5;
     logic signed [30:0]  p1_f5;
     logic signed [30:0]  p2_f5;
     logic signed [30:0]  p3_f5;
     logic signed [31:0]  y_sum;
-    logic signed [31:0]  y_round;
-    logic [1:0][15:0]    y_f6;
+    logic signed [18:0]  y_round_f6;
+    logic [5:0][15:0]    y_f7;
 
     for (genvar i = 0; i < FARROW_TAPS; i++) begin : g_tap
       assign w[i] = window[i][16*rail +: 16];
     end
 
-    // Pre-add and pre-subtract
+    // Pre-add and pre-subtract, one copy for each branch to halve the load on the compressor trees
     always_ff @(posedge clk) begin
-      for (int i = 0; i < 3; i++) begin
-        s_f1[i] <= 17'(w[i]) + 17'(w[5-i]);
-        e_f1[i] <= 17'(w[i]) - 17'(w[5-i]);
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int i = 0; i < 3; i++) begin
+          s_f1[copy][i] <= 17'(w[i]) + 17'(w[5-i]);
+          e_f1[copy][i] <= 17'(w[i]) - 17'(w[5-i]);
+        end
       end
     end
 
@@ -180,7 +218,7 @@ module lane_farrow
 
       // Branches 1 and 3 take w[i] - w[5-i]
       for (genvar i = 0; i < 3; i++) begin : g_pair
-        assign pair[i] = branch[0] ? e_f1[i] : s_f1[i];
+        assign pair[i] = branch[0] ? e_f1[branch/2][i] : s_f1[branch/2][i];
       end
 
       for (genvar row = 0; row < ROWS - 1; row++) begin : g_row
@@ -238,53 +276,74 @@ module lane_farrow
       b3_f3 <= 28'(sum_f2[3] + carry_f2[3]);
     end
 
-    // Each rail has its own copy of the powers, which drive the whole width of the products
+    // Each rail has its own copy of the digits, which drive the whole width of the products
     always_ff @(posedge clk) begin
-      v_f3  <= v_f2;
-      v2_f3 <= v2_f2;
-      v3_f3 <= v3_f2;
+      v_digit_f3  <= v_digit_f2;
+      v2_digit_f3 <= v2_digit_f2;
+      v2_top_f3   <= v2_top_f2;
+      v3_digit_f3 <= v3_digit_f2;
     end
 
-    // Fraction products, each split on its power into a signed top and two unsigned four-bit pieces
+    // Fraction products in three pieces of two digits each (three for V2), weighted 1, 2^4 and 2^8.
+    // The one that completes a negative row goes into a free low bit of the next row, and that of
+    // a piece's last row into the piece as a lone bit.
+    for (genvar k = 0; k < 6; k++) begin : g_digit
+      assign v_row[k]  = booth_row(b1_f3, v_digit_f3[k]);
+      assign v2_row[k] = booth_row(b2_f3, v2_digit_f3[k]);
+      assign v3_row[k] = booth_row(b3_f3, v3_digit_f3[k]);
+    end
+    assign v2_row[6] = v2_top_f3 ? {b2_f3[27], b2_f3} : 29'd0;
+
     always_ff @(posedge clk) begin
       b0_f4        <= b0_f3;
-      p1_top_f4    <= 32'(signed'(v_f3[11:8])) * 32'(b1_f3);
-      p1_middle_f4 <= 33'({1'b0, v_f3[7:4]}) * 33'(b1_f3);
-      p1_low_f4    <= 33'({1'b0, v_f3[3:0]}) * 33'(b1_f3);
-      p2_top_f4    <= 33'(signed'(v2_f3[12:8])) * 33'(b2_f3);
-      p2_middle_f4 <= 33'({1'b0, v2_f3[7:4]}) * 33'(b2_f3);
-      p2_low_f4    <= 33'({1'b0, v2_f3[3:0]}) * 33'(b2_f3);
-      p3_top_f4    <= 31'(signed'(v3_f3[10:8])) * 31'(b3_f3);
-      p3_middle_f4 <= 33'({1'b0, v3_f3[7:4]}) * 33'(b3_f3);
-      p3_low_f4    <= 33'({1'b0, v3_f3[3:0]}) * 33'(b3_f3);
+      p1_low_f4    <= 34'(signed'(v_row[0])) + ((34'(signed'(v_row[1])) <<< 2) | 34'(v_digit_f3[0][2]))
+                    + 34'({v_digit_f3[1][2], 2'b00});
+      p1_middle_f4 <= 34'(signed'(v_row[2])) + ((34'(signed'(v_row[3])) <<< 2) | 34'(v_digit_f3[2][2]))
+                    + 34'({v_digit_f3[3][2], 2'b00});
+      p1_top_f4    <= 34'(signed'(v_row[4])) + ((34'(signed'(v_row[5])) <<< 2) | 34'(v_digit_f3[4][2]))
+                    + 34'({v_digit_f3[5][2], 2'b00});
+      p2_low_f4    <= 34'(signed'(v2_row[0])) + ((34'(signed'(v2_row[1])) <<< 2) | 34'(v2_digit_f3[0][2]))
+                    + 34'({v2_digit_f3[1][2], 2'b00});
+      p2_middle_f4 <= 34'(signed'(v2_row[2])) + ((34'(signed'(v2_row[3])) <<< 2) | 34'(v2_digit_f3[2][2]))
+                    + 34'({v2_digit_f3[3][2], 2'b00});
+      p2_top_f4    <= 34'(signed'(v2_row[4])) + ((34'(signed'(v2_row[5])) <<< 2) | 34'(v2_digit_f3[4][2]))
+                    + ((34'(signed'(v2_row[6])) <<< 4) | 34'({v2_digit_f3[5][2], 2'b00}));
+      p3_low_f4    <= 34'(signed'(v3_row[0])) + ((34'(signed'(v3_row[1])) <<< 2) | 34'(v3_digit_f3[0][2]))
+                    + 34'({v3_digit_f3[1][2], 2'b00});
+      p3_middle_f4 <= 34'(signed'(v3_row[2])) + ((34'(signed'(v3_row[3])) <<< 2) | 34'(v3_digit_f3[2][2]))
+                    + 34'({v3_digit_f3[3][2], 2'b00});
+      p3_top_f4    <= 34'(signed'(v3_row[4])) + ((34'(signed'(v3_row[5])) <<< 2) | 34'(v3_digit_f3[4][2]))
+                    + 34'({v3_digit_f3[5][2], 2'b00});
     end
 
     always_ff @(posedge clk) begin
       b0_f5 <= b0_f4;
-      p1_f5 <= 31'(((41'(p1_top_f4) <<< 8) + (41'(p1_middle_f4) <<< 4) + 41'(p1_low_f4)) >>> 9);
+      p1_f5 <= 31'(((42'(p1_top_f4) <<< 8) + (42'(p1_middle_f4) <<< 4) + 42'(p1_low_f4)) >>> 9);
       p2_f5 <= 31'(((42'(p2_top_f4) <<< 8) + (42'(p2_middle_f4) <<< 4) + 42'(p2_low_f4)) >>> 10);
-      p3_f5 <= 31'(((40'(p3_top_f4) <<< 8) + (40'(p3_middle_f4) <<< 4) + 40'(p3_low_f4)) >>> 10);
+      p3_f5 <= 31'(((42'(p3_top_f4) <<< 8) + (42'(p3_middle_f4) <<< 4) + 42'(p3_low_f4)) >>> 10);
     end
 
-    // Branch sum, rounding and saturation
-    assign y_sum   = 32'(b0_f5) + 32'(p1_f5) + 32'(p2_f5) + 32'(p3_f5) + 32'sd4096;
-    assign y_round = y_sum >>> 13;
+    // Branch sum and rounding
+    assign y_sum = 32'(b0_f5) + 32'(p1_f5) + 32'(p2_f5) + 32'(p3_f5) + 32'sd4096;
 
-    // Two copies of the result share the load of the rotator's products
     always_ff @(posedge clk) begin
-      for (int copy = 0; copy < 2; copy++) begin
-        if (y_round > 32'sd32767) begin
-          y_f6[copy] <= 16'h7FFF;
-        end else if (y_round < -32'sd32768) begin
-          y_f6[copy] <= 16'h8000;
+      y_round_f6 <= 19'(y_sum >>> 13);
+    end
+
+    // Saturation, into one copy for each piece of the rotator's products
+    always_ff @(posedge clk) begin
+      for (int copy = 0; copy < 6; copy++) begin
+        if (y_round_f6 > 19'sd32767) begin
+          y_f7[copy] <= 16'h7FFF;
+        end else if (y_round_f6 < -19'sd32768) begin
+          y_f7[copy] <= 16'h8000;
         end else begin
-          y_f6[copy] <= y_round[15:0];
+          y_f7[copy] <= y_round_f6[15:0];
         end
       end
     end
 
-    assign sample[0][16*rail +: 16] = y_f6[0];
-    assign sample[1][16*rail +: 16] = y_f6[1];
+    assign sample[rail] = y_f7;
   end
 
 endmodule

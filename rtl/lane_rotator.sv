@@ -1,19 +1,19 @@
 // Complex phase rotator with rounding and saturation to 16 bits.
 module lane_rotator (
   input  logic                    clk,
-  input  logic [1:0][31:0]        sample,   // I in 15:0, Q in 31:16; copy 0 for the cosine, 1 for the sine
-  input  logic signed [1:0][16:0] cosine,   // same cycle as the sample, copy 0 for I and 1 for Q
-  input  logic signed [1:0][16:0] sine,
-  output logic [31:0]             rotated   // from the second cycle's registers, for the output register
+  input  logic [3:0][2:0][15:0]   sample,      // operand of each product, one copy for each piece
+  input  logic [3:0][7:0][2:0]    angle_digit, // radix-4 digits 0 to 7 of each product's cosine or sine
+  input  logic [3:0]              angle_top,   // digit 8, which is 0 or +1
+  output logic [31:0]             rotated      // from the second cycle's registers, for the output register
 );
 
-  // Operands of the four products: I cos, Q sin, I sin, Q cos
-  logic signed [15:0] sample_operand [4];
-  logic signed [16:0] angle_operand [4];
+  // Products, in this order: I cos, Q sin, I sin, Q cos
+  logic [3:0][8:0][16:0] row;
 
-  logic signed [20:0] top_r1 [4];
+  logic signed [21:0] top_r1 [4];
   logic signed [21:0] middle_r1 [4];
   logic signed [21:0] low_r1 [4];
+  logic [1:0]         negative_r1 [4];
   logic signed [32:0] product_r2 [4];
 
   logic signed [33:0] i_sum;
@@ -21,28 +21,43 @@ module lane_rotator (
   logic signed [33:0] i_round;
   logic signed [33:0] q_round;
 
-  assign sample_operand[0] = sample[0][15:0];
-  assign sample_operand[1] = sample[1][31:16];
-  assign sample_operand[2] = sample[1][15:0];
-  assign sample_operand[3] = sample[0][31:16];
-  assign angle_operand[0]  = cosine[0];
-  assign angle_operand[1]  = sine[1];
-  assign angle_operand[2]  = sine[0];
-  assign angle_operand[3]  = cosine[1];
+  // BOOTH ROWS
+  // Digit d of a product is taken against the copy of piece d / 3. A row is inverted when its digit
+  // is negative, and the one that completes it is added with the next row.
+  for (genvar k = 0; k < 4; k++) begin : g_product
+    for (genvar d = 0; d < 8; d++) begin : g_digit
+      logic [15:0] operand;
+      logic [16:0] once;
+      logic [16:0] twice;
 
-  // Partial products on a signed top piece and two unsigned six-bit pieces of the cosine or sine
+      assign operand  = sample[k][d/3];
+      assign once     = angle_digit[k][d][0] ? {operand[15], operand} : 17'd0;
+      assign twice    = angle_digit[k][d][1] ? {operand, 1'b0} : 17'd0;
+      assign row[k][d] = (once | twice) ^ {17{angle_digit[k][d][2]}};
+    end
+    assign row[k][8] = angle_top[k] ? {sample[k][2][15], sample[k][2]} : 17'd0;
+  end
+
+  // Three digits to a piece, weighted 1, 2^6 and 2^12. The one of a piece's last digit is carried
+  // to the next cycle, where the next piece has a free bit at its weight.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      top_r1[k]    <= 21'(sample_operand[k]) * 21'(signed'(angle_operand[k][16:12]));
-      middle_r1[k] <= 22'(sample_operand[k]) * 22'({1'b0, angle_operand[k][11:6]});
-      low_r1[k]    <= 22'(sample_operand[k]) * 22'({1'b0, angle_operand[k][5:0]});
+      low_r1[k]      <= 22'(signed'(row[k][0])) + ((22'(signed'(row[k][1])) <<< 2) | 22'(angle_digit[k][0][2]))
+                      + ((22'(signed'(row[k][2])) <<< 4) | 22'({angle_digit[k][1][2], 2'b00}));
+      middle_r1[k]   <= 22'(signed'(row[k][3])) + ((22'(signed'(row[k][4])) <<< 2) | 22'(angle_digit[k][3][2]))
+                      + ((22'(signed'(row[k][5])) <<< 4) | 22'({angle_digit[k][4][2], 2'b00}));
+      top_r1[k]      <= 22'(signed'(row[k][6])) + ((22'(signed'(row[k][7])) <<< 2) | 22'(angle_digit[k][6][2]))
+                      + ((22'(signed'(row[k][8])) <<< 4) | 22'({angle_digit[k][7][2], 2'b00}));
+      negative_r1[k] <= {angle_digit[k][5][2], angle_digit[k][2][2]};
     end
   end
 
   // Whole products
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      product_r2[k] <= (33'(top_r1[k]) <<< 12) + (33'(middle_r1[k]) <<< 6) + 33'(low_r1[k]);
+      product_r2[k] <= ((33'(top_r1[k]) <<< 12) | 33'({negative_r1[k][1], 10'd0}))
+                     + ((33'(middle_r1[k]) <<< 6) | 33'({negative_r1[k][0], 4'd0}))
+                     + 33'(low_r1[k]);
     end
   end
 
