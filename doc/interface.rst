@@ -412,6 +412,41 @@ APB access to a core register in core reset           completes at once with ``a
 two writes to one register                            applied in APB order
 ====================================================  ==========================================================
 
+Further rules
+-------------
+
+These follow from the implementation and are visible at the ports.
+
+- A domain counts as out of reset 32 core cycles (core) or 8 observation
+  cycles (observation) after its synchronized reset is released, so a short
+  reset is seen by every other domain. ``BLOCK_STATUS`` shows both.
+- A core-domain write is applied when its APB transfer completes. A write cut
+  by an APB reset has no effect, and reads have no side effects. A completed
+  write reaches a chain's shadow copy within 64 core cycles, and a marker that
+  enters the lane before then takes the older value.
+- Only 0x0400 to 0x07FF and 0x0800 to 0x08FF reach the partitions. A read there
+  that no partition answers completes with zero after 12 core cycles. Writes to
+  the lag store are ignored.
+- ``MEAS_START`` while the observation domain is in reset is refused with
+  code 5. An observation reset abandons every unfinished measurement and
+  records one code 13, with the chain of the last accepted request, and
+  advances no counter.
+- An accepted start does not change the last code or chain in
+  ``MEAS_STATUS``. Bit 1 of ``MEAS_STATUS`` is set while a capture waits for
+  the correlator, a correlation runs or the error detector works. A start
+  takes the lowest-numbered free buffer.
+- The reference capture starts at the observed lane's next chain 0 slot after
+  the request and takes chain c from that sample index on. A reference sample
+  with valid low is captured and summed as zero. Clipping is checked only on
+  valid observation samples.
+- Counters are 16 bits wide and wrap. ``CORR_CYCLES`` counts from the cycle
+  after the correlation starts to the cycle in which the last lag reaches the
+  lag store.
+- On the measurement bus a start has priority, and a result that meets one goes
+  out a cycle later.
+- A lag store word that no correlation has written reads as whatever the SRAM
+  holds.
+
 Resets
 ------
 

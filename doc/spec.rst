@@ -289,19 +289,24 @@ stage                                      cycles
 input register at the south pins           1
 transport register at the partition edge   1
 partition input register                   1
-delay line tap                             1
-Farrow pre-add and constant branches       2
+delay window read                          1
+Farrow pre-add and pre-subtract            1
+Farrow constant branches                   2
 fraction products                          2
 branch sum and rounding                    1
+saturation and rotator operand copies      1
 rotator multiply                           2
-rotator sum, rounding, saturation          1
-output register                            1
+rotator sum, rounding, saturation into     1
+the output register
 filter centre, 2 chain samples             8
-total                                      21
+total                                      22
 =========================================  ======
 
-This leaves 2 of the 23 cycles. The north port buffers add delay within the
-output cycle, not a stage. The testbench measures the latency as the cycle
+This leaves 1 of the 23 cycles. The first placement showed that the Farrow
+constant branches, the rotator's products and the Farrow output's fanout did
+not fit the cycles of the first plan (21 cycles), and the stages above are the
+result. The north port buffers add delay within the output cycle, not a stage.
+The testbench measures the latency as the cycle
 distance of the slot marker, which travels with the filter centre.
 
 Interfaces and timing budgets
