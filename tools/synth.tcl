@@ -42,6 +42,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 # layout and sign-off keep the window.
 set_false_path -to [get_ports -quiet {tx*_data* tx*_slot tx*_clk}]
 
+# Synthesis aims 40 ps inside the core clock, because placement lost 40 to 55 ps on every full
+# stage that synthesis had sized to the period exactly.
+set_clock_uncertainty -setup 60 [get_clocks clk]
+
 # Instantiated clock gates stay, also those that are always enabled.
 set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if { [llength $gates] } { set_dont_touch $gates }
