@@ -17,5 +17,5 @@ export POST_PDN_TCL       = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
 # PLACEMENT
 export PLACE_DENSITY         = 0.74
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
-export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/region_members.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
