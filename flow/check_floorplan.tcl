@@ -126,6 +126,45 @@ foreach net {VDD VSS} {
   result [expr { [lsort -unique $layers] eq $supply_layer }] "$net pins on [lsort -unique $layers] ($supply_layer)"
 }
 
+# MACROS AND SUPPLIES
+# Every macro is placed and fixed inside the core, and no two overlap.
+set macros [lmap inst [$block getInsts] { expr { [[$inst getMaster] isBlock] ? $inst : [continue] } }]
+set core [$block getCoreArea]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+       || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax] } {
+    lappend illegal [$inst getName]
+  }
+}
+foreach first $macros {
+  foreach second $macros {
+    if { [$first getName] >= [$second getName] } { continue }
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if { [$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax] } {
+      lappend illegal "[$first getName] over [$second getName]"
+    }
+  }
+}
+result [expr { [llength $illegal] == 0 }] "[llength $macros] macros fixed inside the core without overlap[expr { [llength $illegal] ? ", not: [lrange $illegal 0 3]" : "" }]"
+
+# Every supply pin of every instance is on VDD or VSS.
+set open_supplies {}
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { $type ni {POWER GROUND} } { continue }
+    incr supply_pins
+    set net [$iterm getNet]
+    set wanted [expr { $type eq "POWER" ? "VDD" : "VSS" }]
+    if { $net eq "NULL" || [$net getName] ne $wanted } { lappend open_supplies "[$inst getName]/[[$iterm getMTerm] getName]" }
+  }
+}
+result [expr { $supply_pins > 0 && [llength $open_supplies] == 0 }] "$supply_pins supply pins on VDD and VSS[expr { [llength $open_supplies] ? ", not: [lrange $open_supplies 0 3]" : "" }]"
+
 # SCAN FLOPS
 set scan 0
 set plain {}
