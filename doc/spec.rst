@@ -513,9 +513,12 @@ Lane output stage
 The 33 data and marker registers and the divider register of a lane are the
 same LVT scan flop with balanced rise and fall (such as SDFHx1). They hang on
 one final clock buffer with no clock gate, and each drives the partition port
-through the same balanced LVT buffer (such as BUFx4f). The flops and buffers
-are placed in a row at the lane's pins, and the top's strip repeats the buffer
-at the die pin. From the final clock buffer to the top's pin the stage is
+through the same balanced LVT buffer (BUFx4f). The ASAP7 scan flop SDFHx1 has
+only an inverted output, so an LVT INVx2 follows each flop, the same for data,
+marker and clock. The flops, inverters and buffers are fixed in a row at the
+lane's pins and kept from resizing, and the top's strip repeats the buffer at
+the die pin. The partition's part of the stage measured about 103 ps at SS after
+placement. From the final clock buffer to the top's pin the stage is
 budgeted at 130 ps. An ordinary scan flop with RVT buffers takes 165 to 178 ps
 at SS and differs between rise and fall, which would break both the 765 ps
 limit and the window (TXCAL design review, R3).
