@@ -9,9 +9,9 @@ R11), each with a failing case. A second reading of the plan found six more
 eased.
 
 A bench run is named by its test (bench run farrow is the testbench run with
-``+test=farrow``). Bench runs stay marked planned until they pass, and timing
-and synthesis runs stay marked to be recorded until their records are in
-runs/.
+``+test=farrow``). A case marked passed has its bench runs passing on the
+RTL (sign-off's bench check at both levels). Timing runs stay marked to be
+recorded until their records are in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ runs/.
      - Centred fraction v = mu - 1/2, pre-add in branches 0 and 2 and
        pre-subtract in 1 and 3, coefficients that return x[n-2] at mu = 0.
      - bench run farrow
-     - planned
+     - passed
    * - R2
      - At the top, lane data and forwarded clock are two Liberty arcs of 430 to
        515 ps through the partition, and 5% OCV on both gives 43 to 51 ps of
@@ -64,7 +64,7 @@ runs/.
        while either side is in reset, start and done tagged with buffer index
        and capture number, a mismatched done dropped.
      - bench runs core_reset and obs_reset
-     - planned
+     - passed
    * - R5
      - The core reset can be released on any cycle of the four-cycle
        interleave, so in three resets of four each chain gets another chain's
@@ -73,7 +73,7 @@ runs/.
      - Chain counter aligned by the first marker run after reset, zeros until
        then, misaligned runs realign and are counted.
      - bench run align
-     - planned
+     - passed
    * - R6
      - In a receive period the reference is zero, every lag is zero, the peak
        ties at lag 0 and the fraction is 0/0, so the loop drives the delay to a
@@ -82,8 +82,8 @@ runs/.
      - A result only with a valid reference, energy and peak above thresholds,
        no clipping, the peak in lags 1 to 14 and a positive denominator. Lag
        sums scaled, not wrapped.
-     - bench run meas_fail
-     - planned
+     - bench run fail_codes
+     - passed
    * - R7
      - Up to 12 measurements see one active setting within a symbol, and
        adding each update makes a gain of 1/4 diverge. A write that lands
@@ -92,8 +92,8 @@ runs/.
      - high
      - Update taken from the active copy, pending flag until it is active, one
        snapshot of every setting per symbol carried with the marker.
-     - bench run markers
-     - planned
+     - bench run marker
+     - passed
    * - R8
      - The capture start lands on whichever ``obs_clk`` edge follows, a whole
        chain sample. Equal delays on two chains then read one sample apart, and
@@ -104,7 +104,7 @@ runs/.
        reference and observation samples, their difference corrects the lag.
        ``obs_clk`` assumed frequency-locked.
      - bench run obs_phase
-     - planned
+     - passed
    * - R9
      - A free-running sequencer can measure chain 6 while the coupler still
        shows antenna 5. The loop also leaves the coupler network's own spread
@@ -114,7 +114,7 @@ runs/.
        coupler is switched. Per-chain delay and phase set points are
        subtracted from the error.
      - bench run loop
-     - planned
+     - passed
    * - R10
      - One lane per partition puts the filter centre at 16 cycles (latency 29
        against 23) and moves 4 samples a cycle against 8, and a rule of
@@ -123,7 +123,7 @@ runs/.
      - Two lanes kept while a partition synthesizes under about 110,000 cells,
        the planned size corrected instead.
      - first synthesis cell count
-     - to be recorded
+     - recorded in runs, first synthesis
    * - R11
      - OpenSTA moves a setup multicycle by the end clock's period unless told
        otherwise, so multicycle 0 against the 1,356 ps forwarded clock can put
@@ -132,7 +132,7 @@ runs/.
      - Exceptions written so that launch and capture coincide, and one lane
        shown to pair same-instant edges for the rising and falling reference.
      - first timing run's rising and falling pairing report
-     - to be recorded
+     - recorded in runs, lane window edge pairing
    * - S1
      - The loop wrote shadow = active + gain x error. A later signal measures
        larger, so adding the error pushes the delay further the wrong way
@@ -140,7 +140,7 @@ runs/.
      - high
      - new = active - gain x (measurement - set point).
      - bench run loop
-     - planned
+     - passed
    * - S2
      - A reset of one domain restarts that domain's time-stamp counter, so the
        origin difference between the two counters changes. The measured delay
@@ -149,7 +149,7 @@ runs/.
      - Common offset register, invalid after either reset. The first
        measurement after that only sets it and sends no result.
      - bench runs core_reset and obs_reset
-     - planned
+     - passed
    * - S3
      - When the integer delay grows, the marked sample leaves the old tap and
        comes out again after the switch, so the marker is repeated. The last
@@ -158,8 +158,8 @@ runs/.
      - high
      - Each output reads its window at one delay, the setting switches at the
        output whose centre is the marked sample, and the marker goes out once.
-     - bench run markers
-     - planned
+     - bench run marker
+     - passed
    * - S4
      - The converter cannot tell which of the four chains of a lane is which,
        since the divider phase after reset is arbitrary and the samples carry
@@ -168,7 +168,7 @@ runs/.
      - Forwarded clock started at alignment rising with chains 0 and 2,
        training word in chain 0's slot.
      - bench run align
-     - planned
+     - passed
    * - S5
      - The chain-sample counter can advance in the middle of a sample index,
        so the reference time stamp of two chains of one lane differs by one
@@ -177,7 +177,7 @@ runs/.
      - Counter advanced in the observed lane's chain-0 slot, one count for all
        four chains of a sample index.
      - bench run obs_phase
-     - planned
+     - passed
    * - S6
      - A software write during a measurement is overwritten by a result taken
        against the old setting, or the result corrects an error that the write
@@ -185,5 +185,5 @@ runs/.
      - medium
      - Result dropped when the chain's settings changed after its measurement
        started. Software wins a write in the same cycle.
-     - bench run conflicts
-     - planned
+     - bench run contention
+     - passed

@@ -204,12 +204,13 @@ entirely with the new setting, including its window, which is read with the new
 integer delay, and it carries ``tx<k>_slot``. Every output before it uses the
 old setting.
 
-So the slot markers keep their spacing at the pins when the delay changes. If
-the integer delay grows by n, the n outputs after the marker repeat the last
-samples of the old symbol under the new setting, and the marked sample reaches
-the centre again n outputs later. It then goes out as an ordinary sample,
-without a marker. If the delay shrinks by n, n samples are skipped at the
-marker. Both cases fall in the new symbol's cyclic prefix.
+So the marker that carries a change goes out where it would have gone without
+the change. If the integer delay grows by n, the n outputs after the marker
+repeat the last samples of the old symbol under the new setting, and the marked
+sample reaches the centre again n outputs later. It then goes out as an
+ordinary sample, without a marker. If the delay shrinks by n, n samples are
+skipped at the marker. The new symbol is therefore n samples longer or shorter
+at the pins, and the markers after it keep their spacing. Both cases fall in the new symbol's cyclic prefix.
 
 Tracking loop
 -------------
