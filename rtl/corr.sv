@@ -14,7 +14,7 @@ module corr
   output logic        done,            // pulse with the last lag store write
   output logic [31:0] cycles,          // start to last lag store write, last correlation
 
-  // CAPTURE READ PORTS, DATA FOUR CYCLES AFTER THE ADDRESS
+  // CAPTURE READ PORTS, DATA FIVE CYCLES AFTER THE ADDRESS
   output logic        ref_read_enable,
   output logic        ref_read_buffer,
   output logic [8:0]  ref_read_addr,
@@ -32,7 +32,7 @@ module corr
 
   localparam int PASSES    = LAGS / 4;
   localparam int STEPS     = CORR_LEN + 3;   // three steps fill the window of four observation samples
-  localparam int MAC_STAGE = 5;              // flag stage that goes with the accumulator update
+  localparam int MAC_STAGE = 6;              // flag stage that goes with the accumulator update
 
   // STEP FLAGS, LOADED WITH THE READ ADDRESSES AND THEN DELAYED ONE STAGE A CYCLE
   typedef struct packed {
@@ -140,7 +140,7 @@ module corr
     .gated_clk   (gated_clk)
   );
 
-  // SAMPLE WINDOW, LOADED FOUR CYCLES AFTER THE ADDRESS
+  // SAMPLE WINDOW, LOADED FIVE CYCLES AFTER THE ADDRESS
   // The reference sample is kept as the radix-4 Booth digits of its I and Q,
   // one copy for each lag and product, so that neither the recoding nor its
   // fan-out to sixteen multipliers falls into the product stage.
@@ -171,10 +171,10 @@ module corr
   logic [31:0]               ref_word;
   digit_t [3:0][3:0][7:0]    ref_digits;     // lag, product, digit
 
-  assign ref_word = flags[2].ref_half ? ref_read_data[63:32] : ref_read_data[31:0];
+  assign ref_word = flags[3].ref_half ? ref_read_data[63:32] : ref_read_data[31:0];
 
   always_ff @(posedge gated_clk) begin
-    window[3] <= flags[2].obs_half ? obs_read_data[63:32] : obs_read_data[31:0];
+    window[3] <= flags[3].obs_half ? obs_read_data[63:32] : obs_read_data[31:0];
     window[2] <= window[3];
     window[1] <= window[2];
     window[0] <= window[1];

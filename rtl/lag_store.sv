@@ -22,16 +22,39 @@ module lag_store (
   output logic [31:0] apb_data
 );
 
+  // WRITE STAGE
+  // The correlator is far from these macros, so its write is registered once
+  // on the way. A read may not go ahead of a write that has reached this
+  // port, so both the arriving and the staged write hold reads back.
+  logic        staged_write;
+  logic [8:0]  staged_addr;
+  logic [63:0] staged_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_write <= 1'b0;
+    end else begin
+      staged_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_addr <= write_addr;
+    staged_data <= write_data;
+  end
+
   // PENDING READS
   logic       err_pending;
   logic [8:0] err_addr_held;
   logic       apb_pending;
   logic [9:0] apb_addr_held;
+  logic       read_free;
   logic       issue_err;
   logic       issue_apb;
 
-  assign issue_err = ~write & err_pending;
-  assign issue_apb = ~write & ~err_pending & apb_pending;
+  assign read_free = ~write & ~staged_write;
+  assign issue_err = read_free & err_pending;
+  assign issue_apb = read_free & ~err_pending & apb_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -69,8 +92,8 @@ module lag_store (
   logic [8:0]  word;
 
   always_comb begin
-    if (write) begin
-      word = write_addr;
+    if (staged_write) begin
+      word = staged_addr;
     end else if (err_pending) begin
       word = err_addr_held;
     end else begin
@@ -84,15 +107,15 @@ module lag_store (
       pin_we   <= 1'b0;
       pin_addr <= '0;
     end else begin
-      pin_ce[0] <= (write | issue_err | issue_apb) & ~word[8];
-      pin_ce[1] <= (write | issue_err | issue_apb) & word[8];
-      pin_we    <= write;
+      pin_ce[0] <= (staged_write | issue_err | issue_apb) & ~word[8];
+      pin_ce[1] <= (staged_write | issue_err | issue_apb) & word[8];
+      pin_we    <= staged_write;
       pin_addr  <= word[7:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    pin_wdata <= write_data;
+    pin_wdata <= staged_data;
   end
 
   // SRAMS, MACRO m HOLDS CHAINS 16m .. 16m+15

@@ -98,13 +98,18 @@ module meas_seq
   assign full_buffer = buffer_state[0] != FULL;
 
   // PENDING FLAGS FROM THE PARTITIONS
+  // Carried back through one transport stage, as the measurement bus goes out
+  // through one.
+  logic [CHAINS-1:0] pending_back;
   logic [CHAINS-1:0] pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
+      pending_back <= '0;
+      pending      <= '0;
     end else begin
-      pending <= chan_pending;
+      pending_back <= chan_pending;
+      pending      <= pending_back;
     end
   end
 
@@ -376,21 +381,37 @@ module meas_seq
     end
   end
 
+  // TRANSPORT STAGE AND PARTITION PIN STAGE
+  // One stage half way to each partition and one at its pins. Only valid is
+  // reset; the partition reads the rest with it.
+  logic [CHANS-1:0]       hop_valid;
+  logic [CHANS-1:0]       hop_start;
+  logic [CHANS-1:0][4:0]  hop_chain;
+  logic [CHANS-1:0][19:0] hop_delay;
+  logic [CHANS-1:0][15:0] hop_phase;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      meas_valid     <= '0;
-      meas_start     <= '0;
-      meas_chain     <= '0;
-      meas_delay_err <= '0;
-      meas_phase_err <= '0;
+      hop_valid  <= '0;
+      meas_valid <= '0;
     end else begin
       for (int p = 0; p < CHANS; p++) begin
-        meas_valid[p]     <= bus_valid;
-        meas_start[p]     <= bus_start;
-        meas_chain[p]     <= bus_chain;
-        meas_delay_err[p] <= bus_delay;
-        meas_phase_err[p] <= bus_phase;
+        hop_valid[p]  <= bus_valid;
+        meas_valid[p] <= hop_valid[p];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < CHANS; p++) begin
+      hop_start[p]      <= bus_start;
+      hop_chain[p]      <= bus_chain;
+      hop_delay[p]      <= bus_delay;
+      hop_phase[p]      <= bus_phase;
+      meas_start[p]     <= hop_start[p];
+      meas_chain[p]     <= hop_chain[p];
+      meas_delay_err[p] <= hop_delay[p];
+      meas_phase_err[p] <= hop_phase[p];
     end
   end
 

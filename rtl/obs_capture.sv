@@ -223,6 +223,10 @@ module obs_capture
     read_select[2] <= read_select[1];
   end
 
-  assign read_data = macro_rdata[read_select[2][2]][read_select[2][1:0]];
+  // The eight macros span about 110 um, so the selected word is registered
+  // once more before it travels to the correlator.
+  always_ff @(posedge clk) begin
+    read_data <= macro_rdata[read_select[2][2]][read_select[2][1:0]];
+  end
 
 endmodule

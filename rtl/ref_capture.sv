@@ -100,7 +100,7 @@ module ref_capture
           RUN: begin
             if (take_last) begin
               state      <= DRAIN;
-              wait_count <= 3'd4;
+              wait_count <= 3'd5;
             end
           end
           DRAIN: begin
@@ -133,13 +133,19 @@ module ref_capture
   );
 
   // ENERGY
-  // One squarer is shared by I and Q. The 16x16 square is split into two 16x8
-  // products for the 678 ps cycle, and the 42-bit sum into two 21-bit halves
-  // whose carry is added one cycle later.
+  // One squarer is shared by I and Q. The 16x16 square is built from four
+  // 16x4 products, joined in pairs into two 16x8 products and then into the
+  // square, and the 42-bit sum is kept as two 21-bit halves whose carry is
+  // added one cycle later.
   logic signed [15:0] square_in;
   logic signed [15:0] q_hold;
   logic               square_in_valid;
   logic               q_pending;
+  logic signed [19:0] quarter_3;
+  logic signed [20:0] quarter_2;
+  logic signed [20:0] quarter_1;
+  logic signed [20:0] quarter_0;
+  logic               quarter_valid;
   logic signed [23:0] product_high;
   logic signed [24:0] product_low;
   logic               product_valid;
@@ -155,12 +161,14 @@ module ref_capture
     if (!rst_n) begin
       square_in_valid <= 1'b0;
       q_pending       <= 1'b0;
+      quarter_valid   <= 1'b0;
       product_valid   <= 1'b0;
       square_valid    <= 1'b0;
     end else begin
       square_in_valid <= take | q_pending;
       q_pending       <= take;
-      product_valid   <= square_in_valid;
+      quarter_valid   <= square_in_valid;
+      product_valid   <= quarter_valid;
       square_valid    <= product_valid;
     end
   end
@@ -175,8 +183,12 @@ module ref_capture
     end else begin
       square_in <= q_hold;
     end
-    product_high <= square_in * $signed(square_in[15:8]);
-    product_low  <= square_in * $signed({1'b0, square_in[7:0]});
+    quarter_3    <= square_in * $signed(square_in[15:12]);
+    quarter_2    <= square_in * $signed({1'b0, square_in[11:8]});
+    quarter_1    <= square_in * $signed({1'b0, square_in[7:4]});
+    quarter_0    <= square_in * $signed({1'b0, square_in[3:0]});
+    product_high <= {quarter_3, 4'd0} + {{3{quarter_2[20]}}, quarter_2};
+    product_low  <= {quarter_1, 4'd0} + {{4{quarter_0[20]}}, quarter_0};
     square       <= {product_high, 8'd0} + {{7{product_low[24]}}, product_low};
     if (state == FLUSH) begin
       sum_low   <= '0;
@@ -193,10 +205,16 @@ module ref_capture
 
   // SRAM PINS
   // Capture writes one word of two samples every eight cycles into its own
-  // buffer, while the correlator may read the other buffer.
+  // buffer, while the correlator may read the other buffer. The write is
+  // registered once before the pin registers, which stand at the macros,
+  // away from the sequence logic.
   logic        write_now;
   logic [8:0]  write_word;
   logic [31:0] even_sample;
+  logic        staged_write;
+  logic        staged_buffer;
+  logic [8:0]  staged_word;
+  logic [63:0] staged_data;
   logic [1:0][7:0]  pin_addr;
   logic [1:0][1:0]  pin_ce;
   logic [1:0][1:0]  pin_we;
@@ -212,8 +230,24 @@ module ref_capture
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_write <= 1'b0;
+    end else begin
+      staged_write <= write_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (write_now) begin
-      pin_wdata <= {tap_sample, even_sample};
+      staged_buffer <= buffer;
+      staged_word   <= write_word;
+      staged_data   <= {tap_sample, even_sample};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged_write) begin
+      pin_wdata <= staged_data;
     end
   end
 
@@ -224,11 +258,11 @@ module ref_capture
       pin_addr <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (write_now && buffer == b[0]) begin
-          pin_addr[b] <= write_word[7:0];
+        if (staged_write && staged_buffer == b[0]) begin
+          pin_addr[b] <= staged_word[7:0];
           for (int m = 0; m < 2; m++) begin
-            pin_ce[b][m] <= write_word[8] == m[0];
-            pin_we[b][m] <= write_word[8] == m[0];
+            pin_ce[b][m] <= staged_word[8] == m[0];
+            pin_we[b][m] <= staged_word[8] == m[0];
           end
         end else begin
           pin_addr[b] <= read_addr[7:0];
@@ -266,6 +300,8 @@ module ref_capture
     read_select[2] <= read_select[1];
   end
 
-  assign read_data = macro_rdata[read_select[2][1]][read_select[2][0]];
+  always_ff @(posedge clk) begin
+    read_data <= macro_rdata[read_select[2][1]][read_select[2][0]];
+  end
 
 endmodule

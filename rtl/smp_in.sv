@@ -3,7 +3,8 @@ module smp_in
   import txcal_pkg::*;
 (
   input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic [CHANS-1:0]       lane_rst_n,     // copies of the core reset, one per partition
+  input  logic                   tap_rst_n,
 
   // SOUTH PINS
   input  logic [LANES-1:0][31:0] smp_data,
@@ -30,6 +31,8 @@ module smp_in
   logic [LANES-1:0][31:0] in_data;
   logic [LANES-1:0]       in_valid;
   logic [LANES-1:0]       in_slot;
+  logic [LANES-1:0]       mark_valid;    // copies for the chain counters and the tap
+  logic [LANES-1:0]       mark_slot;
   logic [LANES-1:0]       prev_mark;
   logic [LANES-1:0]       run_start;
   logic [LANES-1:0]       aligned_now;
@@ -37,10 +40,14 @@ module smp_in
   logic [LANES-1:0][1:0]  chain_next;
 
   // INPUT AND TRANSPORT REGISTERS
+  // Valid and slot are taken twice at the pins, so that the transport
+  // registers under the partition do not share a wire with the counters.
   always_ff @(posedge clk) begin
     in_data    <= smp_data;
     in_valid   <= smp_valid;
     in_slot    <= smp_slot;
+    mark_valid <= smp_valid;
+    mark_slot  <= smp_slot;
     lane_data  <= in_data;
     lane_valid <= in_valid;
     lane_slot  <= in_slot;
@@ -49,24 +56,26 @@ module smp_in
   // CHAIN COUNTERS
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      run_start[l]   = in_valid[l] & in_slot[l] & ~prev_mark[l];
+      run_start[l]   = mark_valid[l] & mark_slot[l] & ~prev_mark[l];
       aligned_now[l] = lane_aligned[l] | run_start[l];
       chain_now[l]   = run_start[l] ? 2'd0 : chain_next[l];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prev_mark    <= '0;
-      chain_next   <= '0;
-      lane_aligned <= '0;
-      chain_valid  <= '0;
-    end else begin
-      for (int l = 0; l < LANES; l++) begin
-        prev_mark[l]    <= in_valid[l] & in_slot[l];
+    for (int l = 0; l < LANES; l++) begin
+      if (!lane_rst_n[l / LANES_PER_CHAN]) begin
+        prev_mark[l]    <= 1'b0;
+        chain_next[l]   <= '0;
+        lane_aligned[l] <= 1'b0;
+        for (int c = 0; c < CHAINS_PER_LANE; c++) begin
+          chain_valid[l * CHAINS_PER_LANE + c] <= 1'b0;
+        end
+      end else begin
+        prev_mark[l]    <= mark_valid[l] & mark_slot[l];
         chain_next[l]   <= chain_now[l] + 2'd1;
         lane_aligned[l] <= aligned_now[l];
-        chain_valid[l * CHAINS_PER_LANE + int'(chain_now[l])] <= in_valid[l];
+        chain_valid[l * CHAINS_PER_LANE + int'(chain_now[l])] <= mark_valid[l];
       end
     end
   end
@@ -87,17 +96,17 @@ module smp_in
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < CHANS; p++) begin
-      part_sample[p] <= in_valid[tap_lane[p]] ? in_data[tap_lane[p]] : '0;
-      part_valid[p]  <= in_valid[tap_lane[p]];
+      part_sample[p] <= mark_valid[tap_lane[p]] ? in_data[tap_lane[p]] : '0;
+      part_valid[p]  <= mark_valid[tap_lane[p]];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      part_hit    <= '0;
-      part_chain0 <= '0;
-    end else begin
-      for (int p = 0; p < CHANS; p++) begin
+    for (int p = 0; p < CHANS; p++) begin
+      if (!lane_rst_n[p]) begin
+        part_hit[p]    <= 1'b0;
+        part_chain0[p] <= 1'b0;
+      end else begin
         part_hit[p]    <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == tap_chain[1:0]);
         part_chain0[p] <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == 2'd0);
       end
@@ -111,7 +120,7 @@ module smp_in
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!tap_rst_n) begin
       tap_hit    <= 1'b0;
       tap_chain0 <= 1'b0;
     end else begin

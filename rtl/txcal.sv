@@ -88,10 +88,19 @@ module txcal
   // CORE RESET
   // Synchronized once, then two register stages to every partition and to the
   // top's own core logic, so that all of them leave reset in the same cycle.
+  // The second stage is copied for each unit of the south band, so that no
+  // reset wire spans the die within one cycle.
   logic             core_rst_sync_n;
   logic             core_rst_stage_n;
   logic             core_rst_n;
   logic [CHANS-1:0] chan_rst_n;
+  logic [CHANS-1:0] smp_rst_n;     // sample input under each partition
+  logic             tap_rst_n;
+  logic             ref_rst_n;
+  logic             obs_read_rst_n;
+  logic             corr_rst_n;
+  logic             err_rst_n;
+  logic             seq_rst_n;
 
   reset_sync u_core_reset_sync (
     .clk         (clk),
@@ -103,8 +112,15 @@ module txcal
   always_ff @(posedge clk) begin
     core_rst_stage_n <= core_rst_sync_n;
     core_rst_n       <= core_rst_stage_n;
+    tap_rst_n        <= core_rst_stage_n;
+    ref_rst_n        <= core_rst_stage_n;
+    obs_read_rst_n   <= core_rst_stage_n;
+    corr_rst_n       <= core_rst_stage_n;
+    err_rst_n        <= core_rst_stage_n;
+    seq_rst_n        <= core_rst_stage_n;
     for (int p = 0; p < CHANS; p++) begin
       chan_rst_n[p] <= core_rst_stage_n;
+      smp_rst_n[p]  <= core_rst_stage_n;
     end
   end
 
@@ -266,7 +282,8 @@ module txcal
 
   smp_in u_smp_in (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .lane_rst_n   (smp_rst_n),
+    .tap_rst_n    (tap_rst_n),
     .smp_data     (smp_data),
     .smp_valid    (smp_valid),
     .smp_slot     (smp_slot),
@@ -297,7 +314,7 @@ module txcal
 
   ref_capture u_ref_capture (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (ref_rst_n),
     .test_enable  (test_enable),
     .start        (ref_start),
     .start_buffer (ref_buffer),
@@ -344,7 +361,7 @@ module txcal
     .done_stamp   (done_stamp),
     .done_clip    (done_clip),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (obs_read_rst_n),
     .read_enable  (obs_read_enable),
     .read_buffer  (obs_read_buffer),
     .read_addr    (obs_read_addr),
@@ -364,7 +381,7 @@ module txcal
 
   corr u_corr (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (corr_rst_n),
     .test_enable     (test_enable),
     .start           (corr_start),
     .start_buffer    (corr_buffer),
@@ -442,7 +459,7 @@ module txcal
 
   corr_err u_corr_err (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (err_rst_n),
     .abort          (err_abort),
     .start          (err_start),
     .start_chain    (err_chain),
@@ -492,7 +509,7 @@ module txcal
 
   meas_seq u_meas_seq (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (seq_rst_n),
     .link_rst_n       (capture_link_core_n),
     .obs_up           (obs_up_core),
     .start_write      (meas_start_write),
@@ -547,6 +564,63 @@ module txcal
     .count_refused    (count_refused)
   );
 
+  // TOP REGISTERS, ONE STAGE EACH WAY
+  // The register port is at the west edge and the sequencer and error
+  // detector are in the middle of the south band, so settings and status
+  // take one more cycle on the way. Software cannot see it, because every
+  // access crosses to the core clock and back.
+  logic [15:0] port_obs_offset;
+  logic [31:0] port_ref_energy_min;
+  logic [31:0] port_peak_min;
+  logic        port_meas_start_write;
+  logic [4:0]  port_meas_start_chain;
+  logic        port_offset_clear;
+  logic        port_capture_busy;
+  logic        port_correlator_busy;
+  logic        port_offset_valid;
+  logic [15:0] port_offset;
+  logic [3:0]  port_last_code;
+  logic [4:0]  port_last_chain;
+  logic [19:0] port_meas_delay;
+  logic [15:0] port_meas_phase;
+  logic [31:0] port_corr_cycles;
+  logic [15:0] port_count_sent;
+  logic [15:0] port_count_failed;
+  logic [15:0] port_count_refused;
+  logic [31:0] port_last_energy;
+  logic [31:0] port_peak_power;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      meas_start_write <= 1'b0;
+      offset_clear     <= 1'b0;
+    end else begin
+      meas_start_write <= port_meas_start_write;
+      offset_clear     <= port_offset_clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    obs_offset           <= port_obs_offset;
+    ref_energy_min       <= port_ref_energy_min;
+    peak_min             <= port_peak_min;
+    meas_start_chain     <= port_meas_start_chain;
+    port_capture_busy    <= capture_busy;
+    port_correlator_busy <= correlator_busy;
+    port_offset_valid    <= offset_valid;
+    port_offset          <= offset;
+    port_last_code       <= last_code;
+    port_last_chain      <= last_chain;
+    port_meas_delay      <= meas_delay;
+    port_meas_phase      <= meas_phase;
+    port_corr_cycles     <= corr_cycles;
+    port_count_sent      <= count_sent;
+    port_count_failed    <= count_failed;
+    port_count_refused   <= count_refused;
+    port_last_energy     <= last_energy;
+    port_peak_power      <= peak_power;
+  end
+
   // APB AND TOP REGISTERS
   logic        cfg_request;
   logic        cfg_request_write;
@@ -572,26 +646,26 @@ module txcal
     .clk              (clk),
     .rst_n            (core_rst_n),
     .core_link_rst_n  (register_link_core_n),
-    .obs_offset       (obs_offset),
-    .ref_energy_min   (ref_energy_min),
-    .peak_min         (peak_min),
-    .meas_start_write (meas_start_write),
-    .meas_start_chain (meas_start_chain),
-    .offset_clear     (offset_clear),
-    .capture_busy     (capture_busy),
-    .correlator_busy  (correlator_busy),
-    .offset_valid     (offset_valid),
-    .offset           (offset),
-    .last_code        (last_code),
-    .last_chain       (last_chain),
-    .meas_delay       (meas_delay),
-    .meas_phase       (meas_phase),
-    .corr_cycles      (corr_cycles),
-    .count_sent       (count_sent),
-    .count_failed     (count_failed),
-    .count_refused    (count_refused),
-    .ref_energy       (last_energy),
-    .peak_power       (peak_power),
+    .obs_offset       (port_obs_offset),
+    .ref_energy_min   (port_ref_energy_min),
+    .peak_min         (port_peak_min),
+    .meas_start_write (port_meas_start_write),
+    .meas_start_chain (port_meas_start_chain),
+    .offset_clear     (port_offset_clear),
+    .capture_busy     (port_capture_busy),
+    .correlator_busy  (port_correlator_busy),
+    .offset_valid     (port_offset_valid),
+    .offset           (port_offset),
+    .last_code        (port_last_code),
+    .last_chain       (port_last_chain),
+    .meas_delay       (port_meas_delay),
+    .meas_phase       (port_meas_phase),
+    .corr_cycles      (port_corr_cycles),
+    .count_sent       (port_count_sent),
+    .count_failed     (port_count_failed),
+    .count_refused    (port_count_refused),
+    .ref_energy       (port_last_energy),
+    .peak_power       (port_peak_power),
     .cfg_request      (cfg_request),
     .cfg_write        (cfg_request_write),
     .cfg_addr         (cfg_request_addr),
