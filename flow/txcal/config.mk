@@ -31,5 +31,7 @@ export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
 
 # PLACEMENT
 export PLACE_DENSITY         = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/txcal/regions.tcl
+export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl

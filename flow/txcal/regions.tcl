@@ -1,0 +1,187 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr { [$core xMin] / double($dbu) }]
+set core_y0 [expr { [$core yMin] / double($dbu) }]
+set keep_out 1.08
+
+# Cell area of NAMES in square microns.
+proc cell_area { names } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach name $names {
+    set master [[$block findInst $name] getMaster]
+    set area [expr { $area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
+  }
+  return $area
+}
+
+# Fences the cells in NAMES into REGION, made of BOXES {x0 y0 x1 y1 ...} in microns.
+proc fence { region names boxes } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set fenced [odb::dbRegion_create $block $region]
+  set room 0.0
+  foreach { x0 y0 x1 y1 } $boxes {
+    odb::dbBox_create $fenced [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+      [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+    set room [expr { $room + ($x1 - $x0) * ($y1 - $y0) }]
+  }
+  set group [odb::dbGroup_create $fenced $region]
+  foreach name $names { $group addInst [$block findInst $name] }
+  set area [cell_area $names]
+  utl::info FLW 970 [format "region %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $region [llength $names] \
+    $area $room [expr { 100.0 * $area / $room }]]
+}
+
+# Lowest and highest x of the partition pins whose names match PATTERN, in microns.
+proc pin_span { partition pattern } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set low 1e9
+  set high -1e9
+  foreach iterm [$partition getITerms] {
+    if { ![regexp $pattern [[$iterm getMTerm] getName]] } { continue }
+    set box [$iterm getBBox]
+    set low [expr { min($low, [$box xMin] / double($dbu)) }]
+    set high [expr { max($high, [$box xMax] / double($dbu)) }]
+  }
+  return [list $low $high]
+}
+
+# REGISTERS BY NAME
+# Bus registers are flat vectors after synthesis, so the partition or lane of a bit is its index
+# divided by the width of one copy.
+set partition_registers {
+  u_cfg_bus.cfg_valid 1 u_cfg_bus.cfg_write 1 u_cfg_bus.cfg_addr 10 u_cfg_bus.cfg_wdata 32
+  u_cfg_bus.answer_valid 1 u_cfg_bus.answer_data 32
+  u_meas_seq.meas_valid 1 u_meas_seq.meas_start 1 u_meas_seq.meas_chain 5
+  u_meas_seq.meas_delay_err 20 u_meas_seq.meas_phase_err 16 u_meas_seq.pending_back 8
+}
+set lane_registers { u_smp_in.lane_data 32 u_smp_in.lane_valid 1 u_smp_in.lane_slot 1 }
+
+array unset members
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  set real [$inst getName]
+  if { [regexp {^u_apb_regs\.|^u_apb_reset_sync\.|^u_cfg_bus\.(port_|combined_|rdata|reading|wait_count|done)} $name] } {
+    lappend members(register_port) $real
+    continue
+  }
+  if { [regexp {^(u_[a-z_]+\.[a-z_]+)\[([0-9]+)\]} $name -> vector index] } {
+    if { [dict exists $partition_registers $vector] } {
+      lappend members(partition[expr { $index / [dict get $partition_registers $vector] }]) $real
+      continue
+    }
+    if { [dict exists $lane_registers $vector] } {
+      lappend members(lane[expr { $index / [dict get $lane_registers $vector] }]) $real
+      continue
+    }
+  }
+  if { [regexp {^u_lag_store\.(pin_|g_macro\[([0-9])\]\.u_sram\.rdata)} $name -> kind macro] } {
+    lappend members(lag[expr { $macro eq "" ? 0 : $macro }]) $real
+    continue
+  }
+  if { [regexp {^u_ref_capture\.g_buffer\[([0-9])\]\.g_macro\[([0-9])\]\.u_sram\.rdata} $name -> buffer macro] } {
+    lappend members(reference[expr { 2 * $buffer + $macro }]) $real
+    continue
+  }
+  if { [regexp {^u_ref_capture\.pin_(addr|ce|we)\[([0-9]+)\]} $name -> pin index] } {
+    set buffer [expr { $pin eq "addr" ? $index / 8 : $index / 2 }]
+    lappend members(reference[expr { 2 * $buffer }]) $real
+    continue
+  }
+  if { [string match u_ref_capture.pin_wdata* $name] } {
+    lappend members(reference1) $real
+  }
+}
+
+# SOUTH BAND GEOMETRY
+# The strip between the SRAMs' keep-out and the partitions' keep-out carries the registers that
+# stand under each partition's pins.
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] eq "txcal_chan" } { lappend partitions $inst }
+}
+set sram_top 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "txcal_chan" } {
+    set sram_top [expr { max($sram_top, [[$inst getBBox] yMax] / double($dbu)) }]
+  }
+}
+set strip_low [expr { $sram_top + $keep_out }]
+set strip_high [expr { $::env(PARTITION_ORIGIN_Y) - $keep_out }]
+
+# MACRO HALOS
+# The macro step draws a soft halo of 10 um round every macro. It keeps the channels, the port
+# buffer strip and the observation register files' surroundings free, but it also covers the strip
+# under the partitions and the pin lanes of the lag and reference SRAMs, where the fences below
+# stand. The partitions' halos are cut back to their south edge, the register files' halos to the
+# strip, and the SRAMs west of the correlator keep only their hard keep-out.
+foreach blockage [$block getBlockages] {
+  set inst [$blockage getInstance]
+  if { ![$blockage isSoft] || $inst eq "NULL" } { continue }
+  set box [$blockage getBBox]
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  set master [[$inst getMaster] getName]
+  odb::dbBlockage_destroy $blockage
+  if { $master eq "txcal_chan" } {
+    set y0 [[$inst getBBox] yMin]
+  } elseif { $master eq "fakeregfile_128x64" } {
+    set y1 [expr { min($y1, round($strip_low * $dbu)) }]
+  } else {
+    continue
+  }
+  set halo [odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst]
+  $halo setSoft
+}
+
+# REGISTER PORT AT THE WEST EDGE
+# The APB slave, its crossing and the first configuration stage, beside the APB pins and west of
+# the lag SRAMs. The band's lowest 11 um stays free for the sample input registers.
+set west_macro 1e9
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "txcal_chan" } {
+    set west_macro [expr { min($west_macro, [[$inst getBBox] xMin] / double($dbu)) }]
+  }
+}
+fence register_port $members(register_port) [list $core_x0 12.0 [expr { $west_macro - $keep_out }] [expr { $strip_low - 2.0 }]]
+
+# PARTITION PIN STAGES
+# Configuration, measurement and pending registers of each partition under its cfg and meas pins,
+# and the sample transport registers of each lane under that lane's smp pins.
+foreach partition $partitions {
+  regexp {([0-9]+)$} [$partition getName] -> index
+  lassign [pin_span $partition {^(cfg|meas)_}] low high
+  fence partition$index $members(partition$index) [list [expr { $low - 0.4 }] $strip_low [expr { $high + 0.4 }] $strip_high]
+  foreach side {0 1} {
+    set lane [expr { 2 * $index + $side }]
+    lassign [pin_span $partition "^smp${side}_"] low high
+    fence lane$lane $members(lane$lane) [list [expr { max($low - 1.0, $core_x0) }] $strip_low [expr { $high + 0.4 }] $strip_high]
+  }
+}
+
+# SRAM PIN REGISTERS
+# In the lane beside each macro's pin edge: the lag store's pin and read registers, and the
+# reference capture's address, enable, write data and read registers.
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if { [regexp {^u_lag_store\.g_macro\[([0-9])\]\.u_sram\.u_macro$} $name -> macro] } {
+    set region lag$macro
+  } elseif { [regexp {^u_ref_capture\.g_buffer\[([0-9])\]\.g_macro\[([0-9])\]\.u_sram\.u_macro$} $name -> buffer macro] } {
+    set region reference[expr { 2 * $buffer + $macro }]
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$inst getOrient] in {MY FN} } {
+    set x0 [expr { [$box xMax] / double($dbu) + $keep_out }]
+  } else {
+    set x0 [expr { [$box xMin] / double($dbu) - $keep_out - 3.8 }]
+  }
+  fence $region $members($region) [list $x0 [expr { [$box yMin] / double($dbu) }] [expr { $x0 + 3.8 }] \
+    [expr { [$box yMax] / double($dbu) }]]
+}
