@@ -1,7 +1,9 @@
 # SETUP REPAIR AFTER GLOBAL PLACEMENT
 # The stock placement stage repairs only slew and capacitance. The core clock's worst stages miss
 # by their placed wires alone, so setup is repaired here, on placement parasitics, before the
-# cells are legalized. The lane output stage is dont_touch and stays as built.
+# cells are legalized. The lane output stage is dont_touch and stays as built. The stock step does
+# not apply the dont-use list, so it is applied here first.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 10 -verbose
 source $::env(PROJECT_ROOT)/flow/common/slvt_cap.tcl
