@@ -72,8 +72,9 @@ its domain. ASAP7 scan flops have no asynchronous reset, so the other
 registers are reset synchronously.
 
 The core reset is synchronized once in the top and reaches the four partitions
-through pipeline registers of equal depth. All lanes leave reset in the same
-cycle, and a partition's ``rst_n`` is synchronous to ``clk``.
+and the top's own units through pipeline registers of equal depth, one copy
+for each unit so that no single register drives the whole die. All lanes leave
+reset in the same cycle, and a partition's ``rst_n`` is synchronous to ``clk``.
 
 Where two domains share a handshake (capture start and done, the register
 crossing), each side's reset is also synchronized into the other domain. The
@@ -206,7 +207,12 @@ Top units
   Software switches the coupler to that chain's antenna first.
 - ``apb_regs`` is the APB3 slave in ``pclk`` with a request and acknowledge
   crossing to ``clk``. Core registers are reached through it, and partition
-  registers through ``cfg_bus``, which is registered at each partition.
+  registers through ``cfg_bus``. The configuration bus crosses up to 300 um of
+  the south band to reach partition 3, so it has a shared stage at the
+  register port, two transport stages and a pin stage in front of each
+  partition, and its answers return through two stages. A partition read takes
+  13 core cycles from request to done. The measurement bus has one transport
+  stage and a pin stage per partition.
 
 Time stamps
 ~~~~~~~~~~~
@@ -244,6 +250,9 @@ cycle take four lags per pass over the data:
 Each SRAM's read data is registered next to the macro before it goes anywhere
 else. The access alone takes 218 ps in the kit's view (240 ps derated), so the
 register gives the route across the band to the correlator a cycle of its own.
+A second register after the buffer and macro select keeps the select out of
+the route. Writes into the capture and lag SRAMs are staged once next to their
+macros, and a lag store read waits for both staged and arriving writes.
 
 The lag sums need 42 bits. Each product term has a magnitude of at most
 2 x 2^30 = 2^31, and 1,009 of them stay below 1,024 x 2^31 = 2^41. Scaling by
