@@ -113,30 +113,33 @@ set strip_low [expr { $sram_top + $keep_out }]
 set strip_high [expr { $::env(PARTITION_ORIGIN_Y) - $keep_out }]
 
 # MACRO HALOS
-# The macro step draws a soft halo of 10 um round every macro. It keeps the channels, the port
-# buffer strip and the observation register files' surroundings free, but it also covers the strip
-# under the partitions and the pin lanes of the lag and reference SRAMs, where the fences below
-# stand. The partitions' halos are cut back to their south edge, the register files' halos to the
-# strip, and the SRAMs west of the correlator keep only their hard keep-out.
+# Soft halos of 10 um keep the placer's logic off the partitions, the port buffer strip and the
+# observation register files, so the correlator stays in its gap. The macro placer draws such
+# halos only when it foresees crowding, which changed with a 1 um smaller partition, so they are
+# drawn here on every run. The partitions' halos start at their south edge, where the pin register
+# fences stand, and the register files' halos end at the strip. The SRAMs west of the correlator
+# keep only their hard keep-out, since their pin lanes hold fences.
 foreach blockage [$block getBlockages] {
-  set inst [$blockage getInstance]
-  if { ![$blockage isSoft] || $inst eq "NULL" } { continue }
-  set box [$blockage getBBox]
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
+  if { [$blockage isSoft] && [$blockage getInstance] ne "NULL" } { odb::dbBlockage_destroy $blockage }
+}
+set halo [expr { round(10.0 * $dbu) }]
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  odb::dbBlockage_destroy $blockage
+  set box [$inst getBBox]
+  set x0 [expr { max([$box xMin] - $halo, [$die xMin]) }]
+  set x1 [expr { min([$box xMax] + $halo, [$die xMax]) }]
   if { $master eq "txcal_chan" } {
-    set y0 [[$inst getBBox] yMin]
+    set y0 [$box yMin]
+    set y1 [expr { min([$box yMax] + $halo, [$die yMax]) }]
   } elseif { $master eq "fakeregfile_128x64" } {
-    set y1 [expr { min($y1, round($strip_low * $dbu)) }]
+    set y0 [expr { max([$box yMin] - $halo, [$die yMin]) }]
+    set y1 [expr { round($strip_low * $dbu) }]
   } else {
     continue
   }
-  set halo [odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst]
-  $halo setSoft
+  set soft [odb::dbBlockage_create $block $x0 $y0 $x1 $y1 $inst]
+  $soft setSoft
 }
 
 # REGISTER PORT AT THE WEST EDGE
