@@ -14,4 +14,6 @@ f4bfe0c   txcal_chan   placement      -98.8     --         -83        --    --  
 f4bfe0c   txcal        placement      -447.1    --         -101       --    --        --   --             CI run, case analysis in
 eff3a0e   txcal_chan   placement      -50.7     -3.56      -83        --    --        --   11,895         RTL pipelining
 02913ff   txcal_chan   placement      -14.5     -0.024     -83        --    --        --   11,581         placement repair
+19ccf8f   txcal_chan   placement      +23.2     0          -83        --    --        --   11,964         dont-use list in the repair
+3ffdb29   txcal        placement      +65.8     0          -102       --    --        --   85,548 (all)   placement_closure.rst
 ========  ===========  =============  ========  =========  =========  ====  ========  ===  =============  ==============================

@@ -30,8 +30,8 @@ verdict() {
 }
 
 signoff_only() {
-  local config=$1 checks=$2 out=$3
-  signoff run "$config" --only "$checks" --out "$out" -j 4 | tee "$out.log"
+  local config=$1 checks=$2 out=$3 cores=${4:-4}
+  signoff run "$config" --only "$checks" --out "$out" -j "$cores" | tee "$out.log"
   verdict "$out.log"
 }
 

@@ -19,19 +19,25 @@ sign-off run come next, and every open item stands in `signoff/pending`.
 
 ## Targets
 
+Measured figures come from commit 3ffdb29 and its flow run (placement at the slow corner with ideal
+clocks, 5% derates, 20 ps uncertainty and scan flip-flops), and from the testbench's `workload` run.
+
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock | 678 ps | to be measured | placed timing, `runs/` |
+| core clock, partition | 678 ps | met at placement, +23.2 ps | `runs/placement_closure.rst` |
+| core clock, top | 678 ps | met at placement, +65.8 ps | `runs/placement_closure.rst` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
-| latency, smp pins to tx pins, zero delay | at most 23 cycles | 21 | bench run `workload` |
-| correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,060 | bench run `workload` |
-| lane bit to clock at the pins | +-40 ps at SS and FF | not measured yet (needs the clock tree) | |
-| insertion delay | 650 ps core, 765 ps forwarded | not measured yet | |
-| skew | 60 ps partition, 120 ps block | not measured yet | |
-| SLVT share | at most 25% of cells | to be measured | |
-| partition starting utilization | 68% | to be measured | |
-| static IR drop | 1.2% partition, 0.8% top | not measured yet | |
-| routing layers | M1-M6 partition, M1-M7 top | set in the flow | |
+| latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
+| correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
+| lane bit to clock at the pins | +-40 ps at SS and FF | not measured: needs the clock tree (edge pairing shown, `runs/lane_edge_pairing.rst`) | |
+| insertion delay | 650 ps core, 765 ps forwarded | not measured: no clock tree yet | |
+| skew | 60 ps partition, 120 ps block | not measured: no clock tree yet | |
+| SLVT share | at most 25% of cells | 5.3% partition, 8.5% top | floorplan target check |
+| partition starting utilization | 68% | 68.2% (94.176 x 188.460 um) | floorplan target check |
+| die outline | about 1.6:1 | 423.792 x 264.060 um, 1.60:1 (not frozen) | flow run |
+| synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 39,775 top | `runs/first_synthesis.rst` |
+| static IR drop | 1.2% partition, 0.8% top | not measured: no routed layout yet | |
+| routing layers | M1-M6 partition, M1-M7 top | set in the flow, nothing routed yet | floorplan target check |
 
 ## Layout of the repository
 
