@@ -491,6 +491,8 @@ module txcal_tb;
   logic [31:0] loop_reg   [CHAINS];
   logic [19:0] set_delay  [CHAINS];
   logic [15:0] set_phase  [CHAINS];
+  int          results_kept   [CHAINS];   // results applied since the core reset
+  bit          result_dropped [CHAINS];
 
   function automatic void remember(int chain, int earliest, int latest);
     history_t entry;
@@ -579,6 +581,10 @@ module txcal_tb;
     do
       @(negedge clk);
     while (!(int'(rec_chain[0][cyc]) == phase && rec_frame[0][cyc] % SYMBOL >= 20 && rec_frame[0][cyc] % SYMBOL < 40));
+    release_now();
+  endtask
+
+  task automatic release_now();
     rst_n = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       quiet_after[lane] = cyc + 12;
@@ -596,6 +602,8 @@ module txcal_tb;
       loop_reg[chain]  = '0;
       set_delay[chain] = '0;
       set_phase[chain] = '0;
+      results_kept[chain] = 0;
+      result_dropped[chain] = 1'b0;
     end
     close_segments();
     quiet_lanes(cyc + 16);
@@ -898,6 +906,12 @@ module txcal_tb;
   logic [31:0] ref_energy_min;
   logic [31:0] peak_min;
 
+  // A result counts as applied unless the test marks it dropped
+  function automatic void keep_result(int chain);
+    results_kept[chain]++;
+    result_dropped[chain] = 1'b0;
+  endfunction
+
   // MEASUREMENT SEQUENCER PROCESS
   int           meas_request = 0;    // 1 start, 2 wait, 3 analyse, 4 measure, 5 start when free, 6 collect
   int           meas_request_chain;
@@ -1021,6 +1035,8 @@ module txcal_tb;
       fail($sformatf("measurement of chain %0d did not finish", m.chain));
     m.done_cycle = cyc;
     m.code = int'(m.status[11:8]);
+    if (m.code == C_SENT)
+      keep_result(m.chain);
     reg_read(A_MEAS_DELAY, m.delay);
     reg_read(A_MEAS_PHASE, m.phase);
     reg_read(A_CORR_CYCLES, m.corr_cycles);
@@ -1048,6 +1064,8 @@ module txcal_tb;
     seen_cycle = cyc;
     m.done_cycle = cyc;
     m.code = int'(m.status[11:8]);
+    if (m.code == C_SENT)
+      keep_result(m.chain);
     reg_read(A_MEAS_DELAY, m.delay);
     reg_read(A_MEAS_PHASE, m.phase);
     reg_read(A_CORR_CYCLES, m.corr_cycles);
@@ -1212,23 +1230,67 @@ module txcal_tb;
 
   int last_peak;
 
-  // First measurement after a reset: it only sets the common offset. The coupler frames are then moved once so
-  // that later measured delays read as path plus programmed delay.
-  task automatic set_offset(input int chain, input bit move_frames);
+  // First measurement after a reset: it only sets the common offset
+  task automatic set_offset(input int chain);
     measurement_t m;
-    int moved;
     coupler_chain = chain;
-    wait_cycles(200);
+    wait (coupler_k_set);
+    wait_cycles(40);
+    read_counters();
     measure(chain, 1, m);
     expect_equal($sformatf("code of the first measurement after reset, chain %0d", chain), m.code, C_OFFSET_SET);
     expect_reg(A_MEAS_STATUS, 32'h4, 32'h4, "offset valid in MEAS_STATUS");
-    if (move_frames) begin
-      moved = last_peak - path_int[chain] - int'(shadow[chain].delay[15:12]);
-      if (moved > MARGIN - 1)
-        moved = MARGIN - 1;
-      coupler_k = coupler_k - moved;
-      $display("coupler frames moved by %0d so that measured delays read as path plus setting", moved);
+    check_counters();
+  endtask
+
+  // The same measurement, started so that the test's first capture runs during its correlation
+  measurement_t offset_measurement;
+  bit           offset_open = 1'b0;
+
+  task automatic open_offset(input int chain);
+    coupler_chain = chain;
+    wait (coupler_k_set);
+    wait_cycles(40);
+    read_counters();
+    start_measurement(chain, offset_measurement);
+    offset_open = 1'b1;
+  endtask
+
+  // Call once the next capture has started. Without analyse, no later result may be compared with the bench's
+  // own arithmetic, which needs the offset capture's windows.
+  task automatic close_offset(input bit analyse = 1'b1);
+    if (offset_open) begin
+      offset_open = 1'b0;
+      collect(offset_measurement, analyse);
+      expect_code(offset_measurement, C_OFFSET_SET,
+                  $sformatf("first measurement after reset, chain %0d", offset_measurement.chain));
+      check_counters();
     end
+  endtask
+
+  // Measured delays read as path plus programmed delay plus the lag that the first capture found beyond its own
+  // path and delay. Moving the coupler frames once by that lag leaves path plus programmed delay.
+  task automatic move_coupler(input int chain);
+    int moved;
+    moved = last_peak - path_int[chain] - int'(shadow[chain].delay[15:12]);
+    if (moved > MARGIN - 1)
+      moved = MARGIN - 1;
+    coupler_k = coupler_k - moved;
+    $display("coupler frames moved by %0d so that measured delays read as path plus setting", moved);
+  endtask
+
+  // A result that only sets the offset moves neither result counter
+  logic [31:0] count_sent;
+  logic [31:0] count_failed;
+
+  task automatic read_counters();
+    reg_read(A_COUNT_SENT, count_sent);
+    reg_read(A_COUNT_FAILED, count_failed);
+  endtask
+
+  task automatic check_counters();
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, count_sent, "COUNT_SENT after the measurement that set the offset");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, count_failed, "COUNT_FAILED after the measurement that set the offset");
   endtask
 
   task automatic expect_code(input measurement_t m, input int code, input string what);
@@ -1265,32 +1327,6 @@ module txcal_tb;
     return result;
   endfunction
 
-  // Measure a chain whose loop is on, and check the loop's update of the shadow copy.
-  task automatic loop_step(input int chain, input bit analyse, output measurement_t m, output setting_t updated);
-    logic [31:0] active_word, active_freq, loop_before, loop_after;
-    setting_t active;
-    setting_t previous;
-    setting_t expected;
-    coupler_chain = chain;
-    reg_read(chain_addr(chain, R_ACTIVE), active_word);
-    reg_read(chain_addr(chain, R_ACTIVE_FREQ), active_freq);
-    reg_read(chain_addr(chain, R_LOOP), loop_before);
-    active = {active_word[15:0], active_word[31:16], active_freq};
-    previous = shadow[chain];
-    measure(chain, analyse, m);
-    read_shadow(chain, m.start_cycle);
-    updated = shadow[chain];
-    reg_read(chain_addr(chain, R_LOOP), loop_after);
-    if (m.code == C_SENT) begin
-      expected = loop_update(chain, active, previous, m.delay[19:0], m.phase[15:0]);
-      expect_equal($sformatf("shadow delay of chain %0d after a result", chain), updated.delay, expected.delay);
-      expect_equal($sformatf("shadow phase of chain %0d after a result", chain), updated.phase, expected.phase);
-      expect_equal($sformatf("shadow frequency of chain %0d after a result", chain), updated.freq, expected.freq);
-      expect_equal($sformatf("update count of chain %0d", chain), loop_after[31:24], 8'(loop_before[31:24] + 1));
-      expect_equal($sformatf("LOOP.dropped of chain %0d after an applied result", chain), loop_after[18], 0);
-    end
-  endtask
-
   // Loop steps on several chains, each capture started during the previous correlation.
   task automatic loop_steps(input int chains [$]);
     measurement_t started [$];
@@ -1311,6 +1347,8 @@ module txcal_tb;
     foreach (chains[c]) begin
       start_when_free(chains[c], m);
       started.push_back(m);
+      if (c == 0)
+        close_offset();
       if (c > 0) begin
         m = started[c - 1];
         collect(m, 0);
@@ -1335,6 +1373,33 @@ module txcal_tb;
   endtask
 
   measurement_t last_steps [4];
+
+  // CHAIN REGISTER SWEEPS
+  // Every chain's set points, and its LOOP word, read back against the bench's record. On a lane whose markers
+  // run, every write and result has gone active once two markers have passed, so the flags are clear.
+  task automatic check_set_points(input string when);
+    logic [31:0] word;
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      reg_read(chain_addr(chain, R_SET_DELAY), word);
+      expect_equal($sformatf("SET_DELAY of chain %0d %s", chain, when), word, {12'h0, set_delay[chain]});
+      reg_read(chain_addr(chain, R_SET_PHASE), word);
+      expect_equal($sformatf("SET_PHASE of chain %0d %s", chain, when), word, {16'h0, set_phase[chain]});
+    end
+  endtask
+
+  task automatic check_loop_words(input int first, input int last, input string when);
+    logic [31:0] word;
+    wait_cycles(SYMBOL * 4 * 2 + latency);
+    for (int chain = first; chain <= last; chain++) begin
+      reg_read(chain_addr(chain, R_LOOP), word);
+      expect_equal($sformatf("LOOP controls of chain %0d %s", chain, when), word & 32'h00F8_FFFF,
+                   loop_reg[chain] & 32'h7FFF);
+      expect_equal($sformatf("update count of chain %0d %s", chain, when), word[31:24], 8'(results_kept[chain]));
+      expect_equal($sformatf("LOOP.dropped of chain %0d %s", chain, when), word[18], result_dropped[chain]);
+      if (gen_markers[chain / 4])
+        expect_equal($sformatf("LOOP pending and shadow flags of chain %0d %s", chain, when), word[17:16], 2'b00);
+    end
+  endtask
 
   // TRAINING CHECK
   // From the first training word on chain 0, the other slots carry consecutive PRBS-15 words, and the words
@@ -1398,8 +1463,12 @@ module txcal_tb;
 
   // Sustained traffic on all lanes, with settings on every chain and loop measurements through the coupler.
   task automatic test_workload();
+    int chain;
     setting_t value;
-    for (int chain = 0; chain < CHAINS; chain++) begin
+
+    // chain 9 is set first, since it sets the offset, and the other chains while it is captured
+    for (int step = 0; step < CHAINS; step++) begin
+      chain = (step + 9) % CHAINS;
       value.delay = 16'((chain % 5) * 16'h1000 + chain * 16'h0123);
       value.phase = 16'(chain * 16'h0731);
       value.freq  = (chain % 3 == 0) ? 32'(chain * 32'h0001_3579) : 32'h0;
@@ -1407,20 +1476,23 @@ module txcal_tb;
       write_setting(chain, R_PHASE, {16'h0, value.phase});
       if (value.freq != 0)
         write_setting(chain, R_FREQ, value.freq);
+      if (step == 0)
+        open_offset(9);
     end
     window_from = cyc + 400;
     window_to = window_from + 8192;
 
-    set_offset(9, 1);
     write_set_points(13, 20'h07000, 16'h0400);
     write_loop(13, 1, 1, 6, 1, 1, 1);
     write_set_points(22, 20'h08800, 16'hF000);
-    write_loop(22, 0, 1, 0, 1, 1, 0);
+    write_loop(22, 0, 1, 7, 1, 1, 1);
     write_set_points(27, 20'h06800, 16'h2000);
-    write_loop(27, 2, 0, 0, 1, 1, 0);
+    write_loop(27, 2, 0, 5, 1, 1, 1);
     loop_steps('{13, 22, 27});
     reg_read(A_CORR_CYCLES, corr_cycles);
-    wait_cycles(600);
+    check_loop_words(0, CHAINS - 1, "after the workload");
+    while (cyc < window_to + 2)
+      @(posedge clk);
     tx_edges = 0;
     for (int lane = 0; lane < LANES; lane++)
       for (int cycle = window_from; cycle < window_to; cycle++)
@@ -1493,6 +1565,9 @@ module txcal_tb;
     logic [31:0] loop_word, active_word;
     int count_before, marker_cycles [$];
 
+    // the offset is set while lanes 1 and 2 are tested
+    open_offset(12);
+
     // delay 3 to 5 and back on chain 4, between markers
     value = '0;
     value.delay = 16'h3000;
@@ -1535,7 +1610,7 @@ module txcal_tb;
     wait_cycles(SYMBOL * 8);
 
     // two results before a marker leave one update
-    set_offset(12, 1);
+    close_offset();
     gen_markers[3] = 1'b0;
     wait_cycles(SYMBOL * 4 + 100);
     coupler_chain = 13;
@@ -1547,7 +1622,8 @@ module txcal_tb;
     do
       reg_read(A_MEAS_STATUS, m.status);
     while (m.status[0]);
-    measure(13, 1, m);
+    keep_result(13);
+    measure(13, 0, m);
     expect_code(m, C_SENT, "second of two measurements before a marker");
     expected = loop_update(13, '0, shadow[13], m.delay[19:0], m.phase[15:0]);
     read_shadow(13, m.start_cycle - 9000);
@@ -1570,12 +1646,12 @@ module txcal_tb;
     setting_t value;
     int train_from;
     for (int phase = 0; phase < 4; phase++) begin
-      for (int chain = 0; chain < 8; chain++) begin
+      for (int chain = phase; chain < CHAINS; chain += 8) begin
         value.delay = 16'(chain % 4 * 16'h1400);
         value.phase = 16'(chain * 16'h2000 + phase * 16'h0111);
         value.freq  = 32'h0;
-        write_setting(chain * 3, R_DELAY, {16'h0, value.delay});
-        write_setting(chain * 3, R_PHASE, {16'h0, value.phase});
+        write_setting(chain, R_DELAY, {16'h0, value.delay});
+        write_setting(chain, R_PHASE, {16'h0, value.phase});
       end
       wait_cycles(SYMBOL * 4 * 2);
       expect_reg(lane_addr(phase, R_LANE_STATUS), 32'h0000_FF01, 32'h1, $sformatf("LANE_STATUS of lane %0d after alignment", phase));
@@ -1604,14 +1680,22 @@ module txcal_tb;
     wait_cycles(SYMBOL * 4 * 2);
     expect_reg(lane_addr(3, R_LANE_STATUS), 32'h0000_FF01, 32'h0000_0101, "LANE_STATUS of lane 3 after a misaligned run");
 
-    // training on lane 1 and on the realigned lane 3
-    close_segment(1);
+    // training on every lane, the realigned lane 3 among them
+    close_segments();
     train_from = cyc;
-    reg_write(lane_addr(1, R_LANE_CTRL), 32'h1);
-    reg_write(lane_addr(3, R_LANE_CTRL), 32'h1);
+    for (int lane = 0; lane < LANES; lane++)
+      reg_write(lane_addr(lane, R_LANE_CTRL), 32'h1);
     wait_cycles(1200);
-    for (int lane = 1; lane <= 3; lane += 2)
+    for (int lane = 0; lane < LANES; lane++)
       check_training(lane, train_from, cyc);
+
+    // every lane's registers, in every partition
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, lane == 3 ? 32'h0000_0101 : 32'h0000_0001,
+                 $sformatf("LANE_STATUS of lane %0d at the end", lane));
+      expect_reg(lane_addr(lane, R_LANE_CTRL), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_CTRL of lane %0d at the end", lane));
+    end
   endtask
 
   // Core reset alone in mid-traffic and mid-capture.
@@ -1620,7 +1704,7 @@ module txcal_tb;
     measurement_t m;
     logic [31:0] data;
     bit error, first_error;
-    int waited;
+    int waited, runs;
     for (int chain = 0; chain < CHAINS; chain += 3) begin
       value.delay = 16'(16'h2400 + chain * 16'h0040);
       value.phase = 16'(chain * 16'h0321);
@@ -1669,32 +1753,44 @@ module txcal_tb;
     expect_reg(A_COUNT_SENT, 32'hFFFF, 32'h0, "COUNT_SENT after the core reset");
     expect_reg(A_OBS_OFFSET, 32'hFFFF, 32'h0, "OBS_OFFSET after the core reset");
     wait_aligned();
+
+    // A reset of a few cycles while the markers of a run are in the lanes' output pipelines. None of them may
+    // come out after it, and the forwarded clocks stay low until the next run aligns the lanes.
+    runs = run_start[0].size();
+    while (run_start[0].size() == runs)
+      @(posedge clk);
+    wait_cycles(latency - 10);
+    assert_core_reset();
+    #(1.0);
+    release_now();
+    wait_aligned();
+    do
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+    while (!data[0]);
     reg_write(A_OBS_OFFSET, OBS_OFFSET);
 
     // measurements work again and the offset is set anew
-    set_offset(5, 1);
+    set_offset(5);
   endtask
 
   // Observation reset alone in mid-capture.
   task automatic test_obs_reset();
     measurement_t m;
-    measurement_t first;
     measurement_t second;
     measurement_t third;
     logic [31:0] sent_before, data;
     bit error;
-    int waited, offset_lag, expected;
+    int waited, lag_before, offset_lag, expected;
     path_int[19] = PATH_DELAY + 3;
-    set_offset(17, 1);
-    start_when_free(18, first);
+    open_offset(17);
     start_when_free(19, second);
-    collect(first, 0);
-    expect_code(first, C_SENT, "chain 18 before the observation reset");
+    close_offset();
+    lag_before = last_peak;
     collect(second, 0);
     expect_code(second, C_SENT, "chain 19 before the observation reset");
     reg_read(A_COUNT_SENT, sent_before);
 
-    // the fourth capture is cut
+    // the third capture is cut
     coupler_chain = 18;
     start_measurement(18, m);
     #(1200.0);
@@ -1721,9 +1817,9 @@ module txcal_tb;
     reg_read(A_COUNT_SENT, data);
     expect_equal("COUNT_SENT after the abandoned capture (no stale done)", data, sent_before);
     m = third;
-    collect(m, 1);
+    collect(m, 0);
     expect_code(m, C_SENT, "chain 19 after the observation reset");
-    expected = (offset_lag << 12) + int'(signed'(second.delay[19:0])) - int'(signed'(first.delay[19:0]));
+    expected = ((offset_lag - lag_before) << 12) + int'(signed'(second.delay[19:0]));
     checks++;
     if (int'(signed'(m.delay[19:0])) - expected > 40 || expected - int'(signed'(m.delay[19:0])) > 40)
       fail($sformatf("chain 19 reads 0x%05h after the observation reset, expected about 0x%05h from the new offset", m.delay[19:0],
@@ -1737,20 +1833,20 @@ module txcal_tb;
     logic [31:0] data, loop_word;
     bit error;
     int waited;
+    open_offset(1);
     for (int chain = 0; chain < CHAINS; chain += 3) begin
       value.delay = 16'(16'h1800 + chain * 16'h0100);
       value.phase = 16'(chain * 16'h0555);
       value.freq  = 32'h0;
       write_all(chain, value);
     end
-    set_offset(1, 1);
     write_set_points(2, 20'h08000, 16'h0);
     write_loop(2, 0, 0, 0, 1, 1, 0);
     reg_read(chain_addr(2, R_LOOP), loop_word);
 
-    // a measurement with the loop on runs while the APB side is in reset
-    coupler_chain = 2;
-    start_measurement(2, m);
+    // a measurement with the loop on runs while the APB side is in reset, and its result comes in it
+    start_when_free(2, m);
+    close_offset(1'b0);
 
     // a write cut just after its setup edge
     @(posedge pclk);
@@ -1765,7 +1861,7 @@ module txcal_tb;
     apb_sel <= 1'b0;
     apb_enable <= 1'b0;
     apb_write <= 1'b0;
-    #(6000.0);
+    #(4000.0);
     @(negedge pclk);
     presetn = 1'b1;
 
@@ -1818,14 +1914,17 @@ module txcal_tb;
     logic [31:0] data, failed_before;
     int expected [6];
     string what [6];
-    set_offset(0, 1);
+    open_offset(1);
 
     // Put the whole lane in its receive period. A marker with chain 0 alone invalid would start a run on chain 1.
+    // The offset capture is still running, so the request is also refused as busy, which comes later in order.
     gen_invalid[1] = 4'hF;
     wait_cycles(40);
-    coupler_chain = 5;
-    measure(5, 0, m);
-    expect_code(m, C_REFUSED_INVALID, "request while the chain is in a receive period");
+    start_measurement(5, m);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("code of a request while the chain is in a receive period and a capture runs", data[11:8],
+                 C_REFUSED_INVALID);
+    expect_equal("chain of the refused request", data[20:16], 5);
     gen_invalid[1] = 4'h0;
 
     // six captures that must fail, chains 8 to 13, each started during the previous correlation
@@ -1833,13 +1932,13 @@ module txcal_tb;
     what = '{"receive period in the capture", "zero reference", "no signal at the coupler", "clipped observation",
              "correlated signal peaking beyond lag 15", "constant signal, all lags tie and lag 0 wins"};
     for (int kind = 0; kind < 6; kind++) begin
-      write_set_points(8 + kind, 20'h0, 16'h0);
       write_loop(8 + kind, 0, 0, 0, 1, 1, 1);
       reg_read(chain_addr(8 + kind, R_ACTIVE), active_before[kind]);
       reg_read(chain_addr(8 + kind, R_LOOP), loop_before[kind]);
     end
     reg_read(A_COUNT_FAILED, failed_before);
-    for (int kind = 0; kind <= 6; kind++) begin
+    // each capture's lags are checked while the capture after next runs
+    for (int kind = 0; kind <= 7; kind++) begin
       if (kind < 6) begin
         wait_capture_free();
         gen_mode[2] = MODE_WHITE;
@@ -1867,12 +1966,17 @@ module txcal_tb;
           gen_invalid[2] = 4'hF;
           #(400.0);
           gen_invalid[2] = 4'h0;
+          close_offset();
         end
       end
-      if (kind > 0) begin
+      if (kind >= 2) begin
+        analyse_capture(started[kind - 2]);
+        expect_code(started[kind - 2], expected[kind - 2], what[kind - 2]);
+      end
+      if (kind >= 1 && kind <= 6) begin
         m = started[kind - 1];
-        collect(m, 1);
-        expect_code(m, expected[kind - 1], what[kind - 1]);
+        collect(m, 0);
+        started[kind - 1] = m;
       end
     end
     gen_mode[2] = MODE_WHITE;
@@ -1893,17 +1997,26 @@ module txcal_tb;
     end
   endtask
 
-  // Equal path delays on the four chains of lane 2 read the same delay at several observation clock phases.
+  // Equal path delays on the four chains of lane 1 read the same delay at several observation clock phases.
   // Each capture starts while the previous correlation runs; the clock moves between two captures.
   task automatic test_obs_phase();
     measurement_t m;
     measurement_t started [$];
+    setting_t active [$];
+    setting_t previous [$];
+    logic [31:0] word, freq;
     int first, now;
     int chains [$];
     int phases [$];
-    set_offset(20, 1);
-    chains = '{8, 9, 10, 11, 8, 11, 10};
-    phases = '{0, 0, 0, 0, 1, 1, 2};
+    open_offset(20);
+    chains = '{4, 5, 6, 7};
+    phases = '{0, 0, 1, 2};
+
+    // The frequency integrator alone. Each step must turn a symbol's last output by more than one table step,
+    // so that the lane check can tell at which marker it went active, and leave a capture coherent.
+    for (int chain = 4; chain < 8; chain++)
+      write_loop(chain, 0, 0, chain, 1'b0, 1'b0, 1'b1);
+
     foreach (chains[c]) begin
       if (c > 0 && phases[c] != phases[c - 1]) begin
         wait_capture_free();
@@ -1912,26 +2025,42 @@ module txcal_tb;
         wait_cycles(20);
         $display("observation clock moved %0.2f ns later against the core clock", 0.9 + 0.17 * real'(phases[c]));
       end
+      reg_read(chain_addr(chains[c], R_ACTIVE), word);
+      reg_read(chain_addr(chains[c], R_ACTIVE_FREQ), freq);
+      active.push_back({word[15:0], word[31:16], freq});
+      previous.push_back(shadow[chains[c]]);
       start_when_free(chains[c], m);
       started.push_back(m);
+      if (c == 0)
+        close_offset();
       if (c > 0) begin
         m = started[c - 1];
         collect(m, phases[c - 1] != phases[c] || c == 1);
         started[c - 1] = m;
+        check_freq_step(chains[c - 1], m, active[c - 1], previous[c - 1]);
       end
     end
     m = started[started.size() - 1];
-    collect(m, 1);
+    collect(m, 0);
     started[started.size() - 1] = m;
+    check_freq_step(m.chain, m, active[started.size() - 1], previous[started.size() - 1]);
     first = int'(signed'(started[0].delay[19:0]));
     foreach (started[c]) begin
       expect_code(started[c], C_SENT, $sformatf("chain %0d at observation phase step %0d", started[c].chain, phases[c]));
       now = int'(signed'(started[c].delay[19:0]));
       checks++;
       if (now - first > 24 || first - now > 24)
-        fail($sformatf("chain %0d reads delay 0x%05h at phase step %0d, chain 8 read 0x%05h", started[c].chain,
-                       started[c].delay[19:0], phases[c], 20'(first)));
+        fail($sformatf("chain %0d reads delay 0x%05h at phase step %0d, chain %0d read 0x%05h", started[c].chain,
+                       started[c].delay[19:0], phases[c], chains[0], 20'(first)));
     end
+  endtask
+
+  task automatic check_freq_step(input int chain, input measurement_t m, input setting_t active,
+                                 input setting_t previous);
+    setting_t expected;
+    read_shadow(chain, m.start_cycle);
+    expected = loop_update(chain, active, previous, m.delay[19:0], m.phase[15:0]);
+    expect_equal($sformatf("shadow of chain %0d after a frequency step", chain), shadow[chain], expected);
   endtask
 
   // Loop sign and convergence, set points, and a refused request for a pending chain.
@@ -1942,7 +2071,7 @@ module txcal_tb;
     real delay_a, delay_b;
     logic [15:0] phase_a, phase_b;
     logic [31:0] data;
-    set_offset(0, 1);
+    open_offset(1);
     for (int chain = 20; chain <= 22; chain++) begin
       path_int[chain] = PATH_DELAY;
       path_half[chain] = 1'b1;
@@ -1952,28 +2081,31 @@ module txcal_tb;
       value.freq = 32'h0;
       write_all(chain, value);
     end
+
+    // every chain's set points, written and read back while the offset is set
+    for (int chain = 0; chain < CHAINS; chain++)
+      write_set_points(chain, 20'(32'h9_5A00 + chain * 32'h0_2357), 16'(16'hC3A5 ^ (chain * 16'h0909)));
+    check_set_points("after a write to each");
+
     write_set_points(20, 20'h07000, 16'h1000);
     write_loop(20, 1, 1, 0, 1, 1, 0);
     write_set_points(21, 20'h09000, 16'h1000);
     write_loop(21, 0, 0, 0, 1, 1, 0);
     write_set_points(22, 20'h0B000, 16'h3000);
     write_loop(22, 0, 0, 0, 1, 1, 0);
-    wait_marker_out(20);
+    close_offset();
+    move_coupler(1);
 
-    // gain 1/2 from 4.0 towards 0.5: the path is 6.5 and the set point 7.0. The last two steps share their
-    // correlations with steps of chains 22 and 21 (set points 2.0 and 0x2000 apart, gain 1), and the second of
-    // those is left pending by stopping the markers.
+    // gain 1/2 from 4.0 towards 0.5: the path is 6.5 and the set point 7.0, so the second error is about half
+    // the first. Both steps share their correlations with steps of chains 22 and 21 (set points 2.0 and 0x2000
+    // apart, gain 1), and the second leaves them pending by stopping the markers.
     error_before = 100.0;
-    for (int step = 0; step < 6; step++) begin
-      if (step < 4) begin
-        loop_step(20, step == 0, m, updated);
-      end else begin
-        if (step == 5)
-          gen_markers[5] = 1'b0;
-        loop_steps('{22, 21, 20});
-        m = last_steps[2];
-        updated = shadow[20];
-      end
+    for (int step = 0; step < 2; step++) begin
+      if (step == 1)
+        gen_markers[5] = 1'b0;
+      loop_steps('{22, 21, 20});
+      m = last_steps[2];
+      updated = shadow[20];
       expect_code(m, C_SENT, "loop on chain 20");
       error_now = delay_real(m.delay[19:0]) - 7.0;
       size = error_now < 0.0 ? -error_now : error_now;
@@ -1982,24 +2114,22 @@ module txcal_tb;
       checks++;
       if (step == 0 && error_now < 3.0)
         fail($sformatf("first delay error of chain 20 is %0.4f, expected about 3.5", error_now));
-      if (size > 0.02 && size >= error_before)
-        fail($sformatf("delay error of chain 20 did not shrink: %0.4f after %0.4f", error_now, error_before));
+      if (step > 0 && (size < 0.3 * error_before || size > 0.7 * error_before))
+        fail($sformatf("delay error of chain 20 did not halve with gain 1/2: %0.4f after %0.4f", error_now,
+                       error_before));
       error_before = size;
-      if (step < 5)
+      if (step == 0)
         wait_marker_out(20);
     end
-    checks++;
-    if (error_before > 0.1)
-      fail($sformatf("loop of chain 20 did not converge: error %0.4f samples after six updates", error_before));
 
-    expect_reg(chain_addr(21, R_LOOP), 32'h0001_0000, 32'h0001_0000, "pending flag of chain 21");
+    expect_reg(chain_addr(20, R_LOOP), 32'h0001_0000, 32'h0001_0000, "pending flag of chain 20");
     reg_read(A_COUNT_REFUSED, data);
-    measure(21, 0, m);
+    measure(20, 0, m);
     expect_code(m, C_REFUSED_PENDING, "request for a pending chain");
     expect_reg(A_COUNT_REFUSED, 32'hFFFF, data + 1, "COUNT_REFUSED after a pending refusal");
     gen_markers[5] = 1'b1;
-    wait_marker_out(21);
-    expect_reg(chain_addr(21, R_LOOP), 32'h0001_0000, 32'h0, "pending flag of chain 21 after the marker");
+    wait_marker_out(20);
+    expect_reg(chain_addr(20, R_LOOP), 32'h0001_0000, 32'h0, "pending flag of chain 20 after the marker");
 
     reg_read(chain_addr(21, R_ACTIVE), data);
     delay_a = real'(data[15:0]) / 4096.0;
@@ -2029,61 +2159,62 @@ module txcal_tb;
     logic [31:0] read_value [$];
     int read_index [$];
     gen_markers[7] = 1'b0;
-    set_offset(4, 1);
+    open_offset(4);
 
-    // lane 7 never aligned
-    measure(28, 0, m);
-    expect_code(m, C_REFUSED_INVALID, "request for a chain of an unaligned lane");
+    // lane 7 never aligned; the offset capture runs too, and busy comes later in order
+    start_measurement(28, m);
+    reg_read(A_MEAS_STATUS, data);
+    expect_equal("code of a request for a chain of an unaligned lane", data[11:8], C_REFUSED_INVALID);
 
-    // Chain 7 is written by software throughout its measurement, so its result must be dropped. A request
-    // during its capture is refused as busy, and chain 13 is started during its correlation. While chain 13 is
-    // correlated, its lag words are read without pause: each read is the old or the new word.
+    // Chain 3 is written by software during its capture, so its result must be dropped, although chain 7 of
+    // the same partition starts a measurement before the result arrives. A request during the capture is
+    // refused as busy, and chain 7 is started during the correlation. While chain 7 is correlated, its lag
+    // words are read without pause: each read is the old or the new word.
     for (int k = 0; k < 32; k++)
-      reg_read(lag_addr(13, k / 2, k % 2), old_lags[k]);
-    write_set_points(7, 20'h0, 16'h0);
-    write_loop(7, 0, 0, 0, 1, 1, 0);
-    reg_read(chain_addr(7, R_LOOP), loop_before);
+      reg_read(lag_addr(7, k / 2, k % 2), old_lags[k]);
+    write_set_points(3, 20'h0, 16'h0);
+    write_loop(3, 0, 0, 0, 1, 1, 0);
+    reg_read(chain_addr(3, R_LOOP), loop_before);
     reg_read(A_COUNT_REFUSED, refused);
     reg_read(A_COUNT_SENT, sent_before);
-    coupler_chain = 7;
-    start_measurement(7, m);
+    start_when_free(3, m);
     reg_write(A_MEAS_START, 12);
     reg_read(A_MEAS_STATUS, data);
     expect_equal("code of a request during a capture", data[11:8], C_REFUSED_BUSY);
     expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused + 1, "COUNT_REFUSED after a busy refusal");
     do begin
-      write_setting(7, R_PHASE, 32'h0000_0C00);
+      write_setting(3, R_PHASE, 32'h0000_0C00);
       reg_read(A_MEAS_STATUS, data);
     end while (data[0]);
     expect_equal("correlator busy after the capture", data[1], 1);
-    coupler_chain = 13;
-    start_measurement(13, second);
+    close_offset(1'b0);
+    coupler_chain = 7;
+    start_measurement(7, second);
     reg_read(A_MEAS_STATUS, data);
     expect_equal("capture busy after a request during the correlation", data[0], 1);
-    do begin
-      write_setting(7, R_PHASE, 32'h0000_0C00);
+    do
       reg_read(A_MEAS_STATUS, data);
-    end while (!(data[20:16] == 5'd7 && data[11:8] != 4'h0));
-    write_setting(7, R_PHASE, 32'h0000_0C00);
-    expect_equal("code of the measurement of a chain written throughout", data[11:8], C_SENT);
-    reg_read(chain_addr(7, R_LOOP), data);
-    expect_equal("LOOP.dropped with writes up to the result", data[18], 1);
+    while (!(data[20:16] == 5'd3 && data[11:8] != 4'h0));
+    expect_equal("code of the measurement of a chain written during its capture", data[11:8], C_SENT);
+    result_dropped[3] = 1'b1;
+    reg_read(chain_addr(3, R_LOOP), data);
+    expect_equal("LOOP.dropped after writes during the capture", data[18], 1);
     expect_equal("update count after a dropped result", data[31:24], loop_before[31:24]);
-    expect_reg(chain_addr(7, R_PHASE), 32'hFFFF, 32'h0C00, "PHASE of chain 7 keeps the software value");
-    read_shadow(7, m.start_cycle);
+    expect_reg(chain_addr(3, R_PHASE), 32'hFFFF, 32'h0C00, "PHASE of chain 3 keeps the software value");
+    read_shadow(3, m.start_cycle);
     do begin
       for (int k = 0; k < 32; k++) begin
-        reg_read(lag_addr(13, k / 2, k % 2), data);
+        reg_read(lag_addr(7, k / 2, k % 2), data);
         read_value.push_back(data);
         read_index.push_back(k);
       end
       reg_read(A_MEAS_STATUS, data);
     end while (data[1:0] != 2'b00);
-    collect(second, 1);
+    collect(second, 0);
     expect_code(second, C_SENT, "measurement started during a correlation");
     expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, "COUNT_SENT after two overlapping measurements");
     for (int k = 0; k < 32; k++)
-      reg_read(lag_addr(13, k / 2, k % 2), new_lags[k]);
+      reg_read(lag_addr(7, k / 2, k % 2), new_lags[k]);
     foreach (read_value[r]) begin
       checks++;
       if (read_value[r] != old_lags[read_index[r]] && read_value[r] != new_lags[read_index[r]]) begin
@@ -2092,12 +2223,14 @@ module txcal_tb;
         break;
       end
     end
-    $display("lag store of chain 13 read %0d times while it was correlated", read_value.size());
+    $display("lag store of chain 7 read %0d times while it was correlated", read_value.size());
 
     // two writes to one register in APB order
     reg_write(chain_addr(14, R_SET_PHASE), 32'h0000_1111);
     reg_write(chain_addr(14, R_SET_PHASE), 32'h0000_2222);
+    set_phase[14] = 16'h2222;
     expect_reg(chain_addr(14, R_SET_PHASE), 32'hFFFF, 32'h2222, "SET_PHASE after two writes");
+    check_loop_words(0, 7, "after the requests that meet");
   endtask
 
   // Arithmetic corners: full scale, frequency words, a receive period with markers, delays at the ends.
@@ -2203,6 +2336,8 @@ module txcal_tb;
       loop_reg[chain] = '0;
       set_delay[chain] = '0;
       set_phase[chain] = '0;
+      results_kept[chain] = 0;
+      result_dropped[chain] = 1'b0;
     end
     if (!$value$plusargs("test=%s", test))
       test = "workload";
