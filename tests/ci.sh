@@ -58,6 +58,10 @@ step top_early signoff_early signoff/txcal.toml build/txcal/placed.def build/ci/
 step floorplan_targets make check-floorplan
 step placed_slack tests/placed_slack.sh build/txcal_chan/timing_placed.txt build/txcal/timing_placed.txt
 
+# MUTANTS, last because they take longest
+step chan_mutants signoff_only signoff/txcal_chan.toml mutants build/ci/chan_mutants 12
+step top_mutants signoff_only signoff/txcal.toml mutants build/ci/top_mutants 12
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

@@ -60,7 +60,8 @@ clocks, 5% derates, 20 ps uncertainty and scan flip-flops), and from the testben
 The test command is `make ci`. It runs the model's tests, the sign-off tool's `lock`, `design` and
 `bench` checks at both levels, the four-state reset check, the flow through placement at both
 levels, the early sign-off checks on each placed DEF, the floorplan and scan target check, and the
-placed slack check against `signoff/pending`. It ends with a line `N passed, M failed`.
+placed slack check against `signoff/pending`, and last the sign-off tool's mutant checks at both
+levels. It ends with a line `N passed, M failed`.
 
 `make` alone builds both levels through placement. The tools needed are the installed `signoff`
 command, the synthesis, layout and simulation tools named in `tools/README.rst`,
