@@ -51,7 +51,9 @@ set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
 if { [llength $gates] } { set_dont_touch $gates }
 
 # SYNTHESIS
-synthesize -effort high
+# The stages guide the equivalence check of this level's later netlists and leave the netlist as
+# it is. Without them the placed partition found no proof within ten minutes.
+synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_stat.txt
