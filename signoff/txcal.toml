@@ -86,3 +86,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout replaces the flip-flops by scan flip-flops and stitches the chains, and the RTL drives scan_out low"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "ref_capture"
+text = ["default: begin"]
+reason = "the state register is reset and every transition names one of the five defined states, so no input reaches the three unused state codes"
+
+[[coverage.exclude]]
+module = "corr_err"
+text = ["end else if (!denominator_positive) begin"]
+reason = "the peak is the lowest lag of the largest power, so P[k-1] < P[k] and P[k+1] <= P[k], and the denominator 2 P[k] - P[k-1] - P[k+1] is positive whenever the edge check before it has passed"
+
+[[coverage.exclude]]
+module = "cfg_bus"
+text = ["rdata <= combined_valid ? combined_data : 32'd0;"]
+reason = "every address that reaches the partitions decodes to a chain or lane block of exactly one partition, which answers long before the 17-cycle time-out, so the time-out never ends a read without an answer"

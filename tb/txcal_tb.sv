@@ -899,6 +899,9 @@ module txcal_tb;
     int          frame_at_start;
     int          obs_at_start;
     logic [31:0] status_before;      // MEAS_STATUS when the request was made
+    logic [31:0] energy_min;         // thresholds and offset state when the result was seen
+    logic [31:0] peak_min;
+    bit          offset_valid;
   } measurement_t;
 
   bit          offset_valid;
@@ -1035,6 +1038,9 @@ module txcal_tb;
       fail($sformatf("measurement of chain %0d did not finish", m.chain));
     m.done_cycle = cyc;
     m.code = int'(m.status[11:8]);
+    m.energy_min = ref_energy_min;
+    m.peak_min = peak_min;
+    m.offset_valid = offset_valid;
     if (m.code == C_SENT)
       keep_result(m.chain);
     reg_read(A_MEAS_DELAY, m.delay);
@@ -1064,6 +1070,9 @@ module txcal_tb;
     seen_cycle = cyc;
     m.done_cycle = cyc;
     m.code = int'(m.status[11:8]);
+    m.energy_min = ref_energy_min;
+    m.peak_min = peak_min;
+    m.offset_valid = offset_valid;
     if (m.code == C_SENT)
       keep_result(m.chain);
     reg_read(A_MEAS_DELAY, m.delay);
@@ -1133,7 +1142,7 @@ module txcal_tb;
       reg_read(lag_addr(m.chain, k, 1), word);
       im[k] = longint'(signed'(word));
     end
-    peak = find_peak(re, im, peak_min);
+    peak = find_peak(re, im, m.peak_min);
 
     // capture window: reference start near the request, observation start from the coupler model. Windows
     // whose energy matches REF_ENERGY are tried first, since with no signal at the coupler every window gives
@@ -1191,9 +1200,11 @@ module txcal_tb;
     stamp = int'(16'(obs_start - ref_start - offset_reference));
     stamp = stamp >= 32768 ? stamp - 65536 : stamp;
 
-    if (!all_valid)
+    if (!m.offset_valid)
+      expected_code = C_OFFSET_SET;
+    else if (!all_valid)
       expected_code = C_REF_INVALID;
-    else if ((energy >> 10) < longint'(ref_energy_min))
+    else if ((energy >> 10) < longint'(m.energy_min))
       expected_code = C_REF_ENERGY;
     else if (peak.below_min)
       expected_code = C_PEAK;
@@ -1203,8 +1214,6 @@ module txcal_tb;
       expected_code = C_EDGE;
     else if (peak.flat)
       expected_code = C_DENOM;
-    else if (!offset_valid)
-      expected_code = C_OFFSET_SET;
     else if (peak.peak + stamp < -120 || peak.peak + stamp > 120)
       expected_code = C_RANGE;
     else
@@ -1717,8 +1726,25 @@ module txcal_tb;
     coupler_chain = 6;
     start_measurement(6, m);
     #(800.0);
-    @(posedge clk);
+
+    // the reset comes just after the setup edge of a partition read, which can then get no answer
+    @(posedge pclk);
+    apb_sel    <= 1'b1;
+    apb_enable <= 1'b0;
+    apb_write  <= 1'b0;
+    apb_addr   <= chain_addr(30, R_ACTIVE);
+    @(posedge pclk);
+    apb_enable <= 1'b1;
     assert_core_reset();
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+    end while (!apb_ready && waited < 40);
+    expect_equal("ready of a partition read cut by the core reset", apb_ready, 1);
+    expect_equal("slverr of a partition read cut by the core reset", apb_slverr, 1);
+    apb_sel    <= 1'b0;
+    apb_enable <= 1'b0;
     wait_cycles(40);
     apb_access(1'b1, chain_addr(3, R_DELAY), 32'h0000_7000, data, error, waited);
     expect_equal("slverr of a write in core reset", error, 1);
@@ -1831,8 +1857,10 @@ module txcal_tb;
     measurement_t m;
     setting_t value;
     logic [31:0] data, loop_word;
+    logic [12:0] unmapped [3];
     bit error;
     int waited;
+    unmapped = '{13'h0900, 13'h0C44, 13'h0FFC};
     open_offset(1);
     for (int chain = 0; chain < CHAINS; chain += 3) begin
       value.delay = 16'(16'h1800 + chain * 16'h0100);
@@ -1902,6 +1930,20 @@ module txcal_tb;
     end
     write_setting(11, R_PHASE, 32'h0000_0777);
     expect_reg(chain_addr(11, R_PHASE), 32'hFFFF, 32'h0777, "PHASE of chain 11 after the APB reset");
+
+    // unmapped addresses read as zero and ignore writes, read-only registers and the lag store ignore writes
+    reg_read(A_COUNT_SENT, data);
+    reg_write(A_COUNT_SENT, 32'hFFFF_5A5A);
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, data, "COUNT_SENT after a write");
+    reg_write(13'h0100, 32'hFFFF_FFFF);
+    expect_reg(13'h0100, 32'hFFFF_FFFF, 32'h0, "unmapped top address 0x0100");
+    foreach (unmapped[a]) begin
+      reg_write(unmapped[a], 32'hFFFF_FFFF);
+      expect_reg(unmapped[a], 32'hFFFF_FFFF, 32'h0, $sformatf("unmapped address 0x%04h", unmapped[a]));
+    end
+    reg_read(lag_addr(2, 5, 1), data);
+    reg_write(lag_addr(2, 5, 1), ~data);
+    expect_reg(lag_addr(2, 5, 1), 32'hFFFF_FFFF, data, "lag store word after a write");
     wait_cycles(SYMBOL * 8);
   endtask
 
@@ -1909,9 +1951,10 @@ module txcal_tb;
   task automatic test_fail_codes();
     measurement_t m;
     measurement_t started [6];
-    logic [31:0] active_before [6];
-    logic [31:0] loop_before [6];
-    logic [31:0] data, failed_before;
+    measurement_t good [4];
+    logic [31:0] active_before [10];
+    logic [31:0] loop_before [10];
+    logic [31:0] data, failed_before, offset_word;
     int expected [6];
     string what [6];
     open_offset(1);
@@ -1931,14 +1974,14 @@ module txcal_tb;
     expected = '{C_REF_INVALID, C_REF_ENERGY, C_PEAK, C_CLIP, C_EDGE, C_EDGE};
     what = '{"receive period in the capture", "zero reference", "no signal at the coupler", "clipped observation",
              "correlated signal peaking beyond lag 15", "constant signal, all lags tie and lag 0 wins"};
-    for (int kind = 0; kind < 6; kind++) begin
+    for (int kind = 0; kind < 10; kind++) begin
       write_loop(8 + kind, 0, 0, 0, 1, 1, 1);
       reg_read(chain_addr(8 + kind, R_ACTIVE), active_before[kind]);
       reg_read(chain_addr(8 + kind, R_LOOP), loop_before[kind]);
     end
     reg_read(A_COUNT_FAILED, failed_before);
     // each capture's lags are checked while the capture after next runs
-    for (int kind = 0; kind <= 7; kind++) begin
+    for (int kind = 0; kind <= 6; kind++) begin
       if (kind < 6) begin
         wait_capture_free();
         gen_mode[2] = MODE_WHITE;
@@ -1973,7 +2016,7 @@ module txcal_tb;
         analyse_capture(started[kind - 2]);
         expect_code(started[kind - 2], expected[kind - 2], what[kind - 2]);
       end
-      if (kind >= 1 && kind <= 6) begin
+      if (kind >= 1) begin
         m = started[kind - 1];
         collect(m, 0);
         started[kind - 1] = m;
@@ -1984,11 +2027,61 @@ module txcal_tb;
     path_int[12] = PATH_DELAY;
     reg_read(A_COUNT_FAILED, data);
     expect_equal("COUNT_FAILED after six failed captures", data[15:0], 16'(failed_before + 6));
+    read_counters();
+
+    // Four good captures of chains 14 to 17, each started during the previous correlation. Every register
+    // change below is made after the result before it has been seen and well before the next one is due.
+    // With both thresholds at their maximum, chain 14 fails on its energy, which is checked first. The energy
+    // threshold is then lowered again, so chain 15 fails on its peak.
+    ref_energy_min = 32'hFFFF_FFFF;
+    peak_min = 32'hFFFF_FFFF;
+    reg_write(A_REF_ENERGY_MIN, ref_energy_min);
+    reg_write(A_PEAK_MIN, peak_min);
+    expect_reg(A_REF_ENERGY_MIN, 32'hFFFF_FFFF, ref_energy_min, "REF_ENERGY_MIN after a write");
+    expect_reg(A_PEAK_MIN, 32'hFFFF_FFFF, peak_min, "PEAK_MIN after a write");
+    coupler_chain = 14;
+    start_measurement(14, good[0]);
+    analyse_capture(started[5]);
+    expect_code(started[5], expected[5], what[5]);
     expect_reg(lane_addr(2, R_LANE_STATUS), 32'h0000_FF01, 32'h1, "LANE_STATUS of lane 2 after a receive period");
+    start_when_free(15, good[1]);
+
+    // Software clears the common offset, and a write with bit 31 low changes nothing. Chain 16 sets the offset
+    // again, with its observation window and its coupler path both 160 samples longer. Chain 17, back in
+    // place, then reads a lag 160 samples short and fails the range check.
+    path_int[16] = PATH_DELAY + 160;
+    reg_write(A_OBS_OFFSET, OBS_OFFSET + 160);
+    collect(good[0], 0);
+    ref_energy_min = 32'h0000_1000;
+    reg_write(A_REF_ENERGY_MIN, ref_energy_min);
+    start_when_free(16, good[2]);
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+    collect(good[1], 0);
+    peak_min = 32'h0000_0001;
+    reg_write(A_PEAK_MIN, peak_min);
+    reg_read(A_COMMON_OFFSET, offset_word);
+    expect_equal("offset valid in COMMON_OFFSET", offset_word[16], 1);
+    reg_write(A_COMMON_OFFSET, 32'h7FFF_FFFF);
+    expect_reg(A_COMMON_OFFSET, 32'hFFFF_FFFF, offset_word, "COMMON_OFFSET after a write with bit 31 low");
+    reg_write(A_COMMON_OFFSET, 32'h8000_0000);
+    offset_valid = 1'b0;
+    expect_reg(A_COMMON_OFFSET, 32'h8001_0000, 32'h0, "COMMON_OFFSET valid after a write of bit 31");
+    expect_reg(A_MEAS_STATUS, 32'h4, 32'h0, "offset valid in MEAS_STATUS after a write of COMMON_OFFSET bit 31");
+    start_when_free(17, good[3]);
+    analyse_capture(good[0]);
+    expect_code(good[0], C_REF_ENERGY, "good capture under both thresholds at their maximum");
+    analyse_capture(good[1]);
+    expect_code(good[1], C_PEAK, "good capture under the peak threshold at its maximum");
+    collect(good[2], 1);
+    expect_code(good[2], C_OFFSET_SET, "first capture after software cleared the offset");
+    collect(good[3], 1);
+    expect_code(good[3], C_RANGE, "capture 160 samples short of the one that set the offset");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF, count_failed + 3, "COUNT_FAILED after the four good captures");
+    expect_reg(A_COUNT_SENT, 32'hFFFF, count_sent, "COUNT_SENT after the four good captures");
 
     // no update reaches a chain
     wait_cycles(SYMBOL * 4 * 2);
-    for (int kind = 0; kind < 6; kind++) begin
+    for (int kind = 0; kind < 10; kind++) begin
       expect_reg(chain_addr(8 + kind, R_ACTIVE), 32'hFFFF_FFFF, active_before[kind],
                  $sformatf("ACTIVE of chain %0d after a failed capture", 8 + kind));
       reg_read(chain_addr(8 + kind, R_LOOP), data);
@@ -2093,17 +2186,24 @@ module txcal_tb;
     write_loop(21, 0, 0, 0, 1, 1, 0);
     write_set_points(22, 20'h0B000, 16'h3000);
     write_loop(22, 0, 0, 0, 1, 1, 0);
+    write_set_points(23, 20'h40000, 16'h0);
+    write_loop(23, 0, 0, 0, 1, 0, 0);
     close_offset();
     move_coupler(1);
 
     // gain 1/2 from 4.0 towards 0.5: the path is 6.5 and the set point 7.0, so the second error is about half
     // the first. Both steps share their correlations with steps of chains 22 and 21 (set points 2.0 and 0x2000
-    // apart, gain 1), and the second leaves them pending by stopping the markers.
+    // apart, gain 1), and the second leaves them pending by stopping the markers. The second step also measures
+    // chain 23, whose set point of 64 samples, far beyond the range, drives its delay to the upper clamp.
     error_before = 100.0;
     for (int step = 0; step < 2; step++) begin
-      if (step == 1)
+      if (step == 0) begin
+        loop_steps('{22, 21, 20});
+      end else begin
         gen_markers[5] = 1'b0;
-      loop_steps('{22, 21, 20});
+        loop_steps('{22, 21, 20, 23});
+        expect_equal("shadow delay of chain 23 at the upper clamp", shadow[23].delay, 16'hFFFF);
+      end
       m = last_steps[2];
       updated = shadow[20];
       expect_code(m, C_SENT, "loop on chain 20");
