@@ -1,3 +1,5 @@
+.SECONDEXPANSION:
+
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= build
 
@@ -23,51 +25,163 @@ TOP_RESULTS  := $(TOP)/orfs/results/asap7/txcal/base
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
              $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: all ci synth-chan place-chan abstract-chan synth-top place-top check-floorplan pictures clean
-all: place-chan place-top
+# flow_sdc SDC OUT: the functional constraints with scan enable and test mode left free, so that
+# the layout's hold repair also covers the shift paths. Sign-off holds them in each mode.
+define flow_sdc
+	grep -v -E '^set_case_analysis 0 \[get_ports (scan_en|test_mode)\]' $(1) > $(2)
+	test $$(grep -c set_case_analysis $(1)) -eq $$(( $$(grep -c set_case_analysis $(2)) + 2 ))
+endef
+
+# final_copy LEVEL_BUILD RESULTS: the routed layout under the names that sign-off reads
+define final_copy
+	cp $(2)/6_final.def $(1)/final.def
+	cp $(2)/6_final.gds $(1)/final.gds
+	cp $(2)/6_final.v $(1)/final.v
+	cp $(2)/6_final.spef $(1)/final.spef
+endef
+
+.PHONY: all ci synth-chan place-chan route-chan abstract-chan synth-top place-top route-top abstract-top views check-floorplan pictures clean
+all: views
 
 # CHANNEL PARTITION
 synth-chan: $(CHAN)/synth/synth.v
 $(CHAN)/synth/synth.v: $(CHAN_FILES) $(CHAN_SDC) tools/synth.tcl
 	$(call synthesize,txcal_chan,txcal_chan,$(CHAN_FILES),$(CHAN_SDC),,)
 
-$(CHAN)/outline.mk: $(CHAN)/synth/synth.v flow/txcal_chan/outline.tcl
-	$(call run_layout,txcal_chan,flow/txcal_chan/outline.tcl) > $(CHAN)/outline.log
-	tail -1 $(CHAN)/outline.log
+$(CHAN)/start_utilization.txt: $(CHAN)/synth/synth.v flow/txcal_chan/outline.tcl flow/txcal_chan/config.mk
+	$(call run_layout,txcal_chan,flow/txcal_chan/outline.tcl) > $(CHAN)/outline.log || { tail -3 $(CHAN)/outline.log; exit 1; }
+	cat $@
 
 place-chan: $(CHAN)/placed.def
-$(CHAN)/placed.def: $(CHAN)/synth/synth.v $(CHAN)/outline.mk $(FLOW_COMMON) $(wildcard flow/txcal_chan/*)
+$(CHAN)/placed.def: $(CHAN)/synth/synth.v $(CHAN)/start_utilization.txt $(FLOW_COMMON) $(wildcard flow/txcal_chan/*)
 	rm -rf $(CHAN)/orfs && mkdir -p $(CHAN_RESULTS)
-	cp $(CHAN_SDC) $(CHAN)/func.sdc
+	$(call flow_sdc,$(CHAN_SDC),$(CHAN)/func.sdc)
 	cp $(CHAN)/synth/synth.v $(CHAN_RESULTS)/1_2_yosys.v
-	cp $(CHAN_SDC) $(CHAN_RESULTS)/1_2_yosys.sdc
+	cp $(CHAN)/func.sdc $(CHAN_RESULTS)/1_2_yosys.sdc
 	$(call orfs,txcal_chan,place)
 
-# Abstract of the placed partition, one session per corner.
+# Clock tree, routing, fill and GDS. The stages after placement are removed first, so that a
+# change of their hooks takes effect.
+route-chan: $(CHAN)/final.def
+$(CHAN)/final.def: $(CHAN)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal_chan/*)
+	rm -f $(CHAN_RESULTS)/[456]_*
+	$(call orfs,txcal_chan,finish)
+	$(call final_copy,$(CHAN),$(CHAN_RESULTS))
+
+# Timing views and abstract of the routed partition, one session per corner.
 abstract-chan: $(CHAN)/abstract/txcal_chan.lef
-$(CHAN)/abstract/txcal_chan.lef: $(CHAN)/placed.def flow/common/abstract.tcl
-	mkdir -p $(CHAN)/abstract
-	grep -v set_driving_cell $(CHAN_SDC) > $(CHAN)/abstract/views.sdc
-	$(call run_layout,txcal_chan,flow/common/abstract.tcl,VIEW_CORNER=fast) > $(CHAN)/abstract/fast.log
-	$(call run_layout,txcal_chan,flow/common/abstract.tcl,VIEW_CORNER=typical) > $(CHAN)/abstract/typical.log
-	$(call run_layout,txcal_chan,flow/common/abstract.tcl,VIEW_CORNER=slow) > $(CHAN)/abstract/slow.log
+$(CHAN)/abstract/txcal_chan.lef: $(CHAN)/final.def flow/common/abstract.tcl
+	rm -rf $(CHAN)/abstract && mkdir -p $(CHAN)/abstract
+	grep -v set_driving_cell $(CHAN_SDC) > $(CHAN)/abstract/txcal_chan.sdc
+	for corner in fast typical slow; do \
+	  $(call run_layout,txcal_chan,flow/common/abstract.tcl,VIEW_LEVEL=txcal_chan VIEW_CORNER=$$corner) \
+	    > $(CHAN)/abstract/$$corner.log || exit 1; \
+	done
 
 # TOP
 synth-top: $(TOP)/synth/synth.v
 $(TOP)/synth/synth.v: $(TOP_FILES) $(TOP_SDC) tools/synth.tcl $(CHAN)/abstract/txcal_chan.lef
 	$(call synthesize,txcal,txcal,$(TOP_FILES),$(TOP_SDC),$(CHAN)/abstract/txcal_chan_slow.lib $(SRAM_LIBS),txcal_chan)
 
-$(TOP)/outline.mk: $(TOP)/synth/synth.v $(CHAN)/abstract/txcal_chan.lef flow/txcal/outline.tcl
-	$(call run_layout,txcal,flow/txcal/outline.tcl) > $(TOP)/outline.log
-	tail -1 $(TOP)/outline.log
+$(TOP)/outline.txt: $(CHAN)/abstract/txcal_chan.lef flow/txcal/outline.tcl flow/txcal/config.mk flow/txcal_chan/config.mk
+	$(call run_layout,txcal,flow/txcal/outline.tcl) > $(TOP)/outline.log || { tail -3 $(TOP)/outline.log; exit 1; }
+	cat $@
 
 place-top: $(TOP)/placed.def
-$(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.mk $(FLOW_COMMON) $(wildcard flow/txcal/*)
+$(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.txt $(FLOW_COMMON) $(wildcard flow/txcal/*)
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
-	cp $(TOP_SDC) $(TOP)/func.sdc
+	$(call flow_sdc,$(TOP_SDC),$(TOP)/func.sdc)
 	cp $(TOP)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,txcal,place)
+
+route-top: $(TOP)/final.def
+$(TOP)/final.def: $(TOP)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal/*)
+	rm -f $(TOP_RESULTS)/[456]_*
+	$(call orfs,txcal,finish)
+	$(call final_copy,$(TOP),$(TOP_RESULTS))
+
+abstract-top: $(TOP)/abstract/txcal.lef
+$(TOP)/abstract/txcal.lef: $(TOP)/final.def flow/common/abstract.tcl
+	rm -rf $(TOP)/abstract && mkdir -p $(TOP)/abstract
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/abstract/txcal.sdc
+	for corner in fast typical slow; do \
+	  $(call run_layout,txcal,flow/common/abstract.tcl,VIEW_LEVEL=txcal VIEW_CORNER=$$corner \
+	    VIEW_MACRO_LIBS="$(abspath $(CHAN))/abstract/txcal_chan_$$corner.lib $(SRAM_LIBS)") \
+	    > $(TOP)/abstract/$$corner.log || exit 1; \
+	done
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of each level.
+views: $(BUILD)/views/txcal_chan/txcal_chan.gds $(BUILD)/views/txcal/txcal.gds
+$(BUILD)/views/%.gds: $(BUILD)/$$(*F)/abstract/$$(*F).lef
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(BUILD)/$(*F)/final.gds $@
+	cp $(BUILD)/$(*F)/final.v $(@D)/$(*F).v
+	cp $(BUILD)/$(*F)/final.spef $(@D)/$(*F).spef
+	cp $(BUILD)/$(*F)/abstract/$(*F).lef $(BUILD)/$(*F)/abstract/$(*F)_*.lib $(@D)/
+	cp constraints/$(*F).func.sdc constraints/$(*F).shift.sdc $(@D)/
+
+# OWN CHECKS
+# Timing, clock and cell checks that sign-off does not make. Each session writes a short report
+# with figure lines into build/checks, and tests/judge.sh holds the figures to their limits and to
+# signoff/pending.
+CHECKS := $(BUILD)/checks
+
+# own_session LEVEL SCRIPT VARS LOG: one timing session, whose log is shown when it fails
+define own_session
+	$(call run_layout,$(1),$(2),$(3)) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+.PHONY: check-chan check-top check-slvt check-scan
+check-chan: $(CHAN)/final.def
+	mkdir -p $(CHECKS)
+	$(call own_session,txcal_chan,tests/clock_tree.tcl,CORNER=SS,$(CHECKS)/clock_tree_txcal_chan.log)
+	$(call own_session,txcal_chan,tests/lane_skew.tcl,CORNER=SS,$(CHECKS)/lane_skew_txcal_chan_SS.log)
+	$(call own_session,txcal_chan,tests/lane_skew.tcl,CORNER=FF,$(CHECKS)/lane_skew_txcal_chan_FF.log)
+	tests/judge.sh $(CHECKS)/clock_tree_txcal_chan.txt $(CHECKS)/lane_skew_txcal_chan_SS.txt \
+	  $(CHECKS)/lane_skew_txcal_chan_FF.txt
+
+# Flat timing of the top with the partition's routed netlist and parasitics in every copy.
+check-top: $(CHAN)/final.def $(TOP)/final.def
+	mkdir -p $(CHECKS)
+	$(call own_session,txcal,tests/flat_timing.tcl,MODE=func CORNER=SS,$(CHECKS)/flat_func_SS.log)
+	$(call own_session,txcal,tests/flat_timing.tcl,MODE=func CORNER=FF,$(CHECKS)/flat_func_FF.log)
+	$(call own_session,txcal,tests/flat_timing.tcl,MODE=shift CORNER=SS,$(CHECKS)/flat_shift_SS.log)
+	$(call own_session,txcal,tests/flat_timing.tcl,MODE=shift CORNER=FF,$(CHECKS)/flat_shift_FF.log)
+	$(call own_session,txcal,tests/clock_tree.tcl,CORNER=SS,$(CHECKS)/clock_tree_txcal.log)
+	$(call own_session,txcal,tests/lane_skew.tcl,CORNER=SS,$(CHECKS)/lane_skew_txcal_SS.log)
+	$(call own_session,txcal,tests/lane_skew.tcl,CORNER=FF,$(CHECKS)/lane_skew_txcal_FF.log)
+	awk 'FNR > 1 || NR == 1' $(CHECKS)/lane_skew_txcal_SS.csv $(CHECKS)/lane_skew_txcal_FF.csv > $(CHECKS)/lane_skew.csv
+	tests/judge.sh $(CHECKS)/flat_func_SS.txt $(CHECKS)/flat_func_FF.txt $(CHECKS)/flat_shift_SS.txt \
+	  $(CHECKS)/flat_shift_FF.txt $(CHECKS)/clock_tree_txcal.txt \
+	  $(CHECKS)/lane_skew_txcal_SS.txt $(CHECKS)/lane_skew_txcal_FF.txt
+
+check-slvt: $(CHAN)/final.def $(TOP)/final.def
+	tests/slvt_share.sh $(CHAN) $(TOP)
+	tests/judge.sh $(CHECKS)/slvt_share.txt
+
+# Scan shift through every chain of each level's routed netlist.
+check-scan: $(CHAN)/final.def $(TOP)/final.def
+	tests/scan_shift.sh txcal_chan
+	tests/scan_shift.sh txcal
+
+# SIGN-OFF
+# Every level from its sources to GDS and views, then the sign-off command at each level and the
+# own checks. Every step runs, and the target fails if any of them failed.
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run signoff/txcal_chan.toml --out $(BUILD)/signoff/txcal_chan -j 6 || status=1; \
+	signoff run signoff/txcal.toml --out $(BUILD)/signoff/txcal -j 6 || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-chan || status=1; \
+	$(MAKE) check-top || status=1; \
+	$(MAKE) check-slvt || status=1; \
+	$(MAKE) check-scan || status=1; \
+	tools/eqcheck.sh txcal_chan $(CHAN)/final.v || status=1; \
+	tools/eqcheck.sh txcal $(TOP)/final.v || status=1; \
+	exit $$status
 
 # CHECKS AND PICTURES
 check-floorplan: $(CHAN)/placed.def $(TOP)/placed.def
@@ -75,15 +189,21 @@ check-floorplan: $(CHAN)/placed.def $(TOP)/placed.def
 	$(call run_layout,txcal,flow/check_floorplan.tcl,CHECK_LEVEL=txcal)
 
 # Pictures come from the open layout viewer, which reads the placed DEF.
-pictures: $(CHAN)/placed.png $(TOP)/placed.png
-$(CHAN)/placed.png: PICTURE_GROUPS = $(CHAN_PICTURE_GROUPS)
-$(TOP)/placed.png: PICTURE_GROUPS = $(TOP_PICTURE_GROUPS)
+pictures: $(CHAN)/placed.png $(TOP)/placed.png $(CHAN)/final.png $(TOP)/final.png
+$(CHAN)/placed.png $(CHAN)/final.png: PICTURE_GROUPS = $(CHAN_PICTURE_GROUPS)
+$(TOP)/placed.png $(TOP)/final.png: PICTURE_GROUPS = $(TOP_PICTURE_GROUPS)
+# picture LEVEL_BUILD STAGE
+define picture
+	( cd $(1) && LEVEL_BUILD=$(abspath $(1)) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(2) \
+	  PICTURE_GROUPS="$(PICTURE_GROUPS)" openroad -no_splash -exit $(CURDIR)/flow/common/picture.tcl ) > $(1)/picture_$(2).log 2>&1
+endef
 %/placed.png: %/placed.def flow/common/picture.tcl
-	( cd $* && LEVEL_BUILD=$(abspath $*) FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  PICTURE_GROUPS="$(PICTURE_GROUPS)" openroad -no_splash -exit $(CURDIR)/flow/common/picture.tcl ) > $*/picture.log 2>&1
+	$(call picture,$*,placed)
+%/final.png: %/final.def flow/common/picture.tcl
+	$(call picture,$*,final)
 
 clean:
-	rm -rf $(CHAN) $(TOP)
+	rm -rf $(CHAN) $(TOP) $(CHECKS) $(BUILD)/views
 
 # CONTINUOUS INTEGRATION
 

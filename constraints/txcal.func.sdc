@@ -118,6 +118,14 @@ set_input_delay {*}$apb -min 0 [get_ports {scan_in[3]}]
 set_output_delay {*}$apb -max [expr {0.4 * $apb_period}] [get_ports {scan_out[3]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[3]}]
 
+# PARTITION SCAN PINS
+# With scan enable low, no partition output depends on its scan inputs, which the partition's own
+# equivalence proof shows (scan enable held at 0 against RTL that leaves scan_in unread), and its
+# scan outputs only move while shifting. The partition's timing view cannot carry the case
+# analysis, so it gives these pins core-clock setup checks across a 300 um route from the west
+# edge. Their setup is left to the shift mode here; hold stays checked.
+set_false_path -setup -through [get_pins {u_chan*/scan_in* u_chan*/scan_out*}]
+
 # TEST CONTROLS
 # Scan enable and test mode are low in functional operation. Held here by case analysis, so the
 # scan shift paths and the test enables of the clock gates are timed in the shift mode alone.

@@ -1,8 +1,7 @@
 source /opt/signoff/sdc.tcl
 
 # SHIFT CLOCKS
-# The tester shifts every chain at 100 MHz on the three clock ports, in phase, so paths between the
-# three clocks are timed as synchronous.
+# The tester shifts every chain at 100 MHz on the three clock ports, in phase.
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 create_clock -name obs_clk -period $period [get_ports obs_clk]
@@ -75,3 +74,25 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set apb_outputs [get_ports {apb_rdata* apb_ready apb_slverr scan_out[3]}]
 set_output_delay {*}$apb -max $outside $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# PATHS BETWEEN THE CLOCKS
+# In shift every register takes its scan input and each chain stays on one clock, so a path from
+# one clock to another captures nothing. The three trees are built apart and the core tree arrives
+# about 340 ps after the APB tree, so these paths keep the functional mode's bound and get no hold
+# check, as in that mode.
+set_max_delay -ignore_clock_latency $period -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks obs_clk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks obs_clk]
+set_max_delay -ignore_clock_latency $period -from [get_clocks obs_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks obs_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks obs_clk]
+set_false_path -hold -from [get_clocks obs_clk] -to [get_clocks pclk]
+
+# RESETS
+# The resets stay released while shifting. Their ports keep the functional mode's bound, with no
+# removal check, since each is asserted at once and released through its synchronizer.
+set_max_delay -ignore_clock_latency $period -from [get_ports {rst_n obs_rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n obs_rst_n presetn}]

@@ -439,15 +439,21 @@ measurement and scan) face the top's logic on the south edge, about one per
 Die
 ~~~
 
+The outline was fixed at RTL freeze. The frozen partition netlist holds
+11,662 um2 of cells, every flop counted as its scan twin, which fills 68.0% of a
+92.016 x 186.300 um core. With its 1.08 um core margin the partition is
+94.176 x 188.460 um, taller than the first estimate because the die's aspect
+sets its shape.
+
 ==========================  ================================================
 dimension                   derivation
 ==========================  ================================================
-width 352 um                6 + 4 x 76 + 3 x 12 + 6 (side margins, partitions
-                            and channels)
-height 224 um               66 + 150 + 8 (south band, partitions and north
-                            strip)
-aspect 1.57:1               352 / 224, against about 1.6:1
-area 78,848 um2             352 x 224
+width 423.792 um            6.048 + 4 x 94.176 + 3 x 11.664 + 6.048 (side
+                            margins, partitions and channels)
+height 264.060 um           66.96 + 188.46 + 8.1, rounded up to whole rows
+                            (south band, partitions and north strip)
+aspect 1.605:1              423.792 / 264.060, against about 1.6:1
+area 111,907 um2            423.792 x 264.060
 ==========================  ================================================
 
 The north strip of 8 um (about 29 rows of 0.27 um) has its own rows and taps
@@ -462,7 +468,11 @@ South band
 From west to east the band holds the APB and register logic with the two lag
 SRAMs, the reference SRAMs, the correlator and error detector in the middle,
 and the eight observation SRAMs with the observation capture at the east edge.
-Macros west of the correlator are mirrored so that their pin edge faces it. The
+Every macro is mirrored, so that the pins of those west of the correlator face
+it and those of the register files face the capture logic. Facing west, the
+register files' pins, which stand 24 nm from the macro's own supply bars on
+M4, left the router between 41 and 2,776 spacing and short markers at the pin
+column. The
 sample input registers run along the south edge under their partitions, with
 the reference tap beside them.
 
@@ -504,17 +514,31 @@ The margins are 70 ps on the core insertion, 55 ps on the forwarded insertion
 and 10 ps on each skew. The block skew budget is the partition's 50 ps plus
 60 ps between the four partition clock pins and the top's own registers.
 
-In the top, a buffered trunk on M7 runs from the southwest corner along the
-north side of the south band to the middle of the row at x = 176 um. There it
-splits as an H-tree to the partition clock pins at x = 44, 132, 220 and
-308 um. Each branch is 88 + 44 = 132 um long, so with about 60 um up to the
-trunk each partition pin is about 60 + 176 + 132 = 370 um of route from the
-clock pin. The top's own registers
-and SRAMs are balanced to the partitions' mean register arrival, which the
-partition's timing view gives.
+Inside the partition a trunk of three dont_touch buffers runs from the clock
+pin in the middle of the south edge to the centre of the core, and every load
+of the clock port moves to the trunk's last net. The tree builder then builds
+a balanced tree below it, including the branches behind the 72 clock gates.
+Each lane's 33 output registers and its divider register hang on one final
+buffer placed among them, which is a leaf of that tree. A tree built only on
+the trunk's net and the gates' nets (the builder's list of nets) was not
+balanced across the gates: gated registers arrived up to 160 ps after the
+others, against 28 ps with the builder left to balance the whole tree.
 
-Inside the partition a trunk runs from the clock pin to the centre, and the
-tree builder balances from there.
+In the top, a buffered trunk runs from the clock pin at the west end of the
+south edge north to the north side of the south band and east along it to the
+middle of the partition row (x = 211.9 um). There it splits as an H-tree of
+equal arms to the quarter points (x = 105.5 and 317.1 um) and on to one
+buffer under each partition clock pin, which drives that pin alone. The
+trunk and H-tree buffers are dont_touch and their nets are routed on M6 and
+M7. ASAP7 routes M7 north to south, so only the trunk's vertical leg is on
+M7. A branch next to the H-tree root feeds the top's own registers, on which
+the builder builds their tree. The SRAM clock pins are held back from the
+builder, which would otherwise give the macros a tree of their own, and each
+SRAM then gets a buffer beside it on the register tree. Last, delay buffers
+at the root of the register branch bring the top's registers to the
+partitions' mean register arrival: the arrival at the partition's clock pin
+plus the mean latency inside the partition, which the partition's flow
+writes with its timing views.
 
 Lane output stage
 ~~~~~~~~~~~~~~~~~

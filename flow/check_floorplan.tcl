@@ -287,21 +287,10 @@ if { $level eq "txcal_chan" } {
     set previous $inst
   }
 
-  # SRAMs: mirrored west of the correlator so that their pin edge faces it, R0 east of it.
-  set corr_x {}
-  foreach inst [$block getInsts] {
-    if { [string match u_corr.* [$inst getName]] } { lappend corr_x [centre_x [$inst getBBox]] }
-  }
-  if { [llength $corr_x] } {
-    set corr_centre [expr { [tcl::mathop::+ {*}$corr_x] / [llength $corr_x] }]
-  } else {
-    set corr_centre [expr { $die_x / 2 }]
-    puts "INFO  no correlator cells found, the middle of the die stands for it"
-  }
-  puts [format "INFO  correlator centre at x = %.1f um" $corr_centre]
+  # SRAMs: all mirrored, so that the pin edge of those west of the correlator faces it and that of
+  # the register files faces the capture logic at the east edge.
   foreach inst $srams {
-    set want [expr { [centre_x [$inst getBBox]] < $corr_centre ? "MY" : "R0" }]
-    result [expr { [$inst getOrient] eq $want }] "[$inst getName] in [$inst getOrient] ($want)"
+    result [expr { [$inst getOrient] eq "MY" }] "[$inst getName] in [$inst getOrient] (MY)"
   }
 
   # Keep-outs: a hard blockage of at least 1 um round every macro.

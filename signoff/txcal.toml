@@ -44,6 +44,12 @@ rounded up to 1.6%. A full derate on the arcs would add about 43 ps of skew that
 the 40 ps window. The partition's own sign-off times its inside with 5%, and the flat timing of both levels measures \
 every lane bit with full derates."""
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "registers are whole 32-bit words, so the two byte-address bits of PADDR are ignored, as the interface note states"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -46,17 +46,23 @@ step model_tests python3 -m pytest -q -p no:cacheprovider model
 step farrow_design python3 model/farrow_design.py
 
 # FUNCTION
-step chan_function signoff_only signoff/txcal_chan.toml lock,design,bench build/ci/chan_function
-step top_function signoff_only signoff/txcal.toml lock,design,bench build/ci/top_function
+step chan_function signoff_only signoff/txcal_chan.toml lock,design,bench,coverage build/ci/chan_function
+step top_function signoff_only signoff/txcal.toml lock,design,bench,coverage build/ci/top_function
 step four_state tools/xcheck.sh
 
-# LAYOUT THROUGH PLACEMENT
-step chan_place make place-chan abstract-chan
-step top_place make place-top
+# LAYOUT AT FULL SIZE THROUGH ROUTING
+# One partition is hardened and serves all four instances of the top.
+step chan_layout make route-chan abstract-chan
 step chan_early signoff_early signoff/txcal_chan.toml build/txcal_chan/placed.def build/ci/chan_early
+step top_layout make route-top
 step top_early signoff_early signoff/txcal.toml build/txcal/placed.def build/ci/top_early
 step floorplan_targets make check-floorplan
 step placed_slack tests/placed_slack.sh build/txcal_chan/timing_placed.txt build/txcal/timing_placed.txt
+step routed tests/routed_check.sh build/txcal_chan build/txcal
+step chan_scan_shift tests/scan_shift.sh txcal_chan
+step top_scan_shift tests/scan_shift.sh txcal
+step chan_equivalence tools/eqcheck.sh txcal_chan build/txcal_chan/final.v
+step top_equivalence tools/eqcheck.sh txcal build/txcal/final.v
 
 # MUTANTS, last because they take longest
 step chan_mutants signoff_only signoff/txcal_chan.toml mutants build/ci/chan_mutants 12

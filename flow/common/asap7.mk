@@ -14,3 +14,8 @@ export DONT_USE_CELLS
 export MIN_ROUTING_LAYER   = M2
 export SKIP_REPORT_METRICS = 1
 export SLVT_SHARE_LIMIT    = 0.25
+
+# Repair keeps slew and load 20% inside the Liberty limits, because the scan enable's long nets
+# came out of routing just over the flops' slew limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20

@@ -15,10 +15,18 @@ export ADDITIONAL_LEFS      = $(PARTITION)/txcal_chan.lef \
 export ADDITIONAL_SLOW_LIBS = $(PARTITION)/txcal_chan_slow.lib $(SRAM_LIBS)
 export ADDITIONAL_FAST_LIBS = $(PARTITION)/txcal_chan_fast.lib $(SRAM_LIBS)
 export ADDITIONAL_LIBS      = $(PARTITION)/txcal_chan_slow.lib $(SRAM_LIBS)
+export ADDITIONAL_GDS       = $(LEVEL_BUILD)/../txcal_chan/final.gds
 export GDS_ALLOW_EMPTY      = fake.*
 
 # FLOORPLAN
-include $(LEVEL_BUILD)/outline.mk
+# The outline is fixed at RTL freeze from the partition's outline: four partitions with 11.664 um
+# channels and 6.048 um side margins, the 66.96 um south band and an 8.1 um port strip, rounded
+# up to whole rows. outline.tcl checks the partition's view against it on every run.
+export DIE_AREA  = 0 0 423.792 264.060
+export CORE_AREA = 1.08 1.08 422.712 262.980
+export PARTITION_ORIGIN_X = 6.048
+export PARTITION_ORIGIN_Y = 66.96
+export PARTITION_PITCH    = 105.840
 export MAX_ROUTING_LAYER   = M7
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/txcal/setRC.tcl
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/common/dont_use.tcl
@@ -30,8 +38,19 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/txcal/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
 
 # PLACEMENT
+# The scan chains are stitched by location once the cells have their first places.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/txcal/regions.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
+
+# CLOCK TREE
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/txcal/clock.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/txcal/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 8
+
+# FINISH
+export POST_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/common/final_timing.tcl

@@ -49,6 +49,9 @@ for { set index 0 } { $index <= 4 } { incr index } {
 # middle, the observation register files and the observation capture at the east edge. Macro pins
 # are on the left edge, so the macros west of the correlator are mirrored to face it. Each pin edge
 # keeps a 6 um lane free of other macros for the hold buffers that the SRAM inputs need.
+# The register files are mirrored too, with their pins toward the capture logic. Facing west, their
+# pins, 24 nm from the macro's own supply bars on M4, left the router 41 to 2,776 markers at the pin
+# column; mirrored they route clean.
 set sram_y 12.96
 set pin_gap 6.048
 set west_logic 25.92
@@ -67,7 +70,7 @@ set x [expr { $die_x - $east_logic }]
 foreach name [lreverse [macros_of fakeregfile_128x64 *obs*]] {
   set width [expr { [[[$block findInst $name] getMaster] getWidth] / double($dbu) }]
   set x [snap [expr { $x - $width }] 0.432]
-  place_macro -macro_name $name -location [list $x $sram_y] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $sram_y] -orientation MY -exact
   keep_out $name 1.08
   set x [expr { $x - $pin_gap }]
 }

@@ -1,0 +1,94 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_cell [$db findMaster BUFx12f_ASAP7_75t_L]
+set lane_cell [$db findMaster BUFx16f_ASAP7_75t_L]
+
+proc place_near { inst x y } {
+  $inst setLocation [expr { round($x) }] [expr { round($y) }]
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK TRUNK
+# From the clock pin in the middle of the south edge a line of buffers runs north to the centre
+# of the core, and the tree is built from there. Every former load of the port's net moves to
+# the trunk's last net.
+set clock_port [$block findBTerm clk]
+set port_net [$clock_port getNet]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set trunk_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
+set trunk_top [expr { ([$core yMin] + [$core yMax]) / 2 }]
+
+# The lane output registers are dont_touch, which also bars moving their pins, so the mark is
+# lifted while they move and set again.
+proc move_pin { iterm net } {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held
+}
+
+set loads [$port_net getITerms]
+
+set stages 3
+set upstream $port_net
+for { set stage 0 } { $stage < $stages } { incr stage } {
+  set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_buf_$stage]
+  set y [expr { [$core yMin] + ($trunk_top - [$core yMin]) * $stage / double($stages - 1) }]
+  place_near $buffer [expr { $trunk_x - [$trunk_cell getWidth] / 2 }] $y
+  [$buffer findITerm A] connect $upstream
+  set upstream [odb::dbNet_create $block clk_trunk_$stage]
+  [$buffer findITerm Y] connect $upstream
+  $buffer setDoNotTouch 1
+}
+set tap_net $upstream
+foreach iterm $loads { move_pin $iterm $tap_net }
+
+# LANE FINAL BUFFERS
+# The data, slot and divider registers of each lane hang on one buffer, placed among them, so
+# that their clocks share every stage up to that buffer.
+set lane_flops {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^txstage_buf_tx([0-9]+)} [$inst getName] -> lane] } { continue }
+  set net [[$inst findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+  }
+  if { [string match INV* [[$driver getMaster] getName]] } {
+    foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] }
+    }
+  }
+  dict lappend lane_flops $lane $driver
+}
+dict for {lane flops} $lane_flops {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    incr sum_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    incr sum_y [$box yMin]
+  }
+  set count [llength $flops]
+  set buffer [odb::dbInst_create $block $lane_cell clk_lane_buf_$lane]
+  place_near $buffer [expr { $sum_x / $count }] [expr { $sum_y / $count - 2 * [$lane_cell getHeight] }]
+  set lane_net [odb::dbNet_create $block clk_lane$lane]
+  [$buffer findITerm A] connect $tap_net
+  [$buffer findITerm Y] connect $lane_net
+  foreach flop $flops { move_pin [$flop findITerm CLK] $lane_net }
+  $buffer setDoNotTouch 1
+  utl::info FLW 920 "clock: lane $lane final buffer drives $count registers"
+}
+
+# TREE
+# The builder starts below the dont_touch trunk and balances the branches behind the clock gates
+# against the rest. The lane buffers are leaves of the tree. Non-default rules are given to every
+# clock net after the tree, so the builder adds none. The builder aims at 50 ps of slew at the
+# slow corner, because its own aim left 14 clock pins just over the 60 ps limit at typical.
+set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L]
+utl::info FLW 921 "clock: trunk of $stages buffers to ([expr { $trunk_x / double($dbu) }], [expr { $trunk_top / double($dbu) }])"
