@@ -43,7 +43,9 @@ recorded until their records are in runs/.
        check of every bit at SS and FF. An 8 um north strip holds one matched
        port buffer per ``tx`` pin.
      - partition and top sign-off of the lane ports, flat lane skew script
-     - to be recorded
+     - recorded in runs, first full pass: within the window at the pins
+       (-33.15 to +19.05 ps at SS), open at the top's sign-off through the
+       views
    * - R3
      - A standard scan flop with RVT port buffers makes the output stage 165 to
        178 ps at SS. The forwarded insertion reaches 785 to 798 ps against
@@ -53,7 +55,7 @@ recorded until their records are in runs/.
        buffer, one balanced LVT port buffer, stage budget 130 ps, core tree
        budget 580 ps.
      - flat lane skew script at SS and FF on both edges, flat insertion delay
-     - to be recorded
+     - recorded in runs, first full pass: forwarded insertion 614 to 624 ps
    * - R4
      - An observation reset in mid-capture clears the done toggle, so the core
        sees a false done, correlates new and stale samples, and the buffer
@@ -131,7 +133,8 @@ recorded until their records are in runs/.
      - medium
      - Exceptions written so that launch and capture coincide, and one lane
        shown to pair same-instant edges for the rising and falling reference.
-     - first timing run's rising and falling pairing report
+     - first timing run's rising and falling pairing report, and the lane
+       skew script's pairing guard
      - recorded in runs, lane window edge pairing
    * - S1
      - The loop wrote shadow = active + gain x error. A later signal measures

@@ -394,6 +394,9 @@ if { [llength $loose] } {
 
 foreach object $held { $object setDoNotTouch 1 }
 
+# The port buffers need their supply pins joined, which the stock flow does only at the end.
+global_connect
+
 # CHAIN LIST
 # One line a flop, from scan input to scan output: chain, instance. The top appends its
 # partitions' chains under their top-level numbers.
