@@ -593,8 +593,12 @@ block          18         1            1         20, the partitions' chains thro
                                                  the top's ports
 =============  =========  ===========  ========  =================================
 
-The chain lengths follow from the flop count of the first synthesis and are to
-be measured. The order of the chains on the scan ports is given in "TXCAL
+The chains are stitched by location after the first global placement. In the
+partition the four chains hold 4,044, 4,044, 4,044 and 4,045 flops (16,177 in
+all, the 68 lane output registers among them). The top's own chains hold 4,241
+and 4,242 flops on ``clk``, 241 on ``obs_clk`` and 90 on ``pclk``. Each scan
+output has a buffer of its own beside the port. ASAP7's scan flops have only
+an inverted output, so a chain inverts once per flop. The order of the chains on the scan ports is given in "TXCAL
 interface", section Top level ports.
 
 Clock gates are ICG cells behind the ``clk_gate`` wrapper, with the test enable
