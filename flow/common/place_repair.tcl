@@ -4,6 +4,11 @@
 # cells are legalized. The lane output stage is dont_touch and stays as built. The stock step does
 # not apply the dont-use list, so it is applied here first.
 set_dont_use $::env(DONT_USE_CELLS)
+if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) } {
+  source $::env(PROJECT_ROOT)/flow/common/port_buffers_at_pins.tcl
+  estimate_parasitics -placement
+  repair_design_helper
+}
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -max_passes 10 -verbose
 source $::env(PROJECT_ROOT)/flow/common/slvt_cap.tcl

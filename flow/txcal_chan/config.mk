@@ -23,6 +23,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export PLACE_DENSITY         = 0.74
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+# Port buffers on their pins, so that the top's load hangs on a buffer beside the pin.
+export PORT_BUFFERS_AT_PINS  = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
 
 # CLOCK TREE
