@@ -88,7 +88,7 @@ $(TOP)/outline.txt: $(CHAN)/abstract/txcal_chan.lef flow/txcal/outline.tcl flow/
 	cat $@
 
 place-top: $(TOP)/placed.def
-$(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.txt $(FLOW_COMMON) $(wildcard flow/txcal/*)
+$(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.txt $(FLOW_COMMON) $(wildcard flow/txcal/*) tools/layout_settings.tcl
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
 	$(call flow_sdc,$(TOP_SDC),$(TOP)/func.sdc)
 	cp $(TOP)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v

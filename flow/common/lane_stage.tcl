@@ -5,6 +5,7 @@ set stage_inverter [$db findMaster INVx2_ASAP7_75t_L]
 set stage_buffer [$db findMaster BUFx4f_ASAP7_75t_L]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set scan_buffer [$db findMaster BUFx4_ASAP7_75t_L]
+set feedback_cell [$db findMaster BUFx6f_ASAP7_75t_L]
 
 proc net_driver { net } {
   foreach iterm [$net getITerms] {
@@ -77,6 +78,31 @@ foreach bterm [$block getBTerms] {
     if { $output ne "NULL" && [net_loads $output] > 0 } { continue }
     odb::dbInst_destroy $inst
     if { $output ne "NULL" && $output ne $port_net } { odb::dbNet_destroy $output }
+  }
+
+  # The forwarded clock's register also feeds its own toggle logic, which loaded its output with
+  # 1.8 fF more than a data register's and made the clock's edge 11 ps later at SS: the window at
+  # the partition's pins missed hold by 1.6 ps. A buffer of its own takes that load, and the scan
+  # chain then takes the next scan input from it too. Its input is the clock's trim: with a
+  # BUFx2, as on the data registers' scan buffers, the clock came 9.5 ps earlier and left the
+  # setup side of the window at -1.0 and +1.0 ps against +7.9 and +8.8 ps of hold; a BUFx6f adds
+  # 0.64 fF and about 4.5 ps at SS, which centres the window.
+  if { [regexp {_clk$} $port] } {
+    set others {}
+    foreach iterm [$flop_net getITerms] {
+      if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "txstage_inv_$label" } { lappend others $iterm }
+    }
+    if { [llength $others] > 0 } {
+      set feedback_net [odb::dbNet_create $block "txstage_feedback_$label"]
+      set feedback_buffer [odb::dbInst_create $block $feedback_cell "txstage_feedback_buf_$label"]
+      foreach iterm $others {
+        $iterm disconnect
+        $iterm connect $feedback_net
+      }
+      [$feedback_buffer findITerm A] connect $flop_net
+      [$feedback_buffer findITerm Y] connect $feedback_net
+      lappend held $feedback_buffer
+    }
   }
 
   # The stage registers take scan enable from a buffer of their own, so that their dont_touch

@@ -256,6 +256,32 @@ proc buffer_port { port net } {
   $buffer setPlacementStatus PLACED
 }
 
+# SCAN OUTPUT OF A LANE STAGE REGISTER
+# A lane output stage register's output net is dont_touch, so hold repair can't pad a scan path
+# that starts on it: one such path into a neighbouring chain missed hold by 5.5 ps at FF. The next
+# scan input hangs on a buffer instead, whose output net repair may pad: the forwarded clock's
+# register lends the buffer of its toggle logic, each other stage register gets one of its own.
+# Every stage register then drives its inverter and one buffer.
+set ::scan_hold_cell [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::scan_holds 0
+proc stage_scan_source { inst qn_net } {
+  set block [ord::get_db_block]
+  foreach iterm [$qn_net getITerms] {
+    if { [string match txstage_feedback_buf_* [[$iterm getInst] getName]] } {
+      return [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  set index [incr ::scan_holds]
+  set buffer [odb::dbInst_create $block $::scan_hold_cell "scan_stage_buf_$index"]
+  set net [odb::dbNet_create $block "scan_stage_$index"]
+  [$buffer findITerm A] connect $qn_net
+  [$buffer findITerm Y] connect $net
+  set location [$inst getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # STITCH
 foreach chain [lsort -integer [dict keys $chains]] {
   set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -273,6 +299,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       set previous [odb::dbNet_create $block "[$inst getName]_qn"]
       [$inst findITerm QN] connect $previous
     }
+    if { [lsearch -exact $held $previous] >= 0 } { set previous [stage_scan_source $inst $previous] }
   }
 
   # The RTL ties the scan output low; the tie cell goes once the last flop drives the port.
@@ -366,6 +393,14 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set driver NULL
     foreach iterm [$net getITerms] {
       if { [$iterm isOutputSignal] } { set driver $iterm }
+    }
+    # through the buffer behind a lane stage register
+    if { $driver ne "NULL" && [regexp {^(scan_stage_buf_|txstage_feedback_buf_)} [[$driver getInst] getName]] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } { set driver $iterm }
+      }
     }
     if { $driver eq "NULL" || [[$driver getMTerm] getName] ne "QN" } {
       utl::error FLW 987 "scan stitch: chain $chain breaks at net [$net getName]"

@@ -1,3 +1,6 @@
+# LAYOUT TOOL SETTINGS, kept in the database for every later step
+source $::env(PROJECT_ROOT)/tools/layout_settings.tcl
+
 # PORT BUFFERS OF THE LANES
 source $::env(PROJECT_ROOT)/flow/txcal/port_buffers.tcl
 

@@ -87,8 +87,14 @@ dict for {lane flops} $lane_flops {
 # The builder starts below the dont_touch trunk and balances the branches behind the clock gates
 # against the rest. The lane buffers are leaves of the tree. Non-default rules are given to every
 # clock net after the tree, so the builder adds none. The builder aims at 50 ps of slew at the
-# slow corner, because its own aim left 14 clock pins just over the 60 ps limit at typical.
-set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 \
+# slow corner, because its own aim left 14 clock pins just over the 60 ps limit at typical. That
+# aim alone did not bound the leaves: one tree had clusters of up to 64 registers, whose wires
+# took 4,492 clock pins to 76 ps at typical. Clusters of at most 24 registers within 15 um keep
+# the leaf wires short: with the count alone, one leaf of 22 registers of a column of the delay
+# line, behind a BUFx4, left 7 to 18 clock pins at 60.2 to 60.9 ps at typical, with 75 ps or
+# 65 ps at the registers asked at the slow corner.
+set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 -max_sink_slew 65 \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 15 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L]
 utl::info FLW 921 "clock: trunk of $stages buffers to ([expr { $trunk_x / double($dbu) }], [expr { $trunk_top / double($dbu) }])"
