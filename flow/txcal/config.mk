@@ -39,7 +39,7 @@ export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
 
 # PLACEMENT
 # The scan chains are stitched by location once the cells have their first places.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/txcal/global_place.tcl
 export PLACE_DENSITY         = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/txcal/regions.tcl
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
