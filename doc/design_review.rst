@@ -43,9 +43,10 @@ recorded until their records are in runs/.
        check of every bit at SS and FF. An 8 um north strip holds one matched
        port buffer per ``tx`` pin.
      - partition and top sign-off of the lane ports, flat lane skew script
-     - recorded in runs, first full pass: within the window at the pins
-       (-33.15 to +19.05 ps at SS), open at the top's sign-off through the
-       views
+     - recorded in runs, whole sign-off runs: met at the partition's sign-off
+       at every corner; flat, within the window at the top's pins (-30.83 to
+       +19.39 ps at SS); open at the top's sign-off through the views
+       (-16.3 ps setup, -15.6 ps hold at SS)
    * - R3
      - A standard scan flop with RVT port buffers makes the output stage 165 to
        178 ps at SS. The forwarded insertion reaches 785 to 798 ps against
@@ -55,7 +56,8 @@ recorded until their records are in runs/.
        buffer, one balanced LVT port buffer, stage budget 130 ps, core tree
        budget 580 ps.
      - flat lane skew script at SS and FF on both edges, flat insertion delay
-     - recorded in runs, first full pass: forwarded insertion 614 to 624 ps
+     - recorded in runs, whole sign-off runs: forwarded insertion 642.0 to
+       648.9 ps, core insertion 568.0 ps
    * - R4
      - An observation reset in mid-capture clears the done toggle, so the core
        sees a false done, correlates new and stale samples, and the buffer

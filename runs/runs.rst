@@ -4,7 +4,10 @@ Runs
 Each row is one run that decided something, at the slow corner. Up to placement, slack is the
 core clock's group with ideal clocks (the lane window waits for the clock tree). Routed rows give
 the flat or sign-off timing on extracted parasitics, the global route's last overflow in tracks
-and the router's markers.
+and the router's markers. From commit 79816cb on, the routed WNS and hold are the core clock's in
+the flow's final report on extracted parasitics, unless the record names the flat check, and the
+overflow is that at the end of the first global route. A trial row is a run of an uncommitted
+state between two commits; the next commit took its change or the record says why not.
 
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
 commit   level       stage reached  WNS (ps)  TNS (ns)  lane WNS  hold  overflow  DRC    cell area um2  record
@@ -20,4 +23,13 @@ eff3a0e  txcal_chan  placement      -50.7     -3.56     -83       --    --      
 ec2d689  txcal       routed, R0     --        --        --        --    --        2,776  --             first_full_pass.rst, register files facing west
 ec2d689  txcal_chan  routed, GDS    +11.8     0         met       +3.4  19        0      12,294         first_full_pass.rst, partition sign-off
 ec2d689  txcal       routed, GDS    +0.95     0         -1.15     +2.7  479       0      86,025 (all)   first_full_pass.rst, flat timing of both levels
+79816cb  txcal       global route   --        --        --        --    22,176    --     --             trial: M8 and M9 every 5.4 um; GRT-0232 after repair
+79816cb  txcal_chan  routed, GDS    +1.5      0         -1.6      -2.2  16        0      --             signoff_runs.rst: sign-off lane hold, clock slew
+79816cb  txcal       routed, GDS    -1.01     --        --        -4.9  245       0      --             flat timing; 1,574 buffers at global route
+trial E  txcal       routed, GDS    -22.7     -3.57     --        --    --        0      --             lane clock trim BUFx2, leaves of 24; noise cures on
+trial F  txcal       routed, GDS    +5.4      --        --        +6.2  --        0      --             trial E with noise cures off: 6 buffers at global route
+trial H  txcal_chan  routed, GDS    +4.9      0         +3.1      +3.5  --        0      --             BUFx6f trim; 7 clock pins at 60.2 ps at TT
+trial I  txcal       routed, GDS    +51.1     --        --        +6.7  --        0      --             flat timing met; partition hold -3.0 ps at FF (inputs)
+d1842c6  txcal_chan  routed, GDS    +8.0      0         +3.1      +0.6  40        0      --             signoff_runs.rst
+d1842c6  txcal       routed, GDS    +9.2      0         --        +4.2  305       0      --             signoff_runs.rst
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

@@ -12,32 +12,46 @@ once and placed four times along the north edge. The top `txcal` holds the sampl
 observation capture, the correlator, the error detector, the APB port and all 14 SRAMs in the south
 band.
 
-![Placed top level](runs/txcal_placed.png)
+![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. It is placed at both levels; clock trees, routing and the whole
-sign-off run come next, and every open item stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS with their views and have been
+through a whole sign-off run; every miss stands in `signoff/pending` with its figure, and
+`runs/signoff_runs.rst` holds the runs' excerpts and says what failed and why.
+
+The RTL is frozen as of commit f951680, the last change to `rtl/`, and the outline with it (die
+423.792 x 264.060 um, 111,907 um2, 1.605:1). From now on an RTL change needs a reason from a
+report, a review or a failing test, written in its commit.
 
 ## Targets
 
-Measured figures come from commit 3ffdb29 and its flow run (placement at the slow corner with ideal
-clocks, 5% derates, 20 ps uncertainty and scan flip-flops), and from the testbench's `workload` run.
+Measured figures come from the layouts of commit eecf2fe (the partition's is that of commit
+d1842c6, which eecf2fe leaves unchanged), routed and extracted, with 5% derates and one corner
+per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`,
+`tests/slvt_share.sh` and `flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in
+`runs/signoff_runs.rst`, and the testbench's `workload` run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, partition | 678 ps | met at placement, +23.2 ps | `runs/placement_closure.rst` |
-| core clock, top | 678 ps | met at placement, +65.8 ps | `runs/placement_closure.rst` |
+| core clock, partition | 678 ps | setup met (+3.37 ps); hold missed by 0.027 ps at FF on one scan path (pending) | partition sign-off |
+| core clock, block, flat | 678 ps | met: setup +0.61 ps at SS; hold +1.17 ps at SS, +0.57 ps at FF; shift mode hold +15.39 ps at SS, +0.57 ps at FF | `flat_timing.tcl` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
-| lane bit to clock at the pins | +-40 ps at SS and FF | not measured: needs the clock tree (edge pairing shown, `runs/lane_edge_pairing.rst`) | |
-| insertion delay | 650 ps core, 765 ps forwarded | not measured: no clock tree yet | |
-| skew | 60 ps partition, 120 ps block | not measured: no clock tree yet | |
-| SLVT share | at most 25% of cells | 5.3% partition, 8.5% top | floorplan target check |
-| partition starting utilization | 68% | 68.2% (94.176 x 188.460 um) | floorplan target check |
-| die outline | about 1.6:1 | 423.792 x 264.060 um, 1.60:1 (not frozen) | flow run |
+| lane bit to clock at the top's pins | +-40 ps at SS and FF | -30.83 / +19.39 ps at SS, -17.89 / +10.33 ps at FF, every lane (`runs/lane_skew.csv`) | `lane_skew.tcl` |
+| lane bit to clock at the partition's pins | +-40 ps | -28.28 / +16.89 ps at SS, -16.37 / +8.75 ps at FF; window met at every corner | `lane_skew.tcl`, partition sign-off |
+| core insertion delay | 650 ps | 568.0 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 642.0 to 648.9 ps | `clock_tree.tcl` |
+| skew in a partition | 60 ps | 58.67 ps (over the plan's 50 ps budget) | `clock_tree.tcl` |
+| skew across the block | 120 ps | 73.0 ps | `clock_tree.tcl` |
+| clock slew at registers | 60 ps at TT | 56.9 ps partition; met at the top (its slew items pass) | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.45% partition, 9.04% top | `slvt_share.sh` |
+| partition starting utilization | 68% | 68.03% of the fixed core | `outline.tcl` |
+| die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
 | synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 39,775 top | `runs/first_synthesis.rst` |
-| static IR drop | 1.2% partition, 0.8% top | not measured: no routed layout yet | |
-| routing layers | M1-M6 partition, M1-M7 top | set in the flow, nothing routed yet | floorplan target check |
+| static IR drop | 1.2% partition, 0.8% top | 0.58% partition; 2.38% VDD and 1.55% VSS top, missed (register files 0.94%) | sign-off `ir` |
+| power, workload at TT | | 79.07 mW a partition; the top's in `runs/signoff.csv` | sign-off `power` |
+| routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
+| coverage, lines and branches | 90% | 100% partition; top in `runs/signoff_runs.rst` | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -47,26 +61,30 @@ clocks, 5% derates, 20 ps uncertainty and scan flip-flops), and from the testben
 | `tb/` | the self-checking testbench, the four-state check and the macros' behavioural models |
 | `model/` | the bit-accurate reference model, the Farrow coefficient design and their tests |
 | `constraints/` | SDC by level (`txcal_chan`, `txcal`) and mode (`func`, `shift`) |
-| `flow/` | floorplan, power grid, scan, lane output stage and placement scripts, as hooks of OpenROAD-flow-scripts |
+| `flow/` | floorplan, power grid, scan, lane output stage, placement, clock tree and view scripts, as hooks of OpenROAD-flow-scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/`, `design.json` | the design descriptions of the partition and the top |
 | `doc/` | specification, interface, design review |
 | `runs/` | run records and the table of runs |
-| `tests/` | CI and bench scripts, test inputs in `tests/cases/` |
+| `tests/` | CI, the own timing, clock, lane, SLVT, scan and routed checks, test inputs in `tests/cases/` |
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's tests, the sign-off tool's `lock`, `design` and
-`bench` checks at both levels, the four-state reset check, the flow through placement at both
-levels, the early sign-off checks on each placed DEF, the floorplan and scan target check, and the
-placed slack check against `signoff/pending`, and last the sign-off tool's mutant checks at both
-levels. It ends with a line `N passed, M failed`.
+The test command is `make ci`. It runs the model's tests, the sign-off tool's `lock`, `design`,
+`bench` and `coverage` checks at both levels, the four-state reset check, the flow at full size
+through detailed routing at both levels (one partition serves all four instances), the early
+sign-off checks on each placed DEF, the floorplan and scan target check, the placed and routed
+checks (router DRC markers and negative slack against `signoff/pending`), the scan shift through
+every chain of both routed netlists, the equivalence of each routed netlist to its RTL, and last
+the sign-off tool's mutant checks at both levels. It ends with a line `N passed, M failed`.
 
-`make` alone builds both levels through placement. The tools needed are the installed `signoff`
-command, the synthesis, layout and simulation tools named in `tools/README.rst`,
-OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator, OpenROAD (pictures) and
-Python 3 with numpy and pytest. `build/` holds every generated file.
+`make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
+(GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
+checkout, then runs the `signoff` command at both levels and the own checks. The tools needed are
+the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
+`tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
+OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
 
 The block's specification is `doc/spec.rst` with `doc/interface.rst`; `doc/design_review.rst` keeps
 the review findings and what covers each.
