@@ -82,9 +82,8 @@ failed two checks, and the flow of commit d1842c6 answers both::
 Top, commit eecf2fe
 -------------------
 
-The run was made from the project's own checkout with ``-j 6``. The lines below are its report
-up to the checks that had ended when this record was written; the DRC, mutant, level and record
-checks were still running then::
+The run was made from the project's own checkout with ``-j 6``, 110 minutes, before the rows of
+its misses were written into ``signoff/pending``; with them the verdict reads OPEN::
 
   PASS  lock         2 of 2 items passed
   PASS  placement    4 of 4 items passed
@@ -125,6 +124,21 @@ checks were still running then::
   PASS  constrained  19 of 19 items passed
   PASS  sdc          22 of 22 items passed
   PASS  gatesim      24 of 24 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+          deck: ran 258 rules
+  FAIL  levels       0 of 1 items passed
+          fail txcal_chan: build/signoff/txcal_chan/report.json says FAIL
+  PASS  goals        3 of 3 items passed
+          bench_lane_samples_per_cycle 8 (at least 8); bench_latency_cycles 22 (at most 23);
+          bench_corr_cycles 4061 (at most 4200)
+  figures: synth_cells=40521 die_area_um2=1.1191e+05 cell_area_um2=7348.7 power_mw=454.09
+           setup_slack_ns=-0.016251 hold_slack_ns=-0.015603
+  SIGNOFF FAIL txcal (not signed off): 25 passed; failed: ir, slack, clocks, levels
+
+Clock slew at the top's registers is 47.8 ps at TT against 60, coverage is 99.895% of lines and
+99.924% of branches, and the block draws 454.1 mW on the workload at TT, each partition counted
+with the 79.07 mW of its own run.
 
 The core clock meets through the partitions' views: +9.0 ps setup at SS and +2.4 ps hold at FF in
 the run's timing reports (``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``).
@@ -141,6 +155,8 @@ Causes
   the top's tree (568.0 ps, against a mean of 523.0 ps for the top's registers in the own clock
   tree check). The top's tree is balanced as a whole to the partitions' mean register arrival;
   nothing in the flow holds the port registers near their own mean.
+- Levels. The partition's own run fails by its one scan path, so the top cannot take it as
+  signed; this closes with that path.
 - Static drop. With M8 and M9 every 7.2 um the register files drop 0.88% on VDD and 0.94% on VSS
   (2.05% and 1.92% in the first pass), still over the top's 0.8% share. The worst points are now
   the clock tree's large buffers in the southwest corner, fed from the M1 and M2 rails between

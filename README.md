@@ -43,15 +43,15 @@ per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `te
 | forwarded insertion delay | 765 ps | 642.0 to 648.9 ps | `clock_tree.tcl` |
 | skew in a partition | 60 ps | 58.67 ps (over the plan's 50 ps budget) | `clock_tree.tcl` |
 | skew across the block | 120 ps | 73.0 ps | `clock_tree.tcl` |
-| clock slew at registers | 60 ps at TT | 56.9 ps partition; met at the top (its slew items pass) | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 56.9 ps partition, 47.8 ps top | sign-off `clocks` |
 | SLVT share | at most 25% of cells | 4.45% partition, 9.04% top | `slvt_share.sh` |
 | partition starting utilization | 68% | 68.03% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
-| synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 39,775 top | `runs/first_synthesis.rst` |
+| synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 40,521 top | sign-off `size` |
 | static IR drop | 1.2% partition, 0.8% top | 0.58% partition; 2.38% VDD and 1.55% VSS top, missed (register files 0.94%) | sign-off `ir` |
-| power, workload at TT | | 79.07 mW a partition; the top's in `runs/signoff.csv` | sign-off `power` |
+| power, workload at TT | | 79.07 mW a partition, 454.1 mW the block with the four partitions | sign-off `power` |
 | routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
-| coverage, lines and branches | 90% | 100% partition; top in `runs/signoff_runs.rst` | sign-off `coverage` |
+| coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
 
 ## Layout of the repository
 
