@@ -54,15 +54,13 @@ The next whole run of the partition failed three items, each fixed in the flow:
 Register files at the top
 -------------------------
 
-The top's router stopped on the first pass with ``Design has unrouted nets`` and markers on M4
-and M5, all at the pin columns of the eight register files::
-
-  Violations left: 1390 Metal Spacing on M4, 624 Short on M4, 408 Lef58EolKeepOut on M4, ...
-  [WARNING DRT-9910] 2776 violations are left after 6 rounds; this layout does not close.
+The top's router stopped on the first pass with unrouted nets and 2,776 markers left after six
+rounds on M4 and M5 (1,390 metal spacing, 624 shorts and 408 end-of-line keep-outs on M4 among
+them), all at the pin columns of the eight register files.
 
 A register file's signal pins are 24 nm squares at its west edge, 24 nm from the macro's own
 supply bars on M4, every 0.144 um. Facing west with the pin column under an M5 track, the router
-dropped vias into the pins and their pads touched the bars. We tried each change at the full
+dropped vias into the pins and their pads touched the bars. Each change was tried at the full
 flow, where each run takes about 15 minutes:
 
 =====================================  ==================

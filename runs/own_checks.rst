@@ -22,3 +22,36 @@ lane edge pairing (R11)     the three other ways of writing the multicycle    ex
                             pair
 Farrow coefficient design   the interface note with C2[2] = -438              mismatch printed, exit 1
 ==========================  ================================================  ==========================================
+
+Checks of the routed levels
+---------------------------
+
+These were run on commit eecf2fe's layouts, each once on a bad input made in a scratch folder
+outside the checkout.
+
+==========================  ================================================  ==========================================
+check                       bad input                                         result
+==========================  ================================================  ==========================================
+scan shift                  the partition's routed netlist with the scan      ``chain 2 FAIL: clk, 4044 flops, 144 of
+                            input of one register of chain 2 tied to 0        257 bits wrong``, the other three chains
+                                                                              pass, exit 1
+equivalence                 the partition's routed netlist with the port      not equivalent, a difference found at
+                            buffer of cfg_rdata[0] turned into an inverter    cfg_rdata[0], exit 1
+routed check                a partition folder whose router report holds one  ``FAIL ... router DRC markers 1, not
+                            marker and whose final report reads -2.2 ps of    listed``, ``FAIL ... worst hold slack
+                            hold                                              after routing -2.2 ps, not listed``,
+                                                                              exit 1
+flat timing, clock tree,    a top folder whose SPEF is empty                  ``missing routed result ...final.spef``,
+lane skew                                                                     exit 1, for each of the three scripts
+figure judge                the flat setup figure at -5.0 ps, a lane's early  ``FAIL ... not listed in
+                            edge at -45.0 ps, the core insertion at 700 ps    signoff/pending``, exit 1, for each
+                            and the top's SLVT share at 30%, one file each
+==========================  ================================================  ==========================================
+
+The flat timing check also failed on a real layout: on the top of commit 79816cb it read
+-1.01 ps of setup and -4.86 ps of hold at SS, -3.41 ps of hold at FF and -6.42 ps of shift hold at
+FF, and the judge failed the three figures that ``signoff/pending`` did not list. The clock tree
+and lane skew scripts were seen to fail on a missing input, and their figures at the judge, but
+have not met a layout that misses its target; the SLVT share script was seen to fail only at the
+judge. A fault in how these three measure is not covered by these runs. The start utilization
+check (``flow/txcal_chan/outline.tcl``) was not run on a bad input.

@@ -23,7 +23,7 @@ eff3a0e  txcal_chan  placement      -50.7     -3.56     -83       --    --      
 ec2d689  txcal       routed, R0     --        --        --        --    --        2,776  --             first_full_pass.rst, register files facing west
 ec2d689  txcal_chan  routed, GDS    +11.8     0         met       +3.4  19        0      12,294         first_full_pass.rst, partition sign-off
 ec2d689  txcal       routed, GDS    +0.95     0         -1.15     +2.7  479       0      86,025 (all)   first_full_pass.rst, flat timing of both levels
-79816cb  txcal       global route   --        --        --        --    22,176    --     --             trial: M8 and M9 every 5.4 um; GRT-0232 after repair
+79816cb  txcal       global route   --        --        --        --    22,176    --     --             trial: M8 and M9 every 5.4 um; congestion stop after repair
 79816cb  txcal_chan  routed, GDS    +1.5      0         -1.6      -2.2  16        0      --             signoff_runs.rst: sign-off lane hold, clock slew
 79816cb  txcal       routed, GDS    -1.01     --        --        -4.9  245       0      --             flat timing; 1,574 buffers at global route
 trial E  txcal       routed, GDS    -22.7     -3.57     --        --    --        0      --             lane clock trim BUFx2, leaves of 24; noise cures on
