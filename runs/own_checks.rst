@@ -43,6 +43,8 @@ routed check                a partition folder whose router report holds one  ``
                                                                               exit 1
 flat timing, clock tree,    a top folder whose SPEF is empty                  ``missing routed result ...final.spef``,
 lane skew                                                                     exit 1, for each of the three scripts
+start utilization           the partition's configuration with its core 6 um  ``start utilization 63.87% is off the
+                            wider (the netlist unchanged)                     target 68% by more than 1 point``, exit 1
 figure judge                the flat setup figure at -5.0 ps, a lane's early  ``FAIL ... not listed in
                             edge at -45.0 ps, the core insertion at 700 ps    signoff/pending``, exit 1, for each
                             and the top's SLVT share at 30%, one file each
@@ -53,5 +55,4 @@ The flat timing check also failed on a real layout: on the top of commit 79816cb
 FF, and the judge failed the three figures that ``signoff/pending`` did not list. The clock tree
 and lane skew scripts were seen to fail on a missing input, and their figures at the judge, but
 have not met a layout that misses its target; the SLVT share script was seen to fail only at the
-judge. A fault in how these three measure is not covered by these runs. The start utilization
-check (``flow/txcal_chan/outline.tcl``) was not run on a bad input.
+judge. A fault in how these three measure is not covered by these runs.
