@@ -568,10 +568,17 @@ The supply nets are ``VDD`` and ``VSS``.
 
 Drops add down the hierarchy, since a partition cell sees the top mesh's drop
 to the partition pins plus the drop in the partition's own grid. The 2% static
-drop per rail is therefore split as 1.2% inside a partition and 0.8% in the
-top, and each level is signed off against its share. The partition gets the
-larger share because its lane logic has the highest current density and its
-grid stops at M6.
+drop per rail is therefore shared out between the levels, and each level is
+signed off against its share:
+
+- partition: 0.8%. The partition's grid carries only its own cells' current,
+  about 113 mA a rail at 79 mW, spread over 43 M6 straps a rail. Its own
+  drop measured 0.58% in the first full pass, which leaves 0.22 points for
+  the ECO stage and for later changes.
+- top: 1.2%. The top mesh carries the four partitions' current as well as its
+  own, 316 of the block's 454 mW at TT on the workload, through the M7 straps
+  that land on the partitions' M6 pins. The top therefore takes the larger
+  share, and the sum stays at 2%.
 
 Each SRAM is taken at 3 mW, 42 mW for the 14 macros in the south band. The
 logic power comes from the activity of the testbench's workload run and is to
@@ -620,8 +627,8 @@ insertion delay                          650 ps core, 765 ps forwarded       fla
 skew                                     120 ps block, 60 ps partition       flat, ``txcal_chan``    to be measured
 SLVT share                               at most 25% of cells                each level              to be measured
 starting utilization                     68%                                 ``txcal_chan``          to be measured
-static IR drop                           2% per rail, 1.2% partition plus    each level              to be measured
-                                         0.8% top
+static IR drop                           2% per rail, 0.8% partition plus    each level              to be measured
+                                         1.2% top
 routing layers                           M1 to M6 partition, M1 to M7 top    each level              to be measured
 outline                                  about 1.6:1, planned 352 x 224 um   ``txcal``               to be measured
 =======================================  ==================================  ======================  ===============

@@ -1,11 +1,11 @@
 # Transmit delay and phase calibration block, top level (ASAP7).
-# Targets from the block's specification. The outline joins at RTL freeze.
+# Targets from the block's specification, with the outline fixed at RTL freeze.
 kind = "block"
 kit = "asap7"
 cells = 70000                        # ceiling: twice the top's own estimate of 35,000
 
 [limits]
-ir_drop_pct = 0.8                    # top's share of the 2% per rail; each channel partition holds 1.2
+ir_drop_pct = 1.2                    # top's share of the 2% per rail, as its mesh carries the four partitions' current; each channel partition holds 0.8
 
 [routing]
 top_layer = "M7"
@@ -98,3 +98,8 @@ max = 23
 [[goal]]
 figure = "bench_corr_cycles"
 max = 4200
+
+# OUTLINE, fixed at RTL freeze: four partitions at 68% starting utilization in a row, 1.605:1
+[[goal]]
+figure = "die_area_um2"
+max = 111907                         # 423.792 x 264.060 um

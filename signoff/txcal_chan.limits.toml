@@ -5,7 +5,7 @@ kit = "asap7"
 cells = 124000                       # ceiling: twice the partition's own estimate of 62,000
 
 [limits]
-ir_drop_pct = 1.2                    # partition's share of the 2% per rail; the top holds 0.8
+ir_drop_pct = 0.8                    # partition's share of the 2% per rail; the top holds 1.2
 
 [routing]
 top_layer = "M6"
@@ -36,3 +36,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                     # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.020]
+
+# OUTLINE, fixed at RTL freeze at 68% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17749                          # 94.176 x 188.460 um

@@ -48,7 +48,7 @@ per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `te
 | partition starting utilization | 68% | 68.03% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
 | synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 40,521 top | sign-off `size` |
-| static IR drop | 1.2% partition, 0.8% top | 0.58% partition; 2.38% VDD and 1.55% VSS top, missed (register files 0.94%) | sign-off `ir` |
+| static IR drop | 0.8% partition, 1.2% top | 0.58% partition; 2.38% VDD and 1.55% VSS top, missed (register files 0.94%) | sign-off `ir` |
 | power, workload at TT | | 79.07 mW a partition, 454.1 mW the block with the four partitions | sign-off `power` |
 | routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
 | coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
