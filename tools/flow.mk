@@ -46,3 +46,23 @@ define run_layout
 	( cd $(BUILD)/$(1) && LEVEL_BUILD=$(abspath $(BUILD)/$(1)) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
 	  $(3) $(LAYOUT_TOOL) -threads $(THREADS) -exit $(CURDIR)/$(2) )
 endef
+
+# orfs_eco LEVEL: the ECO on the routed layout (eco.tcl), as the variant eco of the stock flow's
+# results, which then makes the final report, parasitics and GDS again from its 6_1_fill.odb
+define orfs_eco
+	rm -rf $(BUILD)/$(1)/orfs/results/asap7/$(1)/eco $(BUILD)/$(1)/orfs/logs/asap7/$(1)/eco
+	mkdir -p $(BUILD)/$(1)/orfs/results/asap7/$(1)/eco
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.odb $(BUILD)/$(1)/orfs/results/asap7/$(1)/eco/6_0_eco.odb
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.sdc $(BUILD)/$(1)/orfs/results/asap7/$(1)/eco/6_0_eco.sdc
+	cp $(BUILD)/$(1)/orfs/results/asap7/$(1)/base/6_final.sdc $(BUILD)/$(1)/orfs/results/asap7/$(1)/eco/6_final.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+	  LEVEL_BUILD=$(abspath $(BUILD)/$(1)) PROJECT_ROOT=$(CURDIR) \
+	  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) FLOW_VARIANT=eco \
+	  RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+	  LEVEL_BUILD=$(abspath $(BUILD)/$(1)) PROJECT_ROOT=$(CURDIR) \
+	  OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(THREADS) FLOW_VARIANT=eco \
+	  do-6_report do-gds
+endef
