@@ -34,6 +34,7 @@ endef
 
 # final_copy LEVEL_BUILD RESULTS: the routed layout under the names that sign-off reads
 define final_copy
+	cp $(2)/6_final.odb $(1)/final.odb
 	cp $(2)/6_final.def $(1)/final.def
 	cp $(2)/6_final.gds $(1)/final.gds
 	cp $(2)/6_final.v $(1)/final.v
@@ -62,11 +63,17 @@ $(CHAN)/placed.def: $(CHAN)/synth/synth.v $(CHAN)/start_utilization.txt $(FLOW_C
 
 # Clock tree, routing, fill and GDS. The stages after placement are removed first, so that a
 # change of their hooks takes effect.
-route-chan: $(CHAN)/final.def
-$(CHAN)/final.def: $(CHAN)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal_chan/*)
+$(CHAN)/routed.odb: $(CHAN)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal_chan/*)
 	rm -f $(CHAN_RESULTS)/[456]_*
 	$(call orfs,txcal_chan,finish)
-	$(call final_copy,$(CHAN),$(CHAN_RESULTS))
+	cp $(CHAN_RESULTS)/6_final.odb $@
+
+# ECO on the routed layout: timing repair at both corners on extracted parasitics, routing of the
+# changed nets, fill, parasitics and GDS again.
+route-chan: $(CHAN)/final.def
+$(CHAN)/final.def: $(CHAN)/routed.odb tools/eco.tcl
+	$(call orfs_eco,txcal_chan)
+	$(call final_copy,$(CHAN),$(CHAN)/orfs/results/asap7/txcal_chan/eco)
 
 # Timing views and abstract of the routed partition, one session per corner.
 abstract-chan: $(CHAN)/abstract/txcal_chan.lef

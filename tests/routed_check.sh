@@ -26,6 +26,10 @@ judge() {
 for folder in "$@"; do
   level=$(basename "$folder")
   drc=$folder/orfs/reports/asap7/$level/base/5_route_drc.rpt
+  # A level with an ECO stage is judged on the ECO's last routing
+  if [ -d "$folder/orfs/results/asap7/$level/eco" ]; then
+    drc=$folder/orfs/reports/asap7/$level/eco/6_0_eco_drc.rpt
+  fi
   timing=$folder/timing_final.txt
   for file in "$drc" "$timing"; do
     if [ ! -f "$file" ]; then

@@ -3,7 +3,6 @@ set corner $::env(VIEW_CORNER)
 set corner_name [dict get {slow SS typical TT fast FF} $corner]
 set views $::env(LEVEL_BUILD)/abstract
 set level $::env(VIEW_LEVEL)
-set results $::env(LEVEL_BUILD)/orfs/results/asap7/$level/base
 
 # One corner per session: with both loaded, the fast view takes the slow clock-to-output and
 # hides hold at the top. The SDC has no set_driving_cell, which would count the clock port's
@@ -16,11 +15,11 @@ foreach vt {L R SL} {
 if { [info exists ::env(VIEW_MACRO_LIBS)] } {
   foreach file $::env(VIEW_MACRO_LIBS) { read_liberty $file }
 }
-read_db $results/6_final.odb
+read_db $::env(LEVEL_BUILD)/final.odb
 read_sdc $views/$level.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+read_spef $::env(LEVEL_BUILD)/final.spef
 
 # TIMING VIEW
 set_clock_latency -source 0 [all_clocks]

@@ -37,3 +37,9 @@ export HOLD_SLACK_MARGIN      = 8
 
 # FINISH
 export POST_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/common/final_timing.tcl
+
+# ECO
+# Slack kept in hand by the repair on the routed layout, in ps: the flow's extraction and the
+# sign-off's agree to a few tenths of a ps.
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN  = 2
