@@ -36,3 +36,10 @@ proc bus_bits { name width } {
   for { set i 0 } { $i < $width } { incr i } { lappend bits "$name\[$i\]" }
   return $bits
 }
+
+# One lane's north group, west to east: the low data half, the forwarded clock, the high half and
+# the slot marker. PREFIX is the lane's port name, tx0 in the partition or tx5 at the top.
+proc lane_group { prefix } {
+  set data [bus_bits ${prefix}_data 32]
+  return [concat [lrange $data 0 15] ${prefix}_clk [lrange $data 16 31] ${prefix}_slot]
+}

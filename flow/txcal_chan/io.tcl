@@ -12,9 +12,7 @@ set middle [expr { ([$die xMin] + [$die xMax]) / 2.0 / $dbu }]
 # Each lane's group sits over its own half, with the forwarded clock in the middle of the group.
 set tx_pitch [expr { min(1.2, 0.8 * $die_width / 2.0 / 34) }]
 foreach lane {0 1} centre [list $west_centre $east_centre] {
-  set group [concat [lrange [bus_bits tx${lane}_data 32] 0 15] tx${lane}_clk \
-    [lrange [bus_bits tx${lane}_data 32] 16 31] tx${lane}_slot]
-  place_pin_row $group top M5 $centre $tx_pitch
+  place_pin_row [lane_group tx$lane] top M5 $centre $tx_pitch
 }
 
 # SOUTH EDGE
