@@ -122,6 +122,15 @@ $(BUILD)/views/%.gds: $(BUILD)/$$(*F)/abstract/$$(*F).lef
 	cp $(BUILD)/$(*F)/abstract/$(*F).lef $(BUILD)/$(*F)/abstract/$(*F)_*.lib $(@D)/
 	cp constraints/$(*F).func.sdc constraints/$(*F).shift.sdc $(@D)/
 
+# LANE PIN ORDER
+# The converter die's table of the north-edge lane pins, read from the routed top. It fails, and
+# writes nothing, when the routed order is not the one that the pin scripts place.
+PIN_ORDER_DEF ?= $(TOP)/final.def
+PIN_ORDER_OUT ?= doc/lane_pin_order.rst
+.PHONY: pin-order
+pin-order: $(TOP)/final.def $(CHAN)/abstract/txcal_chan.lef
+	$(call run_layout,txcal,flow/lane_pin_order.tcl,PIN_ORDER_DEF=$(abspath $(PIN_ORDER_DEF)) PIN_ORDER_OUT=$(abspath $(PIN_ORDER_OUT)))
+
 # OWN CHECKS
 # Timing, clock and cell checks that sign-off does not make. Each session writes a short report
 # with figure lines into build/checks, and tests/judge.sh holds the figures to their limits and to

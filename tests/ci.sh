@@ -57,6 +57,7 @@ step chan_early signoff_early signoff/txcal_chan.toml build/txcal_chan/placed.de
 step top_layout make route-top
 step top_early signoff_early signoff/txcal.toml build/txcal/placed.def build/ci/top_early
 step floorplan_targets make check-floorplan
+step pin_order make pin-order PIN_ORDER_OUT=build/ci/lane_pin_order.rst
 step placed_slack tests/placed_slack.sh build/txcal_chan/timing_placed.txt build/txcal/timing_placed.txt
 step routed tests/routed_check.sh build/txcal_chan build/txcal
 step chan_scan_shift tests/scan_shift.sh txcal_chan

@@ -65,7 +65,7 @@ per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `te
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `designs/`, `design.json` | the design descriptions of the partition and the top |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, lane pin order |
 | `runs/` | run records and the table of runs |
 | `tests/` | CI, the own timing, clock, lane, SLVT, scan and routed checks, test inputs in `tests/cases/` |
 
@@ -74,10 +74,11 @@ per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `te
 The test command is `make ci`. It runs the model's tests, the sign-off tool's `lock`, `design`,
 `bench` and `coverage` checks at both levels, the four-state reset check, the flow at full size
 through detailed routing at both levels (one partition serves all four instances), the early
-sign-off checks on each placed DEF, the floorplan and scan target check, the placed and routed
-checks (router DRC markers and negative slack against `signoff/pending`), the scan shift through
-every chain of both routed netlists, the equivalence of each routed netlist to its RTL, and last
-the sign-off tool's mutant checks at both levels. It ends with a line `N passed, M failed`.
+sign-off checks on each placed DEF, the floorplan and scan target check, the lane pin order
+check, the placed and routed checks (router DRC markers and negative slack against
+`signoff/pending`), the scan shift through every chain of both routed netlists, the equivalence
+of each routed netlist to its RTL, and last the sign-off tool's mutant checks at both levels. It
+ends with a line `N passed, M failed`.
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
@@ -85,6 +86,10 @@ checkout, then runs the `signoff` command at both levels and the own checks. The
 the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
 OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
+
+`make pin-order` writes the lane pin order for the converter die, `doc/lane_pin_order.rst`, from
+the routed top. It fails, and writes nothing, when the routed order is not the one that the pin
+scripts place.
 
 The block's specification is `doc/spec.rst` with `doc/interface.rst`; `doc/design_review.rst` keeps
 the review findings and what covers each.
