@@ -48,6 +48,9 @@ start utilization           the partition's configuration with its core 6 um  ``
 figure judge                the flat setup figure at -5.0 ps, a lane's early  ``FAIL ... not listed in
                             edge at -45.0 ps, the core insertion at 700 ps    signoff/pending``, exit 1, for each
                             and the top's SLVT share at 30%, one file each
+lane pin order              the top's DEF with ``tx3_data[7]`` and            ``FAIL north edge order as placed by the
+                            ``tx3_data[8]`` swapped, and three more bad       pin script, 2 pins differ``, exit 1
+                            copies in the run record "Lane pin order"
 ==========================  ================================================  ==========================================
 
 The flat timing check also failed on a real layout: on the top of commit 79816cb it read
