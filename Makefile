@@ -75,14 +75,11 @@ $(CHAN)/final.def: $(CHAN)/routed.odb tools/eco.tcl
 	$(call orfs_eco,txcal_chan)
 	$(call final_copy,$(CHAN),$(CHAN)/orfs/results/asap7/txcal_chan/eco)
 
-# Timing views and abstract of the routed partition, one session per corner. The views are
-# written at nominal delays, from the constraints without derates and port drivers: derates in
-# force there would go into the views' early and late arcs, and the top would apply its own on top.
+# Timing views and abstract of the routed partition, one session per corner.
 abstract-chan: $(CHAN)/abstract/txcal_chan.lef
 $(CHAN)/abstract/txcal_chan.lef: $(CHAN)/final.def flow/common/abstract.tcl
 	rm -rf $(CHAN)/abstract && mkdir -p $(CHAN)/abstract
-	grep -v -E 'set_driving_cell|set_timing_derate' $(CHAN_SDC) > $(CHAN)/abstract/txcal_chan.sdc
-	grep -E '^set_timing_derate' $(CHAN_SDC) > $(CHAN)/abstract/derates.sdc
+	grep -v set_driving_cell $(CHAN_SDC) > $(CHAN)/abstract/txcal_chan.sdc
 	for corner in fast typical slow; do \
 	  $(call run_layout,txcal_chan,flow/common/abstract.tcl,VIEW_LEVEL=txcal_chan VIEW_CORNER=$$corner) \
 	    > $(CHAN)/abstract/$$corner.log || exit 1; \
@@ -114,8 +111,7 @@ $(TOP)/final.def: $(TOP)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal/*)
 abstract-top: $(TOP)/abstract/txcal.lef
 $(TOP)/abstract/txcal.lef: $(TOP)/final.def flow/common/abstract.tcl
 	rm -rf $(TOP)/abstract && mkdir -p $(TOP)/abstract
-	grep -v -E 'set_driving_cell|set_timing_derate' $(TOP_SDC) > $(TOP)/abstract/txcal.sdc
-	grep -E '^set_timing_derate' $(TOP_SDC) > $(TOP)/abstract/derates.sdc
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP)/abstract/txcal.sdc
 	for corner in fast typical slow; do \
 	  $(call run_layout,txcal,flow/common/abstract.tcl,VIEW_LEVEL=txcal VIEW_CORNER=$$corner \
 	    VIEW_MACRO_LIBS="$(abspath $(CHAN))/abstract/txcal_chan_$$corner.lib $(SRAM_LIBS)") \

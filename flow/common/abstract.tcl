@@ -6,9 +6,7 @@ set level $::env(VIEW_LEVEL)
 
 # One corner per session: with both loaded, the fast view takes the slow clock-to-output and
 # hides hold at the top. The SDC has no set_driving_cell, which would count the clock port's
-# driver into every arc, and no derates: with them the view's early and late arcs of a port
-# differed by 7% (337 and 361 ps from clk to tx0_data[1] at SS), and the top's lane window,
-# timed from the late arc of a bit against the early arc of its clock, read that spread as skew.
+# driver into every arc.
 foreach vt {L R SL} {
   foreach kind {AO_ INVBUF_ OA_ SIMPLE_ SEQ_} {
     foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${kind}${vt}VT_${corner_name}_nldm_*] { read_liberty $file }
@@ -29,9 +27,8 @@ write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 
 # MEAN REGISTER LATENCY
 # The top balances its own registers to the partition's registers, so it needs their mean
-# arrival behind the clock pin, late and with the constraints' derates as the top takes its own.
+# arrival behind the clock pin.
 if { $corner eq "slow" } {
-  read_sdc $views/derates.sdc
   set total 0.0
   set count 0
   foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
