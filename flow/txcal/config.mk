@@ -35,7 +35,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/txcal/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/txcal/io.tcl
 export POST_TAPCELL_TCL    = $(PROJECT_ROOT)/flow/common/lane_stage_place.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/txcal/pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/common/floorplan_def.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/txcal/rail_ends.tcl
 
 # PLACEMENT
 # The scan chains are stitched by location once the cells have their first places.

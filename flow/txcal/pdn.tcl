@@ -11,9 +11,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+# M5 every 2.7 um, so that rows cut short by an SRAM's or a partition's keep-out end within 2.7 um
+# of a strap (rail_ends.tcl). At 5.4 um a clock buffer at the end of a row beside the lag store,
+# 5 um past the last strap, dropped 16.7 mV (2.4%) in the first full pass.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.4
+# M7 repeats nine times in the partition pitch (105.84 um), with a VSS and a VDD strap 0.4 um to
+# either side of each partition's middle, so that the four instances see the same straps above
+# them. At a pitch of 10.8 um the straps fell 0.2 pitch further along at each partition, and the
+# drop at the partitions' supply points went from 4.9 mV (u_chan3, a strap beside its middle) to
+# 11.0 mV (u_chan0, the nearest strap 5 um away along the partition's M6).
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 11.76 -offset 4.616
 # M8 and M9 repeat every 7.2 um. At 21.6 um the eight register files, 3 mW each side by side in
 # the band's east end, dropped 2.05% of the supply (first full pass), most of it along M8, and
 # along M7 between M8 crossings 21.6 um apart; a strap's own drop grows with the square of the
