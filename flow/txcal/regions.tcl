@@ -59,6 +59,11 @@ set partition_registers {
   u_meas_seq.meas_delay_err 20 u_meas_seq.meas_phase_err 16 u_meas_seq.pending_back 8
 }
 set lane_registers { u_smp_in.lane_data 32 u_smp_in.lane_valid 1 u_smp_in.lane_slot 1 }
+# Transport stages of the configuration bus, [partition][stage] outbound and inbound
+set transport_registers {
+  u_cfg_bus.out_valid 1 u_cfg_bus.out_write 1 u_cfg_bus.out_addr 10 u_cfg_bus.out_wdata 32
+  u_cfg_bus.back_valid 1 u_cfg_bus.back_data 32
+}
 
 array unset members
 foreach inst [$block getInsts] {
@@ -75,6 +80,10 @@ foreach inst [$block getInsts] {
     }
     if { [dict exists $lane_registers $vector] } {
       lappend members(lane[expr { $index / [dict get $lane_registers $vector] }]) $real
+      continue
+    }
+    if { [dict exists $transport_registers $vector] } {
+      lappend transport([string range $vector 10 end]) [list [expr { $index / [dict get $transport_registers $vector] }] $real]
       continue
     }
   }
@@ -156,14 +165,53 @@ fence register_port $members(register_port) [list $core_x0 12.0 [expr { $west_ma
 # PARTITION PIN STAGES
 # Configuration, measurement and pending registers of each partition under its cfg and meas pins,
 # and the sample transport registers of each lane under that lane's smp pins.
+set strip_taken {}
 foreach partition $partitions {
   regexp {([0-9]+)$} [$partition getName] -> index
   lassign [pin_span $partition {^(cfg|meas)_}] low high
   fence partition$index $members(partition$index) [list [expr { $low - 0.4 }] $strip_low [expr { $high + 0.4 }] $strip_high]
+  lappend strip_taken [list [expr { $low - 0.4 }] [expr { $high + 0.4 }] partition$index]
+  set cfg_middle($index) [expr { ($low + $high) / 2.0 }]
   foreach side {0 1} {
     set lane [expr { 2 * $index + $side }]
     lassign [pin_span $partition "^smp${side}_"] low high
     fence lane$lane $members(lane$lane) [list [expr { max($low - 1.0, $core_x0) }] $strip_low [expr { $high + 0.4 }] $strip_high]
+    lappend strip_taken [list [expr { max($low - 1.0, $core_x0) }] [expr { $high + 0.4 }] lane$lane]
+  }
+}
+
+# CONFIGURATION TRANSPORT STAGES
+# Stage k of the chain to a partition, outbound and inbound, joins the strip's fence that lies
+# k / (stages + 1) of the way from the register port to the partition's cfg pins, so that the
+# chain's wires are about equal. Left to the placer, the first outbound stage to the far partition
+# sat beside it, and its wire from the register port, 300 um long, missed setup by 188 ps after
+# placement. The strip is full of the pin stages' fences, so a stage shares the fence it falls in.
+set stages [expr { [llength $transport(out_valid)] / [llength $partitions] }]
+foreach {vector width} $transport_registers {
+  foreach entry $transport([string range $vector 10 end]) {
+    lassign $entry chain real
+    set index [expr { $chain / $stages }]
+    set hop [expr { $chain % $stages }]
+    set stage [expr { [string match *out_* $vector] ? $hop + 1 : $stages - $hop }]
+    lappend transport_stage($index,$stage) $real
+  }
+}
+set port_x [expr { ($core_x0 + $west_macro - $keep_out) / 2.0 }]
+foreach partition $partitions {
+  regexp {([0-9]+)$} [$partition getName] -> index
+  for { set stage 1 } { $stage <= $stages } { incr stage } {
+    set want [expr { $port_x + $stage * ($cfg_middle($index) - $port_x) / ($stages + 1) }]
+    set nearest ""
+    foreach span $strip_taken {
+      lassign $span x0 x1 region
+      set distance [expr { $want < $x0 ? $x0 - $want : ($want > $x1 ? $want - $x1 : 0.0) }]
+      if { $nearest eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $region] }
+    }
+    set region [lindex $nearest 1]
+    set group [$block findGroup $region]
+    foreach name $transport_stage($index,$stage) { $group addInst [$block findInst $name] }
+    utl::info FLW 972 [format "transport stage %d of partition %d: %d cells with %s, for x = %.1f um" $stage $index \
+      [llength $transport_stage($index,$stage)] $region $want]
   }
 }
 
