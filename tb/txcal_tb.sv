@@ -342,6 +342,61 @@ module txcal_tb;
     end
   end
 
+  // LANE EDGE PAIRING
+  // The lane window multicycle holds only while one clk edge launches each forwarded clock edge and the word
+  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with its
+  // slot marker and the first rising clock edge, and from then on each clk edge sends one word and one edge.
+  localparam int PAIR_HOLD = 16;          // core cycles for a core reset to reach every lane register
+
+  int pair_hold     [LANES];              // cycles left before the lane is judged after a core reset
+  int pair_words    [LANES];              // words sent since alignment
+  bit pair_reported [LANES];              // one report per lane until the next core reset
+  int pair_starts;
+  int pair_judged;
+
+  always @(negedge clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!rst_n) begin
+        pair_hold[lane] <= PAIR_HOLD;
+        pair_words[lane] <= 0;
+        pair_reported[lane] = 1'b0;
+      end else if (pair_hold[lane] > 0) begin
+        pair_hold[lane] <= pair_hold[lane] - 1;
+      end else if (pair_words[lane] > 0 || tx_clk[lane] || tx_slot[lane] || tx_data[lane] != 32'h0) begin
+        pair_words[lane] <= pair_words[lane] + 1;
+        pair_starts += int'(pair_words[lane] == 0);
+        pair_judged++;
+      end
+    end
+  end
+
+  function automatic void pairing_fault(int lane, int words);
+    string found;
+    if (pair_reported[lane])
+      return;
+    pair_reported[lane] = 1'b1;
+    if (words > 0)
+      found = $sformatf("forwarded clock %0d on word %0d after alignment (chain %0d counted from it), expected %0d",
+                        tx_clk[lane], words, words % 4, words % 2 == 0);
+    else if (tx_clk[lane])
+      found = "forwarded clock rose without the first word and its slot marker";
+    else
+      found = $sformatf("first word after alignment (slot %0d, data 0x%h) left with the forwarded clock low",
+                        tx_slot[lane], tx_data[lane]);
+    fail($sformatf("lane edge pairing: lane %0d cycle %0d: %s", lane, cyc, found));
+  endfunction
+
+  // Sampled at the falling core edge, where each value is the one that the last rising edge launched
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pairing
+    wire quiet      = !tx_clk[lane] && !tx_slot[lane] && tx_data[lane] == 32'h0;
+    wire first_word = tx_clk[lane] && tx_slot[lane];
+
+    lane_edge_pairing: assert property (@(negedge clk)
+      rst_n && pair_hold[lane] == 0 |->
+        (pair_words[lane] == 0 ? quiet || first_word : tx_clk[lane] == (pair_words[lane] % 2 == 0)))
+      else pairing_fault(lane, $sampled(pair_words[lane]));
+  end
+
   // COUPLER MODEL
   // obs_data carries the observed chain's lane output, delayed by its path and rotated by its path phase, one
   // output of the chain per observation clock. Frame numbering is fixed when the coupler first runs, so the
@@ -2373,6 +2428,8 @@ module txcal_tb;
     obs_count = 0;
     epoch = 0;
     latency = 0;
+    pair_starts = 0;
+    pair_judged = 0;
     offset_valid = 1'b0;
     offset_reference = 0;
     ref_energy_min = 32'h0000_1000;
@@ -2491,6 +2548,7 @@ module txcal_tb;
       $display("FIGURE corr_cycles %0d", corr_cycles);
     end
 
+    $display("lane edge pairing: %0d alignments, %0d lane words judged", pair_starts, pair_judged);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
