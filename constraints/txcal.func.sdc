@@ -71,9 +71,10 @@ for {set lane 0} {$lane < 8} {incr lane} {
     set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -max -40 $lane_outputs
     set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -min 40 $lane_outputs
 
-    # The lane clock edge and the data it frames come from the same core clock edge, so setup and hold
-    # are both checked at that one instant. The shift is counted in core clock periods (-start),
-    # because -end would move the check by a whole lane clock period and pair the wrong edges.
+    # The lane clock edge and the data it frames come from the same core clock edge, as the testbench
+    # assertion lane_edge_pairing in tb/txcal_tb.sv checks on every lane, so setup and hold are both
+    # checked at that one instant. The shift is counted in core clock periods (-start), because -end
+    # would move the check by a whole lane clock period and pair the wrong edges.
     set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $lane_outputs
     set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $lane_outputs
 }

@@ -58,7 +58,8 @@ if {$lane_clocks} {
         set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -max -40 $lane_outputs
         set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -min 40 $lane_outputs
 
-        # The lane clock edge and the data it frames come from the same core clock edge, so setup
+        # The lane clock edge and the data it frames come from the same core clock edge, as the
+        # testbench assertion lane_edge_pairing in tb/txcal_tb.sv checks on every lane, so setup
         # and hold are both checked at that one instant. The shift is counted in core clock
         # periods (-start), because -end would move the check by a whole lane clock period and
         # pair the wrong edges.
