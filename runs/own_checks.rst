@@ -2,7 +2,9 @@ Own checks seen to fail
 =======================
 
 Each check that the project writes was run once on a bad input, and failed as it should. The bad
-inputs were scratch copies under the build folder and are not kept.
+inputs were scratch copies under the build folder and are not kept, except the testbench's cases,
+which ``tests/bench_case.sh`` applies to a copy of the RTL (recorded in runs, lane edge pairing in
+the testbench).
 
 ==========================  ================================================  ==========================================
 check                       bad input                                         result
@@ -20,6 +22,9 @@ four-state reset check      a copy of the RTL whose reset synchronizer never  X 
                             asserts                                           ``apb_ready``, exit 1
 lane edge pairing (R11)     the three other ways of writing the multicycle    exit 1, pairs at two instants
                             pair
+lane edge pairing           the RTL with the divider one register late, and   ``lane edge pairing: lane 0 cycle 278``
+assertion                   with data and slot one register late, from        on every lane, every run fails
+                            ``tests/cases``
 Farrow coefficient design   the interface note with C2[2] = -438              mismatch printed, exit 1
 ==========================  ================================================  ==========================================
 
