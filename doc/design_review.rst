@@ -135,9 +135,10 @@ recorded until their records are in runs/.
      - medium
      - Exceptions written so that launch and capture coincide, and one lane
        shown to pair same-instant edges for the rising and falling reference.
-     - first timing run's rising and falling pairing report, and the lane
-       skew script's pairing guard
-     - recorded in runs, lane window edge pairing
+     - first timing run's rising and falling pairing report, the lane skew
+       script's pairing guard, and the testbench assertion lane_edge_pairing
+       (each forwarded clock edge leaves with the word it frames)
+     - recorded in runs, lane window edge pairing and lane edge assertion
    * - S1
      - The loop wrote shadow = active + gain x error. A later signal measures
        larger, so adding the error pushes the delay further the wrong way
