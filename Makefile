@@ -15,7 +15,7 @@ TOP_SDC    ?= constraints/txcal.func.sdc
 CHAN_PICTURE_GROUPS := g_lane*0*.u_lane.* g_lane*1*.u_lane.* txstage_*
 TOP_PICTURE_GROUPS  := u_smp_in.* u_corr.* u_obs_capture.* txport_buf_*
 
-FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl,$(wildcard flow/common/*))
+FLOW_COMMON := $(filter-out flow/common/picture.tcl flow/common/abstract.tcl flow/common/ir_map.py,$(wildcard flow/common/*))
 
 CHAN := $(BUILD)/txcal_chan
 TOP  := $(BUILD)/txcal
@@ -41,7 +41,7 @@ define final_copy
 	cp $(2)/6_final.spef $(1)/final.spef
 endef
 
-.PHONY: all ci synth-chan place-chan route-chan abstract-chan synth-top place-top route-top abstract-top views check-floorplan pictures clean
+.PHONY: all ci synth-chan place-chan route-chan abstract-chan synth-top place-top route-top abstract-top views check-floorplan pictures ir-map clean
 all: views
 
 # CHANNEL PARTITION
@@ -217,6 +217,12 @@ endef
 	$(call picture,$*,placed)
 %/final.png: %/final.def flow/common/picture.tcl
 	$(call picture,$*,final)
+
+# Map of the static drop from the sign-off run of a level, per supply net.
+ir-map:
+	for net in VDD VSS; do \
+	  python3 flow/common/ir_map.py $(BUILD)/signoff/txcal/ir/$$net.voltage.csv $(TOP)/final.def $(BUILD)/signoff/txcal_ir_$$net.png || exit 1; \
+	done
 
 clean:
 	rm -rf $(CHAN) $(TOP) $(CHECKS) $(BUILD)/views
