@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Map of the static drop at the cells' supply pins, from the sign-off run's ir/NET.voltage.csv.
-
-usage: ir_map.py VOLTAGE_CSV DEF OUT_PNG [SUPPLY_VOLTS]
-
-Each cell is drawn over its outline in the DEF with the drop at its pin, and a hardened block
-with the drop at its supply node. Colours run from blue (no drop) to red (the largest drop).
-"""
+"""usage: ir_map.py VOLTAGE_CSV DEF OUT_PNG [SUPPLY_VOLTS]"""
 import re
 import struct
 import sys
@@ -20,7 +14,6 @@ def read_def(path):
     units = 1000.0
     die = None
     places = {}
-    sizes = {}
     in_components = False
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
@@ -38,16 +31,6 @@ def read_def(path):
                 name = match.group(1).replace("\\", "")
                 places[name] = (match.group(2), float(match.group(3)) / units, float(match.group(4)) / units)
     return die, places
-
-
-def master_sizes(places, macro_boxes):
-    sizes = {}
-    for name, (master, _, _) in places.items():
-        if master in macro_boxes:
-            sizes[name] = macro_boxes[master]
-        else:
-            sizes[name] = (0.5, 0.27)
-    return sizes
 
 
 def write_png(path, rgb):
