@@ -183,9 +183,9 @@ foreach net $fixed_nets { assign_ndr -ndr CLOCK_TOP_2W2S -net [$net getName] }
 
 # TREE
 # The same builder settings as in the partition, leaves bounded too. Without the bound one leaf
-# buffer at the south edge drove 35 registers, 25 of them sample input registers, and hung 60 um
-# from its parent; with 98 ps through it those registers were clocked up to 45 ps after the mean
-# of the block's port registers. The other clock nets get their rule after the tree.
+# buffer at the south edge drove 35 registers, 25 of them sample input registers, 53 um west and
+# 29 um south of its parent; with 98 ps through it those registers were clocked up to 45 ps after
+# the mean of the block's port registers. The other clock nets get their rule after the tree.
 set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 \
   -sink_clustering_size 24 -sink_clustering_max_diameter 15 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
