@@ -218,6 +218,12 @@ endef
 %/final.png: %/final.def flow/common/picture.tcl
 	$(call picture,$*,final)
 
+# Per-lane skew table for integration, from the own lane skew checks of both levels.
+LANE_SKEW_COMMIT ?= $(shell git rev-parse --short HEAD)
+.PHONY: lane-skew-table
+lane-skew-table:
+	python3 tests/lane_skew_table.py $(CHECKS) $(LANE_SKEW_COMMIT) runs/lane_skew.csv doc/lane_skew_table.rst
+
 # Map of the static drop from the sign-off run of a level, per supply net.
 ir-map:
 	for net in VDD VSS; do \

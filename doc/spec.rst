@@ -522,7 +522,10 @@ Each lane's 33 output registers and its divider register hang on one final
 buffer placed among them, which is a leaf of that tree. A tree built only on
 the trunk's net and the gates' nets (the builder's list of nets) was not
 balanced across the gates: gated registers arrived up to 160 ps after the
-others, against 28 ps with the builder left to balance the whole tree.
+others, against 28 ps with the builder left to balance the whole tree. Leaves
+hold at most 24 registers within 15 um, at both levels. The ECO stage after
+the partition's routing repairs timing on the extracted layout and evens out
+the tree as it does so; it took the partition's skew from 58.7 to 56.7 ps.
 
 In the top, a buffered trunk runs from the clock pin at the west end of the
 south edge north to the north side of the south band and east along it to the
@@ -561,10 +564,27 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``.
 
-- Partition: M1 rails and straps up to M6, supply pins on M6.
-- Top: rails in the south band and the channels, M5 straps over the SRAMs, and
-  a mesh on M7 to M9 over the whole die that lands on the partitions' M6 pins.
-  The top's supply pins are its M9 straps, where the chip grid joins.
+- Partition: M1 and M2 rails, M5 and M6 straps every 4.32 um, supply pins on
+  the 43 M6 straps of each net.
+- Top: M1 and M2 rails in the south band, the channels and the north strip, M5
+  straps every 2.7 um and M6 every 5.4 um, M5 straps every 2.16 um across each
+  SRAM, and a mesh over the whole die: M7 every 11.76 um, M8 and M9 1.6 um
+  wide every 7.2 um. The M7 straps land on the partitions' M6 pins. The top's
+  supply pins are its M9 straps, where the chip grid joins.
+
+The top's grid is sized from three places that the first full pass showed:
+
+- Rows cut short by an SRAM's or a partition's keep-out. The M1 and M2 rails
+  there are fed from one side, and a cantilever of length L drops as much as a
+  span of 2L fed from both ends. With M5 every 2.7 um no rail ends more than
+  2.7 um past a strap; a hook after the grid checks every rail end.
+- The partitions' supply points. Sign-off takes each partition's current at
+  the middle of its M6 pins, and the drop there is set by the distance to the
+  nearest M7 strap. M7 repeats nine times in the partition pitch of 105.84 um,
+  with a VSS and a VDD strap 0.4 um to either side of each partition's middle,
+  so the four partitions see the same grid.
+- The register files, 3 mW each, side by side at the band's east end, fed by
+  M8 and M9 every 7.2 um.
 
 Drops add down the hierarchy, since a partition cell sees the top mesh's drop
 to the partition pins plus the drop in the partition's own grid. The 2% static
