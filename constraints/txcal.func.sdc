@@ -52,6 +52,9 @@ foreach macro {fakeram_256x64 fakeregfile_128x64} {
 # lane port) up to the lane's final clock buffer, yet the view gives each port its own arc with no
 # common point. Only the stage from that buffer to the pin (130 ps, both port buffers counted) is
 # apart, so 5% of 130 ps spread over the 430 ps arc gives 6.5 / 430 = 1.5%, set here as 1.6%.
+# The derate applies to every arc of the partitions (configuration, measurement, sample and scan
+# too). The flat timing of both levels, with 5% on every cell and net, is the check of those
+# paths, and it must pass in the sign-off target.
 set partitions [get_cells u_chan*]
 set_timing_derate -early -cell_delay 0.984 $partitions
 set_timing_derate -late -cell_delay 1.016 $partitions

@@ -41,8 +41,10 @@ and its forwarded clock two arcs of about 430 ps each, from the partition's cloc
 both run on one clock path up to the lane's final clock buffer. Only the stage from that buffer to the top's pin is \
 apart, budgeted at 130 ps with both port buffers. A 5% derate on 130 ps is 6.5 ps, which over a 430 ps arc is 1.5%, \
 rounded up to 1.6%. A full derate on the arcs would add about 43 ps of skew that the layout does not have, more than \
-the 40 ps window. The partition's own sign-off times its inside with 5%, and the flat timing of both levels measures \
-every lane bit with full derates."""
+the 40 ps window. The 1.6% applies to every arc of the partition instances, the configuration, measurement, sample \
+and scan arcs as well as the lane arcs. The partition's own sign-off times its inside with 5%, and the flat timing of \
+both levels, with 5% on every cell and net, is the check of every path across the partitions' pins, lane bits \
+included; it is a must-pass step of the project's sign-off target."""
 
 # STRUCTURE
 [[allow]]
