@@ -6,14 +6,9 @@ create_clock -name clk -period $period [get_ports clk]
 
 # LANE CLOCKS
 # Each forwarded clock is the divide-by-2 register of its lane, created on the output port so that
-# the lane window is measured at the pins. Setting timing_view to 1 leaves them out when a timing
-# view is written, because OpenROAD's model writer would otherwise time each lane clock port against
-# itself instead of giving it the arc from clk that the top's own lane clocks follow.
-set lane_clocks [expr {![info exists ::timing_view] || !$::timing_view}]
-if {$lane_clocks} {
-    foreach lane {0 1} {
-        create_generated_clock -name tx${lane}_clk -source [get_ports clk] -divide_by 2 [get_ports tx${lane}_clk]
-    }
+# the lane window is measured at the pins.
+foreach lane {0 1} {
+    create_generated_clock -name tx${lane}_clk -source [get_ports clk] -divide_by 2 [get_ports tx${lane}_clk]
 }
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -50,22 +45,20 @@ set_output_delay {*}$core -min 0 $outputs
 
 # LANE OUTPUTS
 # Data and slot leave on every edge of the lane clock, within 40 ps of it at the pins.
-if {$lane_clocks} {
-    foreach lane {0 1} {
-        set lane_outputs [get_ports "tx${lane}_data* tx${lane}_slot"]
-        set_output_delay -clock tx${lane}_clk -max -40 $lane_outputs
-        set_output_delay -clock tx${lane}_clk -min 40 $lane_outputs
-        set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -max -40 $lane_outputs
-        set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -min 40 $lane_outputs
+foreach lane {0 1} {
+    set lane_outputs [get_ports "tx${lane}_data* tx${lane}_slot"]
+    set_output_delay -clock tx${lane}_clk -max -40 $lane_outputs
+    set_output_delay -clock tx${lane}_clk -min 40 $lane_outputs
+    set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -max -40 $lane_outputs
+    set_output_delay -clock tx${lane}_clk -clock_fall -add_delay -min 40 $lane_outputs
 
-        # The lane clock edge and the data it frames come from the same core clock edge, as the
-        # testbench assertion lane_edge_pairing in tb/txcal_tb.sv checks on every lane, so setup
-        # and hold are both checked at that one instant. The shift is counted in core clock
-        # periods (-start), because -end would move the check by a whole lane clock period and
-        # pair the wrong edges.
-        set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $lane_outputs
-        set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $lane_outputs
-    }
+    # The lane clock edge and the data it frames come from the same core clock edge, as the
+    # testbench assertion lane_edge_pairing in tb/txcal_tb.sv checks on every lane, so setup
+    # and hold are both checked at that one instant. The shift is counted in core clock
+    # periods (-start), because -end would move the check by a whole lane clock period and
+    # pair the wrong edges.
+    set_multicycle_path 0 -setup -start -from [get_clocks clk] -to $lane_outputs
+    set_multicycle_path -1 -hold -start -from [get_clocks clk] -to $lane_outputs
 }
 
 # TEST CONTROLS
