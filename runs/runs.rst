@@ -32,4 +32,8 @@ trial H  txcal_chan  routed, GDS    +4.9      0         +3.1      +3.5  --      
 trial I  txcal       routed, GDS    +51.1     --        --        +6.7  --        0      --             flat timing met; partition hold -3.0 ps at FF (inputs)
 d1842c6  txcal_chan  routed, GDS    +8.0      0         +3.1      +0.6  40        0      --             signoff_runs.rst
 d1842c6  txcal       routed, GDS    +9.2      0         --        +4.2  305       0      --             signoff_runs.rst
+23ea24e  txcal_chan  routed, GDS    +4.6      0         +3.1      +2.1  40        0      12,425         closure.rst; ECO stage, sign-off hold +1.56 ps at FF
+23ea24e  txcal       routed, GDS    +27.5     0         -16.7     +4.3  478       0      85,118 (all)   closure.rst; lane window through the views
+trial K  txcal_chan  routed, GDS    +3.4      0         +3.4      +3.5  --        0      --             closure.rst; 62 gates one level up by estimate, skew 68.4 ps
+trial L  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.7  --        0      --             closure.rst; 16 gates spanning 120 um up, skew 50.7 ps
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
