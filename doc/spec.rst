@@ -406,22 +406,25 @@ Floorplan
 Area
 ~~~~
 
-The first estimate, to be redone from the first synthesis, takes about
-0.13 um2 per placed cell with scan flops.
+The plan took about 0.13 um2 per placed cell with scan flops, 62,000 cells for a partition and
+35,000 for the top. The outline was fixed at RTL freeze from the measured partition netlist, and
+the table gives the closing layouts of commit ceb1207 as the sign-off runs measured them.
 
-==========  ==========  ================================  ======================================
-level       cells       cell area                         outline
-==========  ==========  ================================  ======================================
-partition   62,000      8,060 um2, 11,850 um2 at 68%      76 x 150 um (11,400 um2)
-top         35,000      4,550 um2, plus 6,460 um2 of      south band, channels and north strip
-                        macros
-==========  ==========  ================================  ======================================
+==========  ===========  ============  ===================  ==============================
+level       synthesized  placed cells  cell area            outline
+            cells
+==========  ===========  ============  ===================  ==============================
+partition   68,523       75,774        12,331 um2, 72.3%    94.176 x 188.460 um
+                                       of the core          (17,748 um2)
+top         40,266       48,193        7,266 um2; 77.1% of  423.792 x 264.060 um
+                                       the core with the    (111,907 um2)
+                                       partitions and
+                                       SRAMs (77,454 um2)
+==========  ===========  ============  ===================  ==============================
 
-The partition outline is 4% under the area that the estimate asks for, so
-with 62,000 cells it would start at about 71%. We keep it as the first outline
-because the estimate is no closer than that. The outline is fixed at RTL freeze
-from the measured partition area at 68% utilization and joins the top's limits
-as a goal on ``die_area_um2``.
+The partition starts at 68.0% of its core with the frozen netlist, every flop counted as its scan
+twin (11,662 um2). Timing repair, the clock tree and the ECO stage take it to 72.3%. Both outlines
+are goals on ``die_area_um2`` in the sign-off limits.
 
 Partition
 ~~~~~~~~~
@@ -601,8 +604,9 @@ signed off against its share:
   share, and the sum stays at 2%.
 
 Each SRAM is taken at 3 mW, 42 mW for the 14 macros in the south band. The
-logic power comes from the activity of the testbench's workload run and is to
-be measured.
+logic power comes from the activity of the testbench's workload run. On the
+closing layouts (commit ceb1207) a partition takes 79.0 mW and the block
+454.0 mW at TT, of which 423.3 mW is in the four partitions and the SRAMs.
 
 Test
 ----
@@ -635,20 +639,21 @@ because a gate there would add its delay to the forwarded insertion.
 Targets
 -------
 
-=======================================  ==================================  ======================  ===============
-target                                   figure                              level                   measured
-=======================================  ==================================  ======================  ===============
-core clock                               678 ps                              both                    to be measured
-samples moved                            8 per core cycle                    ``txcal``               to be measured
-correlator, 16 lags over 1,024 samples   at most 4,200 cycles                ``txcal``               to be measured
-latency, zero programmed delay           at most 23 cycles                   ``txcal``               to be measured
-lane bit to clock at the pins            +-40 ps, SS and FF                  ``txcal``               to be measured
-insertion delay                          650 ps core, 765 ps forwarded       flat                    to be measured
-skew                                     120 ps block, 60 ps partition       flat, ``txcal_chan``    to be measured
-SLVT share                               at most 25% of cells                each level              to be measured
-starting utilization                     68%                                 ``txcal_chan``          to be measured
-static IR drop                           2% per rail, 0.8% partition plus    each level              to be measured
-                                         1.2% top
-routing layers                           M1 to M6 partition, M1 to M7 top    each level              to be measured
-outline                                  about 1.6:1, planned 352 x 224 um   ``txcal``               to be measured
-=======================================  ==================================  ======================  ===============
+=======================================  =========================================  ====================  ===============================
+target                                   figure                                     level                 measured by
+=======================================  =========================================  ====================  ===============================
+core clock                               678 ps                                     both                  sign-off ``slack``, flat timing
+samples moved                            8 per core cycle                           ``txcal``             testbench ``workload``
+correlator, 16 lags over 1,024 samples   at most 4,200 cycles                       ``txcal``             testbench ``workload``
+latency, zero programmed delay           at most 23 cycles                          ``txcal``             testbench ``workload``
+lane bit to clock at the pins            +-40 ps, SS and FF                         both                  lane skew check
+insertion delay                          650 ps core, 765 ps forwarded              flat                  clock tree check
+skew                                     120 ps block, 60 ps partition              flat, ``txcal_chan``  clock tree check
+SLVT share                               at most 25% of cells                       each level            SLVT check
+starting utilization                     68%                                        ``txcal_chan``        outline check
+static IR drop                           2% per rail, 0.8% partition plus 1.2% top  each level            sign-off ``ir``
+routing layers                           M1 to M6 partition, M1 to M7 top           each level            sign-off ``routing``
+outline                                  about 1.6:1                                ``txcal``             floorplan check
+=======================================  =========================================  ====================  ===============================
+
+The README's table of targets gives the figures of the closing layouts and names their run.

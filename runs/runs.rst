@@ -36,4 +36,7 @@ d1842c6  txcal       routed, GDS    +9.2      0         --        +4.2  305     
 23ea24e  txcal       routed, GDS    +27.5     0         -16.7     +4.3  478       0      85,118 (all)   closure.rst; lane window through the views
 trial K  txcal_chan  routed, GDS    +3.4      0         +3.4      +3.5  --        0      --             closure.rst; 62 gates one level up by estimate, skew 68.4 ps
 trial L  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.7  --        0      --             closure.rst; 16 gates spanning 120 um up, skew 50.7 ps
+trial M  txcal_chan  routed, GDS    +2.9      0         +2.9      +2.7  43        0      --             closure.rst; 32 gates spanning half the core up, skew 47.4 ps
+ceb1207  txcal_chan  routed, GDS    +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; SIGNOFF PASS
+ceb1207  txcal       routed, GDS    +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; open: lane window through the views (tool:)
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

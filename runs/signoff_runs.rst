@@ -1,13 +1,180 @@
 Whole sign-off runs
 ===================
 
-These are the whole runs of the sign-off command at both levels on the layouts of the flow of
-commit eecf2fe (the partition's layout is that of commit d1842c6, which eecf2fe leaves unchanged).
-The lines below are excerpts of each run's report; ``runs/signoff.csv`` holds the figures that
-each run recorded. Every miss stands in ``signoff/pending`` with its figure.
+The closing runs are those of ``make signoff`` on the layouts of commit ceb1207, built in an empty
+build folder. The lines below are excerpts of each run's report, with the figures that the
+README's table of targets takes; ``runs/signoff.csv`` holds every figure that each closing run
+recorded. The runs of the first full pass follow, for the record of what they found.
+
+Partition, commit ceb1207 (closing)
+-----------------------------------
+
+Run with ``-j 6``, 53 minutes, beside the own checks::
+
+  PASS  lock         2 of 2 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  size         2 of 2 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  design       14 of 14 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        5 of 5 items passed
+  PASS  crossings    2 of 2 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        30 of 30 items passed
+          setup/func/SS: 0.008575 ns (at least 0), g_lane[1].u_lane.u_farrow.g_rail[0].b0_f5[3]$_DFF_P_/QN
+               to g_lane[1].u_lane.u_farrow.g_rail[0].y_round_f6[11]$_DFF_P_/D
+          hold/func/SS: 0.022682 ns (at least 0), u_track.active_freq_k3[8]$_DFF_P_/QN
+               to u_settings.g_chain[3].freq_reg[8]$_DFF_P_/SI
+          hold/func/FF: 0.004895 ns (at least 0), u_track.chain_k2[0]$_DFF_P_/QN
+               to u_settings.g_chain[0].set_phase_reg[0]$_DFF_P_/SI
+  PASS  corners      11 of 11 items passed
+  PASS  routing      5 of 5 items passed
+  PASS  coverage     3 of 3 items passed
+          lines: 100 % (at least 90), 2659 of 2659 covered
+  PASS  rtl          6 of 6 items passed
+  PASS  exceptions   3 of 3 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  clocks       10 of 10 items passed
+          port_skew/func/SS/clk: 0.014071 ns (at most 0.0339), lane_reset_n[0]$_DFF_P_/CLK at 0.249,
+               mean 0.2631; 0 of 273 port registers over
+          slew/func/TT: 58.608 ps (at most 60), g_lane[0].u_lane.u_delay.line_data[40][7]$_DFF_P_/CLK;
+               0 of 16177 pins over
+  PASS  sdc          20 of 20 items passed
+  PASS  power        3 of 3 items passed
+          total: 79 mW on the run test=workload, mode func, corner TT
+  PASS  drc          3 of 3 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 0.5 % (at most 0.8), 3.5 mV at clkbuf_leaf_187_clk_trunk_2 (43.308, 4.05)
+          drop/VSS: 0.57529 % (at most 0.8), 4.03 mV at clkbuf_leaf_187_clk_trunk_2 (43.308, 3.78)
+  PASS  mutants      2 of 2 items passed
+  PASS  goals        1 of 1 items passed
+  PASS  record       18 of 18 items passed
+  figures: setup_slack_ns=0.00333 hold_slack_ns=0.002865 synth_cells=68523 die_area_um2=17748
+           cell_area_um2=12331 power_mw=79
+  SIGNOFF PASS txcal_chan: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The worst setup figure, 3.33 ps, is the lane window at the partition's ``tx`` ports; the item
+above is the core clock's worst register path. The mutant check's three survivors are those
+listed as equivalent or unobservable in ``runs/mutants.rst`` (a Booth digit, fraction powers
+rewritten with the same value, and a stale live flag of the delay line). The clock slew at the
+registers rose from 51.1 ps to 58.6 ps with the clock gates moved up the tree, and is 1.4 ps
+inside its limit.
+
+Top, commit ceb1207 (closing)
+-----------------------------
+
+Run with ``-j 6`` by ``make signoff`` after the partition's run, 120 minutes, of which the DRC
+deck took most of the last hour::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  coverage     6 of 6 items passed
+          lines: 99.895 % (at least 90), 3816 of 3820 covered; not rtl/apb_regs.sv:313,
+               rtl/apb_regs.sv:314, rtl/corr_err.sv:284, rtl/corr_err.sv:285
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  size         2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    8 of 8 items passed
+  N/A   frozen       0 of 0 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  N/A   antenna      0 of 0 items passed
+  PASS  power        5 of 5 items passed
+          total: 454 mW on the run test=workload, mode func, corner TT
+  FAIL  ir           2 of 3 items passed
+          drop/VDD: 1.0259 % (at most 1.2), 7.18 mV at
+               u_obs_capture.g_buffer[0].g_macro[3].u_regfile.u_macro (342.868, 29.904)
+          drop/VSS: 1.0601 % (at most 1.2), 7.42 mV at
+               u_obs_capture.g_buffer[0].g_macro[2].u_regfile.u_macro (328.612, 29.52)
+          fail pending/*: nothing fails under the pending row txcal:ir: remove the row
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  OPEN  slack        38 of 42 items passed
+          setup/func/SS: 0.012296 ns (at least 0), u_corr.ref_digits[351]$_DFF_P_/QN to
+               u_corr.partial[690]$_DFF_P_/D
+          fail output_setup/func/SS: -0.015766 ns (at least 0), u_chan3/tx0_data[1] to
+               tx6_data[1]; 264 of 302 endpoints miss, by 3.278 ns in all
+          hold/func/SS: 0.025024 ns (at least 0), u_corr.window[58]$_DFF_P_/QN to
+               u_corr.window[62]$_DFF_P_/SI
+          fail output_hold/func/SS: -0.015752 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 264 of 318 endpoints miss, by 3.084 ns in all
+          fail output_setup/func/TT: -0.005562 ns (at least 0), u_chan3/tx0_data[1] to
+               tx6_data[1]; 241 of 302 endpoints miss, by 0.7674 ns in all
+          fail output_hold/func/TT: -0.003166 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 75 of 318 endpoints miss, by 0.07711 ns in all
+          hold/func/FF: 0.002473 ns (at least 0), smp6_data[23] to u_smp_in.in_data[215]$_DFF_P_/D
+          setup/shift/SS: 5.2948 ns (at least 0), scan_in[19] to u_chan3/scan_in[3]
+          hold/shift/FF: 0.002473 ns (at least 0), smp6_data[23] to u_smp_in.in_data[215]$_DFF_P_/D
+  FAIL  clocks       22 of 23 items passed
+          port_skew/func/SS/clk: 0.021851 ns (at most 0.0339),
+               u_smp_in.mark_valid[1]$_DFF_P_/CLK at 0.5178, mean 0.4959; 0 of 292 port registers
+               over
+          slew/func/TT: 42.319 ps (at most 60), u_cfg_bus.cfg_wdata[29]$_DFF_P_/CLK; 0 of 8820
+               pins over
+          port_skew/func/FF/clk: 0.01664 ns (at most 0.0339),
+               u_lag_store.pin_addr[3]$_DFF_P_/CLK at 0.3255, mean 0.3089; 0 of 292 port registers
+               over
+          fail pending/*: nothing fails under the pending row txcal:clocks: remove the row
+  PASS  electrical   13 of 13 items passed
+  PASS  sdc          22 of 22 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  N/A   rebuilt      0 of 0 items passed
+  FAIL  levels       1 of 2 items passed
+          txcal_chan: build/signoff/txcal_chan/report.json says PASS
+          fail pending/*: nothing fails under the pending row txcal:levels: remove the row
+  PASS  goals        4 of 4 items passed
+  N/A   faults       0 of 0 items passed
+  FAIL  record       18 of 19 items passed
+          fail wire_length_um: 4.9417e+05, recorded as 4.78e+05 (within 9.56e+03)
+  figures: setup_slack_ns=-0.015766 hold_slack_ns=-0.015752 synth_cells=40266 die_area_um2=1.1191e+05
+           cell_area_um2=7265.6 power_mw=453.99
+  SIGNOFF FAIL txcal (not signed off): 25 passed; failed: ir, clocks, levels, record; open: slack;
+  not applicable: frozen, antenna, rebuilt, faults
+
+The run read the open items as they stood before it. The drop, the port registers and the levels
+now pass, so their rows were taken out of ``signoff/pending``, and the lane window's row now gives
+this run's figures and starts with ``tool:``. The record check compares the run's figures with
+``runs/signoff.csv``, which still held the first pass's; ``make signoff-figures`` has written this
+run's and the partition's figures there since. A second run of the four affected checks with the
+new list, with ``--only slack,clocks,ir,levels`` and an output folder of its own, gave::
+
+  OPEN  slack        38 of 42 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  clocks       22 of 22 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF PARTIAL txcal (not signed off): 3 passed; open: slack
+
+The record check cannot run alone, so it was not run again. With the list and the record as they
+now stand, every check of the top passes but the lane window through the partition's views, which
+stays open as a fault of the view format (``runs/closure.rst``). The flat timing of both levels,
+run by ``make signoff`` after the two sign-off runs, meets the window, and every other own check
+passed there too: the floorplan check, clock tree, lane skew at SS and FF, SLVT, the scan shift
+through all 4 chains of the partition and all 20 of the block, and the equivalence of both routed
+netlists to their RTL. ``make signoff`` took 195 minutes in all and ended with an error, since the
+top's run failed.
+
+
+First full pass
+---------------
+
+These were the whole runs on the layouts of the flow of commit eecf2fe (the partition's layout is
+that of commit d1842c6, which eecf2fe leaves unchanged).
 
 Partition, commit d1842c6
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run was made in a second checkout of commit d1842c6, with the first pass's rows in
 ``signoff/pending``; the row for its one miss was written after it, so its verdict reads FAIL
@@ -57,7 +224,7 @@ repair after detailed routing; an ECO on the routed partition is the way to pad 
 window at the partition's own ``tx`` ports meets at every corner.
 
 Partition, commit 79816cb, the run that set the fixes
------------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first whole run of this pass, on the partition whose port buffers stand on their pins,
 failed two checks, and the flow of commit d1842c6 answers both::
@@ -80,7 +247,7 @@ failed two checks, and the flow of commit d1842c6 answers both::
   the registers asked at SS (``flow/txcal_chan/clock.tcl``).
 
 Top, commit eecf2fe
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The run was made from the project's own checkout with ``-j 6``, 110 minutes, before the rows of
 its misses were written into ``signoff/pending``; with them the verdict reads OPEN::
@@ -144,7 +311,7 @@ The core clock meets through the partitions' views: +9.0 ps setup at SS and +2.4
 the run's timing reports (``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``).
 
 Causes
-~~~~~~
+^^^^^^
 
 - Lane window at the top. Through the partition's Liberty view each lane bit and its clock are
   two arcs from the partition's clock pin with no common point, each derated by 1.6%, and the

@@ -17,9 +17,9 @@ def main():
         if not figures:
             sys.exit(f"{path}: no figures in the report")
         for name, value in sorted(figures.items()):
-            rows.append({"level": report["name"], "verdict": report["verdict"], "figure": name, "value": value})
+            rows.append({"name": report["name"], "figure": name, "value": value})
     with open(out, "w", newline="") as handle:
-        writer = csv.DictWriter(handle, fieldnames=["level", "verdict", "figure", "value"])
+        writer = csv.DictWriter(handle, fieldnames=["name", "figure", "value"])
         writer.writeheader()
         writer.writerows(rows)
     print(f"{out}: {len(rows)} figures")

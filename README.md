@@ -15,8 +15,17 @@ band.
 ![Routed top level](runs/txcal_final.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their views and have been
-through a whole sign-off run; every miss stands in `signoff/pending` with its figure, and
-`runs/signoff_runs.rst` holds the runs' excerpts and says what failed and why.
+through a whole sign-off run on the layouts of commit ceb1207. The partition passes. The top
+misses one item, the lane window as timed through the partition's Liberty views, which can carry
+no common clock path between a lane bit and its clock (a fault of the view format, listed with
+`tool:` in `signoff/pending`). The project's flat timing of both levels stands in for it, and
+every lane bit is within its 40 ps window at the top's pins at SS and FF. `runs/signoff_runs.rst`
+holds the runs' excerpts, and `runs/closure.rst` the causes and fixes of each miss.
+
+Release 1.0 (tag `v1.0`) hands over the layouts of commit ceb1207: `make views` builds each
+level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
+`doc/integration.rst` says what each is good for. It is not signed off, for the one open item
+above.
 
 The RTL is frozen as of commit f951680, the last change to `rtl/`, and the outline with it (die
 423.792 x 264.060 um, 111,907 um2, 1.605:1). From now on an RTL change needs a reason from a
@@ -24,32 +33,34 @@ report, a review or a failing test, written in its commit.
 
 ## Targets
 
-Measured figures come from the layouts of commit eecf2fe (the partition's is that of commit
-d1842c6, which eecf2fe leaves unchanged), routed and extracted, with 5% derates and one corner
-per session: the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`,
-`tests/slvt_share.sh` and `flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in
-`runs/signoff_runs.rst`, and the testbench's `workload` run.
+Measured figures come from the layouts of commit ceb1207, built from a clean build folder by
+`make signoff`, routed and extracted, with 5% derates and one corner per session: the own checks
+`tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
+`flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in `runs/signoff_runs.rst`, and
+the testbench's `workload` run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, partition | 678 ps | setup met (+3.37 ps); hold missed by 0.027 ps at FF on one scan path (pending) | partition sign-off |
-| core clock, block, flat | 678 ps | met: setup +0.61 ps at SS; hold +1.17 ps at SS, +0.57 ps at FF; shift mode hold +15.39 ps at SS, +0.57 ps at FF | `flat_timing.tcl` |
+| core clock, partition | 678 ps | met: setup +3.33 ps at SS; hold +2.87 ps at SS, +4.90 ps at FF; shift hold +4.90 ps at FF | partition sign-off |
+| core clock, block, flat | 678 ps | met: setup +0.48 ps at SS; hold +0.07 ps at SS, +4.80 ps at FF; shift mode hold +22.51 ps at SS, +5.15 ps at FF | `flat_timing.tcl` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
-| lane bit to clock at the top's pins | +-40 ps at SS and FF | -30.83 / +19.39 ps at SS, -17.89 / +10.33 ps at FF, every lane (`runs/lane_skew.csv`) | `lane_skew.tcl` |
-| lane bit to clock at the partition's pins | +-40 ps | -28.28 / +16.89 ps at SS, -16.37 / +8.75 ps at FF; window met at every corner | `lane_skew.tcl`, partition sign-off |
-| core insertion delay | 650 ps | 568.0 ps | `clock_tree.tcl` |
-| forwarded insertion delay | 765 ps | 642.0 to 648.9 ps | `clock_tree.tcl` |
-| skew in a partition | 60 ps | 58.67 ps (over the plan's 50 ps budget) | `clock_tree.tcl` |
-| skew across the block | 120 ps | 73.0 ps | `clock_tree.tcl` |
-| clock slew at registers | 60 ps at TT | 56.9 ps partition, 47.8 ps top | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 4.45% partition, 9.04% top | `slvt_share.sh` |
+| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.9 / +19.5 ps at SS, -19.1 / +10.4 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
+| lane bit to clock at the partition's pins | +-40 ps | -29.3 / +17.1 ps at SS, -17.5 / +8.9 ps at FF | `lane_skew.tcl`, partition sign-off |
+| lane window through the partition's views | +-40 ps | setup -15.8 ps, hold -15.8 ps at SS; -5.6 / -3.2 ps at TT; met at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
+| core insertion delay | 650 ps | 568.1 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 642.8 to 655.3 ps | `clock_tree.tcl` |
+| skew in a partition | 60 ps (plan 50 ps) | 47.4 ps | `clock_tree.tcl` |
+| skew across the block | 120 ps | 73.3 ps | `clock_tree.tcl` |
+| port registers from their mean | 33.9 ps (5% of the period) | 21.9 ps at SS, 16.6 ps at FF top; 14.1 ps partition | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 58.6 ps partition, 42.3 ps top | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.36% partition, 9.97% top | `slvt_share.sh` |
 | partition starting utilization | 68% | 68.03% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
-| synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 40,521 top | sign-off `size` |
-| static IR drop | 0.8% partition, 1.2% top | 0.58% partition; 2.38% VDD and 1.55% VSS top, missed (register files 0.94%) | sign-off `ir` |
-| power, workload at TT | | 79.07 mW a partition, 454.1 mW the block with the four partitions | sign-off `power` |
+| synthesized cells | 62,000 partition, 35,000 top | 68,523 partition, 40,266 top | sign-off `size` |
+| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.575% partition; 1.03% VDD, 1.06% VSS top; at most 1.23% at a partition cell with both levels | sign-off `ir` |
+| power, workload at TT | | 79.0 mW a partition, 454.0 mW the block with the four partitions | sign-off `power` |
 | routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
 | coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
 
@@ -78,7 +89,9 @@ sign-off checks on each placed DEF, the floorplan and scan target check, the lan
 check, the placed and routed checks (router DRC markers and negative slack against
 `signoff/pending`), the scan shift through every chain of both routed netlists, the equivalence
 of each routed netlist to its RTL, and last the sign-off tool's mutant checks at both levels. It
-ends with a line `N passed, M failed`.
+ends with a line `N passed, M failed`. The steps run in three lanes side by side (function,
+mutants, layout), and a clean clone of commit 745a937 took 25 minutes 40 seconds on this machine
+with an empty home folder, beside a whole sign-off run of the top.
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
@@ -89,7 +102,16 @@ OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every gen
 
 `make pin-order` writes the lane pin order for the converter die, `doc/lane_pin_order.rst`, from
 the routed top. It fails, and writes nothing, when the routed order is not the one that the pin
-scripts place.
+scripts place. After `make signoff`, `make lane-skew-table` writes the per-lane skew table at SS
+and FF (`runs/lane_skew.csv`, `doc/lane_skew_table.rst`) from the own lane skew checks of both
+levels, and `make ir-map` draws the top's static drop per cell from its sign-off run.
+`doc/integration.rst` holds the integration notes: the views and what each is good for, supply,
+clocks, resets, scan, the constraints by mode, port timing, power and what is open.
+
+The sign-off command times the top through the partition's Liberty views, which carry no common
+clock path between a lane bit and its forwarded clock, so its lane window item stays open
+(`tool:` in `signoff/pending`). The flat timing of both levels (`tests/flat_timing.tcl`) and the
+lane skew check (`tests/lane_skew.tcl`), both run by `make signoff`, stand in for it.
 
 The block's specification is `doc/spec.rst` with `doc/interface.rst`; `doc/design_review.rst` keeps
 the review findings and what covers each.
