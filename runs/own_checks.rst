@@ -56,6 +56,11 @@ figure judge                the flat setup figure at -5.0 ps, a lane's early  ``
 lane pin order              the top's DEF with ``tx3_data[7]`` and            ``FAIL north edge order as placed by the
                             ``tx3_data[8]`` swapped, and three more bad       pin script, 2 pins differ``, exit 1
                             copies in the run record "Lane pin order"
+rail ends (top grid hook)   the first pass's top grid, M5 every 5.4 um        2,718 rail ends reported, the flow
+                                                                              stops with FLW-0981
+lane skew table             a checks folder with one partition row of the     ``expected 16 top rows and 4 partition
+                            lane skew CSV removed                             rows``, exit 1
+sign-off figures table      a report with no figures                          ``no figures in the report``, exit 1
 ==========================  ================================================  ==========================================
 
 The flat timing check also failed on a real layout: on the top of commit 79816cb it read
