@@ -252,7 +252,8 @@ passed and none failed, beside a whole sign-off run of the partition; the top's 
 31 minutes, were its longest lane, ahead of the partition's layout (15 minutes) and the top's
 (9 minutes). Before the change the CI run took 66 to 77 minutes. A clean clone of commit 745a937,
 with the closing flow, ran it in 25 minutes 40 seconds with an empty home folder, 19 passed and
-none failed, beside the top's whole sign-off run.
+none failed, beside the top's whole sign-off run, and one of commit f1b97ec in 29 minutes 39
+seconds, 19 passed and none failed.
 
 Closing figures
 ---------------
