@@ -224,12 +224,6 @@ LANE_SKEW_COMMIT ?= $(shell git rev-parse --short HEAD)
 lane-skew-table:
 	python3 tests/lane_skew_table.py $(CHECKS) $(LANE_SKEW_COMMIT) runs/lane_skew.csv doc/lane_skew_table.rst
 
-# Figures of the whole sign-off runs of both levels, for the record of runs.
-SIGNOFF_TOP_REPORT ?= $(BUILD)/signoff/txcal/report.json
-.PHONY: signoff-figures
-signoff-figures:
-	python3 tests/signoff_figures.py runs/signoff.csv $(BUILD)/signoff/txcal_chan/report.json $(SIGNOFF_TOP_REPORT)
-
 # Map of the static drop from the sign-off run of a level, per supply net.
 ir-map:
 	for net in VDD VSS; do \

@@ -378,9 +378,10 @@ The window is signed in three places:
   to ``tx`` arcs each carry the whole partition clock path (about 430 ps). A
   full 5% derate on both would invent about 43 ps of skew that the layout does
   not have. The top's SDC therefore derates the partition instances by the
-  unshared share of the arc, about 120 of 430 ps with the budgets below
-  (1.4%), and the reason is written with the derate in the top's sign-off
-  configuration.
+  unshared share of the arc. Only the 130 ps output stage is apart, and 5% of
+  it spread over the 430 ps arc is 6.5 / 430 = 1.5%, which we round up to
+  1.6%. The derate covers every arc of the partition instances, and its reason
+  is written with it in the top's sign-off configuration.
 - The flat timing script measures all bits of all lanes at SS and FF with
   full derates and gives the hand-off table of worst bit-to-clock skew per
   lane.
