@@ -185,11 +185,13 @@ check-scan: $(CHAN)/final.def $(TOP)/final.def
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # own checks. Every step runs, and the target fails if any of them failed.
+# Each sign-off run takes SIGNOFF_JOBS checks at a time. Its figures do not depend on the number.
+SIGNOFF_JOBS ?= 10
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/txcal_chan.toml --out $(BUILD)/signoff/txcal_chan -j 6 || status=1; \
-	signoff run signoff/txcal.toml --out $(BUILD)/signoff/txcal -j 6 || status=1; \
+	signoff run signoff/txcal_chan.toml --out $(BUILD)/signoff/txcal_chan -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/txcal.toml --out $(BUILD)/signoff/txcal -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-chan || status=1; \
 	$(MAKE) check-top || status=1; \
