@@ -226,6 +226,19 @@ LANE_SKEW_COMMIT ?= $(shell git rev-parse --short HEAD)
 lane-skew-table:
 	python3 tests/lane_skew_table.py $(CHECKS) $(LANE_SKEW_COMMIT) runs/lane_skew.csv doc/lane_skew_table.rst
 
+# Power at TT by unit and kind, from the whole sign-off runs of both levels.
+POWER_RELEASE ?= 1.0
+.PHONY: power-breakdown
+power-breakdown:
+	for level in txcal_chan txcal; do \
+	  $(call run_layout,$$level,tests/power_breakdown.tcl,BREAKDOWN_RUN=$(abspath $(BUILD))/signoff/$$level \
+	    BREAKDOWN_ODB=$(abspath $(BUILD))/$$level/final.odb BREAKDOWN_OUT=$(abspath $(BUILD))/signoff/$$level.power.tsv) \
+	    > $(BUILD)/signoff/$$level.power.log 2>&1 || { tail -5 $(BUILD)/signoff/$$level.power.log; exit 1; }; \
+	done
+	python3 tests/power_breakdown.py runs/power_breakdown_$(POWER_RELEASE).rst "release $(POWER_RELEASE)" \
+	  txcal_chan=$(BUILD)/signoff/txcal_chan.power.tsv:signoff/txcal_chan.limits.toml \
+	  txcal=$(BUILD)/signoff/txcal.power.tsv:signoff/txcal.limits.toml
+
 # Map of the static drop from the sign-off run of a level, per supply net.
 ir-map:
 	for net in VDD VSS; do \

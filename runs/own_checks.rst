@@ -60,6 +60,9 @@ rail ends (top grid hook)   the first pass's top grid, M5 every 5.4 um        2,
                                                                               stops with FLW-0981
 lane skew table             a checks folder with one partition row of the     ``expected 16 top rows and 4 partition
                             lane skew CSV removed                             rows``, exit 1
+power breakdown             the top's cell table cut off within a row, and    ``unreadable loads for _42922_``, and
+                            the table without the limits that give each       ``no assumed power for fakeram_256x64``,
+                            SRAM's assumed power                              exit 1
 ==========================  ================================================  ==========================================
 
 The flat timing check also failed on a real layout: on the top of commit 79816cb it read

@@ -1,0 +1,129 @@
+Power recovery
+==============
+
+Release 1.0 takes 454.0 mW at TT on the testbench's ``workload`` run, by the sign-off ``power``
+check of the top: 79.0 mW in each partition and 138.0 mW in the top, SRAMs included. The goal of
+release 1.1 is at most 386 mW (15% less) with every 1.0 result held. This record gives where the
+power goes, ranks the causes and follows each change with its saving.
+
+Breakdown of release 1.0
+------------------------
+
+``make power-breakdown`` reads a whole sign-off run of each level (its layout, TT parasitics and
+the workload's activity, which a simulation of the routed netlist gives for every pin) and
+computes every cell's power again at TT in the layout tool (``tests/power_breakdown.tcl``). Each
+register is computed a second time with only its clock pin toggling, which splits its power into
+clock pin and data. ``tests/power_breakdown.py`` then sums the cells by unit and kind:
+
+- registers, clock gates and SRAMs go to the unit that their name gives;
+- a clock tree cell (a buffer or inverter that drives only clock pins and other tree cells) goes
+  to the units of the registers and macros below it, by their number;
+- a combinational cell goes in equal shares to the units of the registers, macros and ports that
+  its output reaches through other combinational cells;
+- each SRAM also carries the 3 mW that the specification assumes for it, on top of what its
+  Liberty view gives.
+
+The tables below come from the whole sign-off runs on the layouts of commit ceb1207 (release 1.0),
+whose totals they repeat: 79.00 mW and 137.99 mW. The partitions placed in the top are left out of
+its table, since each counts with its own run.
+
+.. include:: power_breakdown_1.0.rst
+
+Causes, ranked
+--------------
+
+With four partitions, the block's 454.0 mW divide as follows.
+
+====  ==========================================================  =======  ===============================
+rank  cause                                                       mW       share of the block
+====  ==========================================================  =======  ===============================
+1     Farrow interpolators, 4 x 33.5                              134.2    30%
+2     lane delay lines, 4 x 26.4                                  105.7    23%
+3     SRAM clock pins, toggling every cycle (Liberty)             63.5     14%
+4     NCO and rotator, 4 x 12.0                                   48.0     11%
+5     SRAMs as assumed by the specification, 14 x 3 mW            42.0     9%
+6     top logic (correlator, sample transport, error detector,    32.5     7%
+      APB, sequencer, capture registers) and SRAM leakage
+7     partition control, settings, loop, transmitter, 4 x 7.0     28.2     6%
+====  ==========================================================  =======  ===============================
+
+The delay line and the SRAM clocks are waste: they spend power on every cycle for work that is
+done in a few.
+
+- The delay line shifts all 80 stages of 33 bits on every core cycle. Each of its 6,066 registers
+  costs 1.5 uW of clock pin, 1.6 uW of data and 0.75 uW of clock tree. A sample is written once and
+  read at six taps of its own chain, one core cycle in four.
+- The fakeram and fakeregfile views charge 1.345 pJ for each edge at each clock pin, whatever the
+  enable. All 14 SRAMs get every core edge, and the register files' write ports every
+  ``obs_clk`` edge, while their enables are high between 0.2% (lag store) and 19% (reference
+  capture) of the cycles. With each clock pin gated by its own enable, the same activity gives
+  4.0 mW in place of 63.5 mW.
+
+The Farrow interpolators, the NCO and the rotator do useful work on every live sample, and the
+workload keeps every sample live. Their registers and logic can only be made cheaper, not idle.
+The 42 mW that the specification assumes for the SRAMs is fixed.
+
+Plan
+----
+
+The two changes below are decided from the breakdown alone, and each is judged at placement and
+after the clock tree with the layout tool's power report on the workload's activity, beside
+timing.
+
+1. SRAM clock gates. Each SRAM's clock pin (each port's for the register files) takes its clock
+   through a clock gate enabled by the port's enable, inside the SRAM wrapper, with the test
+   enable like every other gate. The read data register beside the macro loads only in the cycle
+   after a read. Expected saving about 59 mW.
+2. Delay line in four banks. Each bank holds one chain phase of the interleave, 20 stages of 33
+   bits, and shifts only on its own phase behind one clock gate. The taps stay where they are, and
+   a four-way select in front of the window picks the bank of this cycle's phase. Expected saving
+   about 15 mW in each partition (clock pin and data of the bank registers to a quarter, their
+   clock tree to about a quarter, against the new select), 60 mW in all.
+
+Together they would bring the block to about 335 mW. The clock tree's leaves are sized again after
+the change, since the register count on the ungated tree falls by more than a third.
+
+First trials
+------------
+
+Both changes were written, and the testbench passed all twelve runs on each RTL with its figures
+unchanged (8.000 samples a cycle, 22 cycles of latency, 4,061 correlator cycles). The trials below
+were built in a build folder of their own and are not on the released branch.
+
+====================================  ============  =================  ===========================
+partition synthesis                   cells         cell area um2      start utilization
+====================================  ============  =================  ===========================
+release 1.0                           68,523        10,482.9           68.03%
+delay line in four banks              70,862        10,824.0           70.03%, fails the 68% +- 1
+delay line in two banks               69,564        10,617.4           68.82%
+====================================  ============  =================  ===========================
+
+The four-way select costs 2,339 cells and 341 um2 (the banks have as many registers as the line
+had), which the frozen outline cannot take. Two banks, each holding every other cycle and shifting
+on its own half of the cycles, need only a two-way select and fit. They halve, rather than
+quarter, the clock and data power of the 6,066 registers.
+
+The two-bank partition routed in 14 minutes with the flow's final report at +3.1 ps setup and
++2.1 ps hold, and its lane skew met at SS and FF. Its clock tree did not: the own check read a
+skew of 111.6 ps against 60 ps. The bank registers hang on four clock gates of about 1,300
+registers each, and came out early (mean 302.4 ps, earliest 286.2 ps), while the settings'
+registers came out late (up to 397.8 ps), against a spread of 47.4 ps in release 1.0. The
+flow's rule that moves wide clock gates one level up moved 34 of 76 gates, the bank gates among
+them. The tree has to be built again around the bank gates before the change can be judged for
+power.
+
+The top with the SRAM clock gates (36 of them, with the two-bank partition's views) routed in 13
+minutes. Its core clock met in the flow's final report (+13.0 ps setup), and only the lane window
+through the partition's views missed (-29.5 ps setup, -30.0 ps hold, against -15.9 and -15.8 ps
+on release 1.0), which the views of the two-bank partition, whose forwarded clocks come out
+later, explain. Neither trial has been through the sign-off's ``power`` check yet, which is the
+figure that counts.
+
+A second partition trial split each bank's registers among ten clock gates of four stages (132
+registers each), so that no gate would have a deep subtree of its own. It made the tree worse: the
+builder created 2,198 clock buffers (about 1,190 in release 1.0), the flow's rule moved 64 of 112
+gates one level up because their registers spread over more than half the core's height, and the
+first global route overflowed by 118,923 tracks (51,848 in release 1.0). The run was stopped in
+global routing and the change taken back. A bank's stages are placed along the whole lane column,
+next to the taps' selects, so a gate that follows the RTL's stage order cannot follow the layout.
+The next attempt keeps one gate per bank and builds the tree below it.
