@@ -127,3 +127,54 @@ first global route overflowed by 118,923 tracks (51,848 in release 1.0). The run
 global routing and the change taken back. A bank's stages are placed along the whole lane column,
 next to the taps' selects, so a gate that follows the RTL's stage order cannot follow the layout.
 The next attempt keeps one gate per bank and builds the tree below it.
+
+A third partition trial went back to one gate per bank and kept the bank gates at their place in
+the tree (the flow now moves only gates of up to 64 registers one level up). The delay line's
+registers then came out with the rest (mean 317.6 ps against 320 to 337 ps for the other units),
+but the skew was still 102.8 ps, with 1,266 clock buffers. The whole tree is about 35 ps later
+than in release 1.0 (insertion 387.2 ps against 310.6 ps), the ungated registers alone spread over
+74 ps (284.3 to 358.0 ps, against 263 to 304 ps in release 1.0), and the settings' snapshot
+registers are last (up to 387.2 ps). The builder balances each gated branch against the rest, and
+a gate with 1,320 registers below it has two levels of buffers more than a leaf, so the rest of
+the tree is made later to match it. The next attempt clones each bank gate after placement, one
+copy for each cluster of the bank's registers as the tree builder would form them, so that a gate
+stands where a leaf buffer would.
+
+The fourth trial copied each bank gate before the tree, once for each 15 um tile of its
+registers with at most 24 registers a copy (333 copies for the four bank gates), so that each copy
+stands where a leaf buffer would. The skew fell to 73.6 ps (269.1 to 342.7 ps) and the insertion
+to 342.7 ps, with 1,431 clock buffers. The ungated registers still spread over 54 ps (269 to
+323 ps), the settings' registers are again the latest, and the flow's final report missed setup
+by 24.4 ps and hold by 3.9 ps on paths between the lane control, the loop and the settings, whose
+clocks now differ by more than in release 1.0.
+
+The fourth trial's partition went through the sign-off ``power`` check on its own (``--only
+power``): 74.4 mW against 79.0 mW, 4.6 mW less. The breakdown of that run puts the delay line at
+19.7 mW (26.4 mW in release 1.0): its registers' clock pins fell from 9.2 to 5.2 mW and their data
+from 9.6 to 5.8 mW as expected, but the 333 gate copies add 0.8 mW, the select adds 0.8 mW of
+logic, and the clock tree above the copies still runs at every cycle (4.0 mW against 4.6 mW). The
+rest of the tree grew with the copies (clock tree 12.0 mW in all, against 10.9 mW), so the other
+units gained 1.4 mW between them. With the copies at the leaves only the leaf wires are gated; a
+gate higher in the tree gates more of it, which is what the first and third trials had, at the
+cost of the skew.
+
+The top with the SRAM clock gates, built again on the fourth trial's partition, went through its
+own ``power`` check: 77.2 mW for the top's cells and SRAMs, against 138.0 mW in release 1.0. The
+SRAMs' Liberty power fell from 63.5 to 4.0 mW, as the enables' duty predicted, and the registers
+beside the macros lost 1.3 mW of clock pin. That run found no whole run of the trial partition,
+so it counted no partition power; with four partitions at 74.4 mW the block comes to about
+375 mW, and with release 1.0's partitions to 393 mW. The flow's final report of that top missed
+only the lane window through the views (-20.6 ps setup, -22.8 ps hold).
+
+==========================================  ===========  ===========  ==========================
+power at TT on the workload, sign-off       release 1.0  trials       change
+==========================================  ===========  ===========  ==========================
+partition (two-bank delay line, trial 4)    79.0 mW      74.4 mW      -4.6 mW
+top with SRAMs (SRAM clock gates)           138.0 mW     77.2 mW      -60.8 mW
+block, four partitions and the top          454.0 mW     375 mW       -79 mW (estimate, by sum)
+==========================================  ===========  ===========  ==========================
+
+Open before the changes can go into a release: the partition's clock tree (skew 73.6 ps against
+the 60 ps limit and the plan's 50 ps, and the setup and hold misses that came with it), the
+top's own checks and a whole sign-off at both levels on the changed RTL, with the coverage,
+mutants and equivalence of the changed units.
