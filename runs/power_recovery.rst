@@ -178,3 +178,7 @@ Open before the changes can go into a release: the partition's clock tree (skew 
 the 60 ps limit and the plan's 50 ps, and the setup and hold misses that came with it), the
 top's own checks and a whole sign-off at both levels on the changed RTL, with the coverage,
 mutants and equivalence of the changed units.
+
+The design changes of the fourth trial at both levels (RTL, the partition's and the top's clock
+scripts, and the power goals of each level's configuration) are kept as
+``runs/power_trials.patch``, which ``git apply`` takes on this release's files.
