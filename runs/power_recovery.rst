@@ -103,12 +103,12 @@ had), which the frozen outline cannot take. Two banks, each holding every other 
 on its own half of the cycles, need only a two-way select and fit. They halve, rather than
 quarter, the clock and data power of the 6,066 registers.
 
-The two-bank partition routed in 14 minutes with the flow's final report at +3.1 ps setup and
-+2.1 ps hold, and its lane skew met at SS and FF. Its clock tree did not: the own check read a
-skew of 111.6 ps against 60 ps. The bank registers hang on four clock gates of about 1,300
-registers each, and came out early (mean 302.4 ps, earliest 286.2 ps), while the settings'
-registers came out late (up to 397.8 ps), against a spread of 47.4 ps in release 1.0. The
-flow's rule that moves wide clock gates one level up moved 34 of 76 gates, the bank gates among
+The two-bank partition (trial N in the table of runs) routed in 14 minutes with the flow's final
+report at +3.1 ps setup and +2.1 ps hold, and its lane skew met at SS and FF. Its clock tree did
+not: the own check read a skew of 111.6 ps against 60 ps. The bank registers hang on four clock
+gates of about 1,300 registers each, and came out early (mean 302.4 ps, earliest 286.2 ps), while
+the settings' registers came out late (up to 397.8 ps), against a spread of 47.4 ps in release 1.0.
+The flow's rule that moves wide clock gates one level up moved 34 of 76 gates, the bank gates among
 them. The tree has to be built again around the bank gates before the change can be judged for
 power.
 
@@ -119,7 +119,7 @@ on release 1.0), which the views of the two-bank partition, whose forwarded cloc
 later, explain. Neither trial has been through the sign-off's ``power`` check yet, which is the
 figure that counts.
 
-A second partition trial split each bank's registers among ten clock gates of four stages (132
+A second partition trial (O) split each bank's registers among ten clock gates of four stages (132
 registers each), so that no gate would have a deep subtree of its own. It made the tree worse: the
 builder created 2,198 clock buffers (about 1,190 in release 1.0), the flow's rule moved 64 of 112
 gates one level up because their registers spread over more than half the core's height, and the
@@ -128,7 +128,7 @@ global routing and the change taken back. A bank's stages are placed along the w
 next to the taps' selects, so a gate that follows the RTL's stage order cannot follow the layout.
 The next attempt keeps one gate per bank and builds the tree below it.
 
-A third partition trial went back to one gate per bank and kept the bank gates at their place in
+A third partition trial (P) went back to one gate per bank and kept the bank gates at their place in
 the tree (the flow now moves only gates of up to 64 registers one level up). The delay line's
 registers then came out with the rest (mean 317.6 ps against 320 to 337 ps for the other units),
 but the skew was still 102.8 ps, with 1,266 clock buffers. The whole tree is about 35 ps later
@@ -140,7 +140,7 @@ the tree is made later to match it. The next attempt clones each bank gate after
 copy for each cluster of the bank's registers as the tree builder would form them, so that a gate
 stands where a leaf buffer would.
 
-The fourth trial copied each bank gate before the tree, once for each 15 um tile of its
+The fourth trial (Q) copied each bank gate before the tree, once for each 15 um tile of its
 registers with at most 24 registers a copy (333 copies for the four bank gates), so that each copy
 stands where a leaf buffer would. The skew fell to 73.6 ps (269.1 to 342.7 ps) and the insertion
 to 342.7 ps, with 1,431 clock buffers. The ungated registers still spread over 54 ps (269 to
@@ -158,7 +158,7 @@ units gained 1.4 mW between them. With the copies at the leaves only the leaf wi
 gate higher in the tree gates more of it, which is what the first and third trials had, at the
 cost of the skew.
 
-The top with the SRAM clock gates, built again on the fourth trial's partition, went through its
+The top with the SRAM clock gates, built again on the fourth trial's partition (R), went through its
 own ``power`` check: 77.2 mW for the top's cells and SRAMs, against 138.0 mW in release 1.0. The
 SRAMs' Liberty power fell from 63.5 to 4.0 mW, as the enables' duty predicted, and the registers
 beside the macros lost 1.3 mW of clock pin. That run found no whole run of the trial partition,

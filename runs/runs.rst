@@ -39,4 +39,11 @@ trial L  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.7  --      
 trial M  txcal_chan  routed, GDS    +2.9      0         +2.9      +2.7  43        0      --             closure.rst; 32 gates spanning half the core up, skew 47.4 ps
 ceb1207  txcal_chan  routed, GDS    +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; SIGNOFF PASS
 ceb1207  txcal       routed, GDS    +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; open: lane window through the views (tool:)
+989379a  txcal_chan  sign-off       +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; clean make signoff, SIGNOFF PASS, record met
+989379a  txcal       sign-off       +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; clean make signoff, SIGNOFF OPEN (tool: row)
+trial N  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.1  --        --     --             power_recovery.rst; two delay-line banks, skew 111.6 ps
+trial O  txcal_chan  global route   --        --        --        --    --        --     --             power_recovery.rst; ten gates a bank, stopped in global route
+trial P  txcal_chan  routed, GDS    --        --        --        --    --        --     --             power_recovery.rst; bank gates kept in place, skew 102.8 ps
+trial Q  txcal_chan  routed, GDS    -24.4     -0.224    -3.2      -3.9  --        --     --             power_recovery.rst; bank gates copied by tile, skew 73.6 ps, 74.4 mW
+trial R  txcal       routed, GDS    +20.0     --        -20.6     +1.0  --        --     --             power_recovery.rst; SRAM clock gates, 77.2 mW without partitions
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

@@ -1,10 +1,181 @@
 Whole sign-off runs
 ===================
 
-The closing runs are those of ``make signoff`` on the layouts of commit ceb1207, built in an empty
-build folder. The lines below are excerpts of each run's report, with the figures that the
-README's table of targets takes; ``runs/signoff.csv`` holds every figure that each closing run
-recorded. The runs of the first full pass follow, for the record of what they found.
+Release 1.0.1 is commit 989379a. Its layouts are those of commit ceb1207, and its
+``runs/signoff.csv`` was written by the sign-off command itself, with ``--record``, on whole runs
+of both levels on those layouts. The run below is ``make signoff`` from a clean checkout of commit
+989379a with an empty build folder. The closing runs of release 1.0 and those of the first full
+pass follow, for the record of what they found.
+
+Release 1.0.1, clean ``make signoff`` of commit 989379a
+-------------------------------------------------------
+
+On this machine (15 cores), ``make signoff`` took 2 hours 14 minutes and exited with status 0:
+the build to views 17 minutes, the partition's sign-off 39 minutes and the top's 73 minutes, with
+ten checks at a time in each, then the own checks, the scan shift through every chain and the
+equivalence of both routed netlists in 5 minutes. The clone stood apart from the folder of locked
+files, so ``lock`` had nothing to compare (N/A) in both runs. In the runs with ``--record``, made
+in the project's own checkout, ``lock`` passed (3 of 3 items) at both levels.
+
+Partition::
+
+  N/A   lock         0 of 0 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+          lines: 100 % (at least 90), 2659 of 2659 covered
+  PASS  mutants      2 of 2 items passed
+          all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent); see
+               build/signoff/txcal_chan/mutants/mutants.csv
+  PASS  gatesim      24 of 24 items passed
+  PASS  size         2 of 2 items passed
+  PASS  equiv        5 of 5 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  crossings    2 of 2 items passed
+  N/A   frozen       0 of 0 items passed
+  PASS  placement    4 of 4 items passed
+  N/A   macros       0 of 0 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  N/A   antenna      0 of 0 items passed
+  PASS  power        3 of 3 items passed
+          total: 79 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 0.5 % (at most 0.8), 3.5 mV at clkbuf_leaf_187_clk_trunk_2 (43.308,
+               4.05)
+          drop/VSS: 0.57529 % (at most 0.8), 4.03 mV at clkbuf_leaf_187_clk_trunk_2
+               (43.308, 3.78)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        30 of 30 items passed
+          setup/func/SS: 0.008575 ns (at least 0),
+               g_lane[1].u_lane.u_farrow.g_rail[0].b0_f5[3]$_DFF_P_/QN to
+               g_lane[1].u_lane.u_farrow.g_rail[0].y_round_f6[11]$_DFF_P_/D
+          output_setup/func/SS: 0.00333 ns (at least 0),
+               g_lane[0].u_lane.u_tx.tx_data[1]$_DFF_P_/QN to tx0_data[1]
+          hold/func/SS: 0.022682 ns (at least 0), u_track.active_freq_k3[8]$_DFF_P_/QN
+               to u_settings.g_chain[3].freq_reg[8]$_DFF_P_/SI
+          output_hold/func/SS: 0.002865 ns (at least 0),
+               g_lane[1].u_lane.u_tx.tx_data[0]$_DFF_P_/QN to tx1_data[0]
+          hold/func/FF: 0.004895 ns (at least 0), u_track.chain_k2[0]$_DFF_P_/QN to
+               u_settings.g_chain[0].set_phase_reg[0]$_DFF_P_/SI
+  PASS  clocks       10 of 10 items passed
+          port_skew/func/SS/clk: 0.014071 ns (at most 0.0339),
+               lane_reset_n[0]$_DFF_P_/CLK at 0.249, mean 0.2631; 0 of 273 port
+               registers over
+          slew/func/TT: 58.608 ps (at most 60),
+               g_lane[0].u_lane.u_delay.line_data[40][7]$_DFF_P_/CLK; 0 of 16177 pins
+               over
+  PASS  electrical   13 of 13 items passed
+          slew/func/TT: 0 pins over; worst meas_phase_err_q[14]$_DFF_P_/D 0.1939 ns (at
+               most 0.32)
+  PASS  sdc          20 of 20 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  N/A   rebuilt      0 of 0 items passed
+  N/A   levels       0 of 0 items passed
+  PASS  goals        1 of 1 items passed
+  N/A   faults       0 of 0 items passed
+  PASS  record       18 of 18 items passed
+  figures: setup_slack_ns=0.00333 hold_slack_ns=0.002865 synth_cells=68523 die_area_um2=17748
+           cell_area_um2=12331 power_mw=79
+  SIGNOFF PASS txcal_chan: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt,
+  levels, faults
+
+Top::
+
+  N/A   lock         0 of 0 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  coverage     6 of 6 items passed
+          lines: 99.895 % (at least 90), 3816 of 3820 covered; not rtl/apb_regs.sv:313,
+               rtl/apb_regs.sv:314, rtl/corr_err.sv:284, rtl/corr_err.sv:285; see
+               build/signoff/txcal/coverage/uncovered.txt
+  PASS  mutants      2 of 2 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  size         2 of 2 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    8 of 8 items passed
+  N/A   frozen       0 of 0 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  N/A   antenna      0 of 0 items passed
+  PASS  power        5 of 5 items passed
+          total: 454 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 1.0259 % (at most 1.2), 7.18 mV at
+               u_obs_capture.g_buffer[0].g_macro[3].u_regfile.u_macro (342.868, 29.904)
+          drop/VSS: 1.0601 % (at most 1.2), 7.42 mV at
+               u_obs_capture.g_buffer[0].g_macro[2].u_regfile.u_macro (328.612, 29.52)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  OPEN  slack        38 of 42 items passed
+          setup/func/SS: 0.012296 ns (at least 0), u_corr.ref_digits[351]$_DFF_P_/QN to
+               u_corr.partial[690]$_DFF_P_/D
+          fail output_setup/func/SS: -0.015766 ns (at least 0), u_chan3/tx0_data[1] to
+               tx6_data[1]; 264 of 302 endpoints miss, by 3.278 ns in all
+          hold/func/SS: 0.025024 ns (at least 0), u_corr.window[58]$_DFF_P_/QN to
+               u_corr.window[62]$_DFF_P_/SI
+          fail output_hold/func/SS: -0.015752 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 264 of 318 endpoints miss, by 3.084 ns in all
+          fail output_setup/func/TT: -0.005562 ns (at least 0), u_chan3/tx0_data[1] to
+               tx6_data[1]; 241 of 302 endpoints miss, by 0.7674 ns in all
+          fail output_hold/func/TT: -0.003166 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 75 of 318 endpoints miss, by 0.07711 ns in all
+          hold/func/FF: 0.002473 ns (at least 0), smp6_data[23] to
+               u_smp_in.in_data[215]$_DFF_P_/D
+  PASS  clocks       22 of 22 items passed
+          port_skew/func/SS/clk: 0.021851 ns (at most 0.0339),
+               u_smp_in.mark_valid[1]$_DFF_P_/CLK at 0.5178, mean 0.4959; 0 of 292 port
+               registers over
+          slew/func/TT: 42.319 ps (at most 60), u_cfg_bus.cfg_wdata[29]$_DFF_P_/CLK; 0
+               of 8820 pins over
+  PASS  electrical   13 of 13 items passed
+          slew/func/TT: 0 pins over; worst _69584_/B1 0.1898 ns (at most 0.32)
+  PASS  sdc          22 of 22 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  N/A   rebuilt      0 of 0 items passed
+  PASS  levels       1 of 1 items passed
+          txcal_chan: build/signoff/txcal_chan/report.json says PASS
+  PASS  goals        4 of 4 items passed
+  N/A   faults       0 of 0 items passed
+  PASS  record       19 of 19 items passed
+  figures: setup_slack_ns=-0.015766 hold_slack_ns=-0.015752 synth_cells=40266
+           die_area_um2=1.1191e+05 cell_area_um2=7265.6 power_mw=453.99
+  SIGNOFF OPEN txcal (not signed off): 28 passed; open: slack; not applicable: lock, frozen,
+  antenna, rebuilt, faults
+
+The top's only open item is the lane window as its run times it through the partition's views,
+the ``tool:`` row of ``signoff/pending``, with the same figures as on release 1.0. Every figure of
+both runs equals the record (``record``, 18 and 19 items), and no recorded figure went unmeasured.
+
+The own checks of the same ``make signoff`` all met their limits, with release 1.0's figures:
+
+========================================  ==============================================
+check                                     result
+========================================  ==============================================
+flat timing, func, SS                     setup +0.48 ps, hold +0.07 ps
+flat timing, func, FF                     hold +4.80 ps
+flat timing, shift, SS and FF             hold +22.51 ps and +5.15 ps
+clock tree, top                           core insertion 568.1 ps, forwarded 642.8 to
+                                          655.3 ps, block skew 73.3 ps
+clock tree, partition                     skew 47.43 ps
+lane skew, both levels, SS and FF         64 top and 16 partition figures within +-40 ps
+SLVT share                                4.36% partition, 9.97% top
+floorplan targets                         every item passed
+scan shift                                4 chains of the partition, 20 of the top
+equivalence of the routed netlists        both equivalent
+========================================  ==============================================
 
 Partition, commit ceb1207 (closing)
 -----------------------------------
@@ -147,8 +318,9 @@ deck took most of the last hour::
 The run read the open items as they stood before it. The drop, the port registers and the levels
 now pass, so their rows were taken out of ``signoff/pending``, and the lane window's row now gives
 this run's figures and starts with ``tool:``. The record check compares the run's figures with
-``runs/signoff.csv``, which still held the first pass's; ``make signoff-figures`` has written this
-run's and the partition's figures there since. A second run of the four affected checks with the
+``runs/signoff.csv``, which still held the first pass's. A table of the project's own then
+replaced it, with figures that a whole run does not all measure, and release 1.0.1 replaced that
+with the sign-off command's own record (above). A second run of the four affected checks with the
 new list, with ``--only slack,clocks,ir,levels`` and an output folder of its own, gave::
 
   OPEN  slack        38 of 42 items passed
@@ -157,9 +329,9 @@ new list, with ``--only slack,clocks,ir,levels`` and an output folder of its own
   PASS  levels       1 of 1 items passed
   SIGNOFF PARTIAL txcal (not signed off): 3 passed; open: slack
 
-The record check cannot run alone, so it was not run again. With the list and the record as they
-now stand, every check of the top passes but the lane window through the partition's views, which
-stays open as a fault of the view format (``runs/closure.rst``). The flat timing of both levels,
+The record check cannot run alone, so it was not run again. The clean run of release 1.0.1 above
+has since shown every check of the top passing but the lane window through the partition's views,
+which stays open as a fault of the view format (``runs/closure.rst``). The flat timing of both levels,
 run by ``make signoff`` after the two sign-off runs, meets the window, and every other own check
 passed there too: the floorplan check, clock tree, lane skew at SS and FF, SLVT, the scan shift
 through all 4 chains of the partition and all 20 of the block, and the equivalence of both routed

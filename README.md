@@ -14,18 +14,27 @@ band.
 
 ![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their views and have been
-through a whole sign-off run on the layouts of commit ceb1207. The partition passes. The top
-misses one item, the lane window as timed through the partition's Liberty views, which can carry
-no common clock path between a lane bit and its clock (a fault of the view format, listed with
-`tool:` in `signoff/pending`). The project's flat timing of both levels stands in for it, and
-every lane bit is within its 40 ps window at the top's pins at SS and FF. `runs/signoff_runs.rst`
-holds the runs' excerpts, and `runs/closure.rst` the causes and fixes of each miss.
+The design is **not signed off**. One `make signoff` from a clean checkout of commit 989379a
+(release 1.0.1), with an empty build folder, built both levels to GDS and views and read
+**SIGNOFF PASS** for the partition and **SIGNOFF OPEN** for the top. The top's one open item is the
+lane window as timed through the partition's Liberty views, which can carry no common clock path
+between a lane bit and its clock (a fault of the view format, listed with `tool:` in
+`signoff/pending`). The project's flat timing of both levels stands in for it, and every lane bit
+is within its 40 ps window at the top's pins at SS and FF. Every own check of that run passed.
+`runs/signoff_runs.rst` holds the run's excerpts, and `runs/closure.rst` the causes and fixes of
+each miss.
 
-Release 1.0 (tag `v1.0`) hands over the layouts of commit ceb1207: `make views` builds each
-level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
-`doc/integration.rst` says what each is good for. It is not signed off, for the one open item
-above.
+Releases are named by their commit; the repository holds no tag.
+
+| release | commit | contents |
+|---|---|---|
+| 1.0 | af93d6d | the layouts of commit ceb1207, their views, lane pin order and skew table, integration notes |
+| 1.0.1 | 989379a | release 1.0's layouts and views, with the sign-off record (`runs/signoff.csv`) written by the sign-off command and the documents put right |
+
+`main` builds the design of release 1.0.1. `make views` builds each level's GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and SDC by mode, and `doc/integration.rst` says what each is good
+for. Work toward release 1.1, which lowers the power, is recorded in `runs/power_recovery.rst`
+and is not yet in the design.
 
 The RTL is frozen as of commit f951680, the last change to `rtl/`, and the outline with it (die
 423.792 x 264.060 um, 111,907 um2, 1.605:1). From now on an RTL change needs a reason from a
@@ -33,8 +42,8 @@ report, a review or a failing test, written in its commit.
 
 ## Targets
 
-Measured figures come from the layouts of commit ceb1207, built from a clean build folder by
-`make signoff`, routed and extracted, with 5% derates and one corner per session: the own checks
+Measured figures come from the clean `make signoff` of commit 989379a (release 1.0.1, the layouts
+of commit ceb1207), routed and extracted, with 5% derates and one corner per session: the own checks
 `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
 `flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in `runs/signoff_runs.rst`, and
 the testbench's `workload` run.
@@ -96,7 +105,8 @@ sign-off run of the top.
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
-checkout, then runs the `signoff` command at both levels and the own checks. The tools needed are
+checkout, then runs the `signoff` command at both levels and the own checks; on this machine
+(15 cores) it took 2 hours 14 minutes for commit 989379a. The tools needed are
 the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
 OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
@@ -105,7 +115,9 @@ OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every gen
 the routed top. It fails, and writes nothing, when the routed order is not the one that the pin
 scripts place. After `make signoff`, `make lane-skew-table` writes the per-lane skew table at SS
 and FF (`runs/lane_skew.csv`, `doc/lane_skew_table.rst`) from the own lane skew checks of both
-levels, and `make ir-map` draws the top's static drop per cell from its sign-off run.
+levels, `make ir-map` draws the top's static drop per cell from its sign-off run, and
+`make power-breakdown` splits each level's power at TT on the workload by unit and kind from the
+sign-off runs (`runs/power_breakdown_1.0.rst`).
 `doc/integration.rst` holds the integration notes: the views and what each is good for, supply,
 clocks, resets, scan, the constraints by mode, port timing, power and what is open.
 
