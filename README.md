@@ -99,9 +99,9 @@ check, the placed and routed checks (router DRC markers and negative slack again
 `signoff/pending`), the scan shift through every chain of both routed netlists, the equivalence
 of each routed netlist to its RTL, and last the sign-off tool's mutant checks at both levels. It
 ends with a line `N passed, M failed`. The steps run in three lanes side by side (function,
-mutants, layout). On this machine, with an empty home folder, a clean clone of commit f1b97ec
-took 29 minutes 39 seconds, and one of commit 745a937 took 25 minutes 40 seconds beside a whole
-sign-off run of the top.
+mutants, layout). On this machine, with an empty home folder, a clean clone of commit 1da142b
+took 30 minutes 7 seconds (19 passed, 0 failed), one of commit f1b97ec 29 minutes 39 seconds, and
+one of commit 745a937 25 minutes 40 seconds beside a whole sign-off run of the top.
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
