@@ -364,6 +364,7 @@ module lane
   lane_delay u_delay (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_enable     (test_enable),
     .sample          (sample_data),
     .live            (live_now),
     .mark            (mark_now),

@@ -4,6 +4,7 @@ module lane_delay
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 test_enable,
   input  logic [31:0]                          sample,           // input register, tap 0
   input  logic                                 live,             // sample counts, else zero
   input  logic                                 mark,             // marked sample of an aligned lane
@@ -18,11 +19,16 @@ module lane_delay
 );
 
   localparam int TAPS   = MAX_DELAY + FARROW_TAPS;          // chain samples reachable by a window
-  localparam int STAGES = CHAINS_PER_LANE * (TAPS - 1);     // cycles held behind the input register
+  localparam int BANKS  = 2;                                // phases of the interleave, one bank each
+  localparam int STEP   = CHAINS_PER_LANE / BANKS;          // bank stages between two taps
+  localparam int DEPTH  = STEP * (TAPS - 1);                // cycles held in each bank
   localparam int MARK_STAGES = CHAINS_PER_LANE * (MAX_DELAY + 2) - 1;   // last stage that the lookahead reads
 
-  logic [31:0] line_data [1:STAGES];
-  logic        line_live [1:STAGES];
+  logic [$clog2(BANKS)-1:0] phase;                          // bank of this cycle's input sample
+  logic [$clog2(BANKS)-1:0] phase_i;                        // copies that steer the bank selects
+  logic [$clog2(BANKS)-1:0] phase_q;
+  logic [31:0] bank_data [BANKS][1:DEPTH];
+  logic        bank_live [BANKS][1:DEPTH];
   logic        line_mark [1:MARK_STAGES];
   logic [1:0]  line_tag [1:MARK_STAGES];
 
@@ -40,27 +46,62 @@ module lane_delay
   logic [1:0]  centre_tag [MAX_DELAY+1];
 
   // DELAY LINE
+  // Each phase of the four-chain interleave has a bank of its own, which shifts only in the cycles
+  // of its phase, behind its own clock gate. Stage m of this cycle's bank then holds the sample of
+  // this cycle's chain m samples back. The gates stay open in reset, so that every live bit clears.
   always_ff @(posedge clk) begin
-    line_data[1] <= sample;
-    for (int stage = 2; stage <= STAGES; stage++) begin
-      line_data[stage] <= line_data[stage-1];
+    if (!rst_n) begin
+      phase   <= '0;
+      phase_i <= '0;
+      phase_q <= '0;
+    end else begin
+      phase   <= phase + 1'b1;
+      phase_i <= phase + 1'b1;
+      phase_q <= phase + 1'b1;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic bank_enable;
+    logic bank_clk;
+
+    assign bank_enable = phase == b || !rst_n;
+
+    clk_gate u_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (test_enable),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_data[b][1] <= sample;
+      for (int stage = 2; stage <= DEPTH; stage++) begin
+        bank_data[b][stage] <= bank_data[b][stage-1];
+      end
+    end
+
+    always_ff @(posedge bank_clk) begin
+      if (!rst_n) begin
+        for (int stage = 1; stage <= DEPTH; stage++) begin
+          bank_live[b][stage] <= 1'b0;
+        end
+      end else begin
+        bank_live[b][1] <= live;
+        for (int stage = 2; stage <= DEPTH; stage++) begin
+          bank_live[b][stage] <= bank_live[b][stage-1];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 1; stage <= STAGES; stage++) begin
-        line_live[stage] <= 1'b0;
-      end
       for (int stage = 1; stage <= MARK_STAGES; stage++) begin
         line_mark[stage] <= 1'b0;
       end
     end else begin
-      line_live[1] <= live;
       line_mark[1] <= mark;
-      for (int stage = 2; stage <= STAGES; stage++) begin
-        line_live[stage] <= line_live[stage-1];
-      end
       for (int stage = 2; stage <= MARK_STAGES; stage++) begin
         line_mark[stage] <= line_mark[stage-1];
       end
@@ -83,12 +124,12 @@ module lane_delay
 
   // WINDOW READ
   // Taps are one chain sample apart, and the window is taps delay to delay + 5. Each rail has its
-  // own copy of the delay, which steers several hundred multiplexers.
+  // own copy of the phase and of the delay, which steer several hundred multiplexers.
   assign tap_i[0] = {live, sample[15:0]};
   assign tap_q[0] = sample[31:16];
   for (genvar m = 1; m < TAPS; m++) begin : g_tap
-    assign tap_i[m] = {line_live[CHAINS_PER_LANE*m], line_data[CHAINS_PER_LANE*m][15:0]};
-    assign tap_q[m] = line_data[CHAINS_PER_LANE*m][31:16];
+    assign tap_i[m] = {bank_live[phase_i][STEP*m], bank_data[phase_i][STEP*m][15:0]};
+    assign tap_q[m] = bank_data[phase_q][STEP*m][31:16];
   end
 
   for (genvar m = 0; m < FARROW_TAPS + 7; m++) begin : g_shift8
