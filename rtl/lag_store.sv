@@ -2,6 +2,7 @@
 module lag_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        link_rst_n,      // APB crossing reset, core side
 
   // CORRELATOR WRITE PORT, ALWAYS SERVED FIRST
@@ -123,7 +124,8 @@ module lag_store (
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
     sram_256x64 u_sram (
-      .clk   (clk),
+      .clk         (clk),
+      .test_enable (test_enable),
       .ce    (pin_ce[m]),
       .we    (pin_we),
       .addr  (pin_addr),

@@ -202,6 +202,7 @@ module obs_capture
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar m = 0; m < 4; m++) begin : g_macro
       regfile_128x64 u_regfile (
+        .test_enable (test_enable),
         .wclk  (obs_clk),
         .wen   (pin_wen[b][m]),
         .waddr (pin_waddr),

@@ -281,7 +281,8 @@ module ref_capture
   for (genvar b = 0; b < 2; b++) begin : g_buffer
     for (genvar m = 0; m < 2; m++) begin : g_macro
       sram_256x64 u_sram (
-        .clk   (clk),
+        .clk         (clk),
+        .test_enable (test_enable),
         .ce    (pin_ce[b][m]),
         .we    (pin_we[b][m]),
         .addr  (pin_addr[b]),

@@ -1,5 +1,6 @@
 // Two-clock 128x64 register file, whole-word writes, read data registered beside the macro.
 module regfile_128x64 (
+  input  logic        test_enable,
   input  logic        wclk,
   input  logic        wen,
   input  logic [6:0]  waddr,
@@ -11,20 +12,53 @@ module regfile_128x64 (
 );
 
   logic [63:0] macro_rdata;
+  logic        macro_wclk;
+  logic        macro_rclk;
+  logic        read_done;
+  logic        rdata_clk;
+
+  // CLOCK GATES
+  // The macro draws its clock energy on every edge of each port, whatever the port's enable, so
+  // each port is clocked only in the cycles that use it. Its read data holds between reads, and the
+  // register beside it loads only in the cycle after a read.
+  clk_gate u_write_gate (
+    .clk         (wclk),
+    .enable      (wen),
+    .test_enable (test_enable),
+    .gated_clk   (macro_wclk)
+  );
+
+  clk_gate u_read_gate (
+    .clk         (rclk),
+    .enable      (ren),
+    .test_enable (test_enable),
+    .gated_clk   (macro_rclk)
+  );
+
+  always_ff @(posedge rclk) begin
+    read_done <= ren;
+  end
+
+  clk_gate u_rdata_gate (
+    .clk         (rclk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (rdata_clk)
+  );
 
   fakeregfile_128x64 u_macro (
-    .wclk      (wclk),
+    .wclk      (macro_wclk),
     .wen_in    (wen),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
+    .rclk      (macro_rclk),
     .ren_in    (ren),
     .raddr_in  (raddr),
     .rdata_out (macro_rdata)
   );
 
-  always_ff @(posedge rclk) begin
+  always_ff @(posedge rdata_clk) begin
     rdata <= macro_rdata;
   end
 

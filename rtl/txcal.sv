@@ -413,8 +413,9 @@ module txcal
   logic [31:0] apb_lag_data;
 
   lag_store u_lag_store (
-    .clk        (clk),
-    .rst_n      (core_rst_n),
+    .clk         (clk),
+    .rst_n       (core_rst_n),
+    .test_enable (test_enable),
     .link_rst_n (register_link_core_n),
     .write      (lag_write),
     .write_addr (lag_write_addr),
