@@ -4,11 +4,6 @@
 create_ndr -name CLOCK_2W2S -width *2 -spacing *2
 assign_ndr -ndr CLOCK_2W2S -all_clocks
 
-# LEVEL'S OWN CHANGES TO THE TREE
-if {[info exists ::env(CLOCK_GATES_TCL)]} {
-  source $::env(CLOCK_GATES_TCL)
-}
-
 # CONSTRAINTS WITH THE TREE
 # The port budgets count from the registers' mean clock arrival, which the SDC takes from the
 # tree once it exists.

@@ -49,7 +49,9 @@ foreach iterm $loads { move_pin $iterm $tap_net }
 
 # LANE FINAL BUFFERS
 # The data, slot and divider registers of each lane hang on one buffer, placed among them, so
-# that their clocks share every stage up to that buffer.
+# that their clocks share every stage up to that buffer. The buffer's net is held, or the builder
+# may put leaf buffers below it, which splits the shared path and costs the lane window its
+# common-path credit.
 set lane_flops {}
 foreach inst [$block getInsts] {
   if { ![regexp {^txstage_buf_tx([0-9]+)} [$inst getName] -> lane] } { continue }
@@ -80,8 +82,100 @@ dict for {lane flops} $lane_flops {
   [$buffer findITerm Y] connect $lane_net
   foreach flop $flops { move_pin [$flop findITerm CLK] $lane_net }
   $buffer setDoNotTouch 1
+  $lane_net setDoNotTouch 1
   utl::info FLW 920 "clock: lane $lane final buffer drives $count registers"
 }
+
+# CLOCK GATES BY TILE
+# A gate whose registers are not in one leaf's reach gets a subtree of its own below it. A
+# delay-line bank's gate has 1,320 registers, two levels deeper than a leaf, and a settings gate
+# of 20 registers spans up to 147 um of the core's height; the builder then makes the rest of
+# the tree later to match both. Such a gate is copied once for each 15 um tile of its registers,
+# at most 24 registers a copy, as the builder's clusters are, so that each copy stands beside its
+# registers where a leaf buffer would. Each copy is sized for its load, as a leaf buffer is.
+set gate_tile [expr { 15 * $dbu }]
+set gate_most 24
+
+proc gate_master { count } {
+  set db [ord::get_db]
+  if { $count <= 6 } { return [$db findMaster ICGx2_ASAP7_75t_L] }
+  if { $count <= 14 } { return [$db findMaster ICGx3_ASAP7_75t_L] }
+  return [$db findMaster ICGx5_ASAP7_75t_L]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } { lappend gates $inst }
+}
+
+set copies 0
+set copied 0
+foreach gate $gates {
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm isOutputSignal] } { continue }
+    lappend pins $iterm
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $pins] <= $gate_most && $width <= $gate_tile && $height <= $gate_tile } { continue }
+  incr copied
+
+  # Registers by tile, then in runs of at most gate_most in each tile
+  set tiles [dict create]
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    dict lappend tiles "[expr { $x / $gate_tile }] [expr { $y / $gate_tile }]" $iterm
+  }
+  set groups {}
+  dict for {tile members} $tiles {
+    set members [lsort -command {apply {{a b} {
+      expr { [lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1] }
+    }}} $members]
+    set count [expr { int(ceil([llength $members] / double($gate_most))) }]
+    set size [expr { int(ceil([llength $members] / double($count))) }]
+    for { set first 0 } { $first < [llength $members] } { incr first $size } {
+      lappend groups [lrange $members $first [expr { $first + $size - 1 }]]
+    }
+  }
+
+  # One copy for each group but the last, which stays on the gate itself
+  foreach group [lrange $groups 0 end-1] {
+    set name [$gate getName]_copy_$copies
+    set copy [odb::dbInst_create $block [gate_master [llength $group]] $name]
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    foreach term {CLK ENA SE} { [$copy findITerm $term] connect [[$gate findITerm $term] getNet] }
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      move_pin $iterm $net
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    place_near $copy [expr { $sum_x / [llength $group] }] [expr { $sum_y / [llength $group] }]
+    incr copies
+  }
+  set last [lindex $groups end]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $last {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $gate swapMaster [gate_master [llength $last]]
+  place_near $gate [expr { $sum_x / [llength $last] }] [expr { $sum_y / [llength $last] }]
+}
+detailed_placement
+utl::info FLW 924 "clock: $copied of [llength $gates] clock gates reach beyond one tile, $copies copies added"
 
 # TREE
 # The builder starts below the dont_touch trunk and balances the branches behind the clock gates

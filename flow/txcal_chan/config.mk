@@ -32,7 +32,6 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
 # budgets follow the registers' mean clock arrival.
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/txcal_chan/clock.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export CLOCK_GATES_TCL        = $(PROJECT_ROOT)/flow/txcal_chan/clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 8
 
