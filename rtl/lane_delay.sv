@@ -19,7 +19,7 @@ module lane_delay
 );
 
   localparam int TAPS   = MAX_DELAY + FARROW_TAPS;          // chain samples reachable by a window
-  localparam int BANKS  = 2;                                // phases of the interleave, one bank each
+  localparam int BANKS  = 2;                                // even and odd cycles, one bank each
   localparam int STEP   = CHAINS_PER_LANE / BANKS;          // bank stages between two taps
   localparam int DEPTH  = STEP * (TAPS - 1);                // cycles held in each bank
   localparam int MARK_STAGES = CHAINS_PER_LANE * (MAX_DELAY + 2) - 1;   // last stage that the lookahead reads
@@ -46,9 +46,9 @@ module lane_delay
   logic [1:0]  centre_tag [MAX_DELAY+1];
 
   // DELAY LINE
-  // Each phase of the four-chain interleave has a bank of its own, which shifts only in the cycles
-  // of its phase, behind its own clock gate. Stage m of this cycle's bank then holds the sample of
-  // this cycle's chain m samples back. The gates stay open in reset, so that every live bit clears.
+  // The even and the odd cycles each have a bank, which shifts only in its own cycles behind its
+  // own clock gate. Stage STEP * m of this cycle's bank holds this cycle's chain's sample m samples
+  // back. The gates stay open in reset, so that every live bit clears.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase   <= '0;
