@@ -29,15 +29,11 @@ proc pin_centre { iterm } {
 set clock_port [$block findBTerm clk]
 set port_net [$clock_port getNet]
 set partition_pins {}
-set sram_pins {}
 set register_pins {}
 foreach iterm [$port_net getITerms] {
   if { [$iterm isOutputSignal] } { continue }
-  set master [[$iterm getInst] getMaster]
-  if { [$master getName] eq "txcal_chan" } {
+  if { [[[$iterm getInst] getMaster] getName] eq "txcal_chan" } {
     lappend partition_pins $iterm
-  } elseif { [$master isBlock] } {
-    lappend sram_pins $iterm
   } else {
     lappend register_pins $iterm
   }
@@ -51,9 +47,13 @@ set partition_pins [lsort -command {apply {{a b} {
 # The trunk runs midway between the top edge of the south band's macros and the partitions'
 # south edge. The H-tree's last buffers sit in the rows just below the partitions' keep-out.
 set band_top 0
-foreach iterm $sram_pins {
-  set band_top [expr { max($band_top, [[[$iterm getInst] getBBox] yMax]) }]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ne "txcal_chan" } {
+    set band_top [expr { max($band_top, [[$inst getBBox] yMax]) }]
+  }
 }
+if { $band_top == 0 } { utl::error FLW 942 "no SRAM macro found below the partitions" }
 set partition_bottom [[[[lindex $partition_pins 0] getInst] getBBox] yMin]
 set trunk_y [expr { ($band_top + $partition_bottom) / 2.0 / $dbu }]
 set leaf_y [expr { $partition_bottom / double($dbu) - 2.7 }]
@@ -112,11 +112,6 @@ foreach iterm $register_pins {
   $iterm disconnect
   $iterm connect $tap
 }
-
-# SRAM CLOCK PINS
-# The builder would put the macros on a tree of their own, clocked well ahead of the registers.
-# Their clk pins stay unconnected until the tree is built, and then join the register tree.
-foreach iterm $sram_pins { $iterm disconnect }
 
 set fixed_nets [list $port_net]
 for { set stage 0 } { $stage < $stages } { incr stage } { lappend fixed_nets [$block findNet clk_trunk_$stage] }
@@ -196,5 +191,5 @@ foreach buffer $buffers {
   utl::info FLW 932 [format "clock: %-18s %s at (%.2f, %.2f)" [$buffer getName] [[$buffer getMaster] getName] \
     [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]]
 }
-utl::info FLW 933 [format "clock: trunk of %d buffers %.1f um apart, %d registers on the tap, %d SRAM pins held back" \
-  $stages $step [llength $register_pins] [llength $sram_pins]]
+utl::info FLW 933 [format "clock: trunk of %d buffers %.1f um apart, %d registers and clock gates on the tap" \
+  $stages $step [llength $register_pins]]

@@ -3,7 +3,6 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set delay_cell [$db findMaster BUFx2_ASAP7_75t_L]
 set trim_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-set sram_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # PARTITION LATENCY
 # Mean late clock arrival at the partition's registers behind its clk pin, at SS with the SDC's
@@ -71,102 +70,29 @@ proc remove_stage { stage } {
 }
 
 # REGISTER TREE
-# Every clock pin below the tap net, and the ungated nets that drive register clock pins
+# Every clock pin below the tap net
 set queue [list [$block findNet clk_top]]
-set gated [dict create [lindex $queue 0] 0]
 set register_pins {}
-set leaves {}
 while { [llength $queue] } {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  set leaf 0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } { continue }
     set pin [pin_name $iterm]
     if { [get_property [get_pins $pin] is_register_clock] } {
       lappend register_pins $pin
-      set leaf 1
       continue
     }
-    set inst [$iterm getInst]
-    set inputs 0
-    foreach other [$inst getITerms] {
-      if { [$other isInputSignal] && [$other getNet] ne "NULL" } { incr inputs }
-    }
-    foreach other [$inst getITerms] {
-      if { [$other isOutputSignal] && [$other getNet] ne "NULL" } {
-        lappend queue [$other getNet]
-        dict set gated [$other getNet] [expr { [dict get $gated $net] || $inputs > 1 }]
-      }
+    foreach other [[$iterm getInst] getITerms] {
+      if { [$other isOutputSignal] && [$other getNet] ne "NULL" } { lappend queue [$other getNet] }
     }
   }
-  if { $leaf && ![dict get $gated $net] } { lappend leaves $net }
 }
 
 # CLOCK WIRES
 # Clock nets are measured at the double width and spacing that they are routed with.
 assign_ndr -ndr CLOCK_TOP_2W2S -all_clocks
 estimate_parasitics -placement
-
-# SRAM CLOCK PINS
-# An SRAM clock pin loads a leaf as much as 40 registers do, so each clk-domain clock pin that
-# was left open before the tree gets a buffer of its own beside the macro. It hangs on the net
-# that feeds the nearest ungated leaf, in parallel with that leaf's buffer, and is sized so that
-# the macro is clocked closest to the registers' mean.
-set sram_cell [$db findMaster [lindex $sram_cells 0]]
-set sram_pins {}
-set sram_buffers {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] || [$master getName] eq "txcal_chan" } { continue }
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] ne "NULL" || ![$iterm isInputSignal] } { continue }
-    set pin [pin_name $iterm]
-    if { ![get_property [get_property [get_pins $pin] liberty_port] is_clock] } { continue }
-    set box [$iterm getBBox]
-    set pin_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-    set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    set nearest ""
-    foreach net $leaves {
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
-      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-      if { $nearest eq "" || $distance < [lindex $nearest 0] } { set nearest [list $distance $net] }
-    }
-    set leaf_driver [[lindex $nearest 1] getFirstOutput]
-    set parent [[[$leaf_driver getInst] findITerm A] getNet]
-
-    # Beside the pin, on the side of the macro edge that it sits on
-    set macro [$inst getBBox]
-    set side [expr { $pin_x - [$macro xMin] < [$macro xMax] - $pin_x ? -1 : 1 }]
-    set name clk_sram_[llength $sram_pins]
-    set buffer [odb::dbInst_create $block $sram_cell ${name}_buf]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    $buffer setLocation [expr { $pin_x + $side * ($dbu + [$sram_cell getWidth]) - [$sram_cell getWidth] / 2 }] $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    assign_ndr -ndr CLOCK_TOP_2W2S -net $name
-    lappend sram_pins $pin
-    lappend sram_buffers $buffer
-  }
-}
-
-set mean [lindex [arrivals $register_pins] 1]
-foreach cell $sram_cells {
-  foreach buffer $sram_buffers { $buffer swapMaster [$db findMaster $cell] }
-  estimate_parasitics -placement
-  foreach pin $sram_pins buffer $sram_buffers {
-    set miss [expr { abs([get_property [get_pins $pin] arrival_max_rise] - $mean) }]
-    if { $cell eq [lindex $sram_cells 0] || $miss < [lindex $chosen($buffer) 0] } { set chosen($buffer) [list $miss $cell] }
-  }
-}
-foreach pin $sram_pins buffer $sram_buffers {
-  $buffer swapMaster [$db findMaster [lindex $chosen($buffer) 1]]
-  utl::info FLW 936 [format "clock: %s by %s %s from %s" $pin [$buffer getName] [lindex $chosen($buffer) 1] \
-    [[[$buffer findITerm A] getNet] getName]]
-}
 
 set partition_pins {}
 foreach inst [$block getInsts] {
@@ -236,7 +162,3 @@ lassign [arrivals $register_pins] low mean high
 utl::info FLW 939 [format "clock: %d top registers min %.1f mean %.1f max %.1f ps" [llength $register_pins] $low $mean $high]
 utl::info FLW 939 [format "clock: %d delay stages ahead of %s, residual %+.1f ps" [llength $stages] \
   [$ahead getName] [expr { $mean - $target }]]
-if { [llength $sram_pins] } {
-  lassign [arrivals $sram_pins] low mean high
-  utl::info FLW 939 [format "clock: %d SRAM clock pins min %.1f mean %.1f max %.1f ps" [llength $sram_pins] $low $mean $high]
-}
