@@ -27,8 +27,6 @@ module lane_delay
   logic [$clog2(BANKS)-1:0] phase;                          // bank of this cycle's input sample
   logic [$clog2(BANKS)-1:0] phase_i;                        // copies that steer the bank selects
   logic [$clog2(BANKS)-1:0] phase_q;
-  logic [31:0] bank_data [BANKS][1:DEPTH];
-  logic        bank_live [BANKS][1:DEPTH];
   logic        line_mark [1:MARK_STAGES];
   logic [1:0]  line_tag [1:MARK_STAGES];
 
@@ -61,9 +59,12 @@ module lane_delay
     end
   end
 
+  // Each bank's storage is declared in its own block, so that every array has one clock.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    logic bank_enable;
-    logic bank_clk;
+    logic        bank_enable;
+    logic        bank_clk;
+    logic [31:0] data [1:DEPTH];
+    logic        valid [1:DEPTH];
 
     assign bank_enable = phase == b || !rst_n;
 
@@ -75,21 +76,21 @@ module lane_delay
     );
 
     always_ff @(posedge bank_clk) begin
-      bank_data[b][1] <= sample;
+      data[1] <= sample;
       for (int stage = 2; stage <= DEPTH; stage++) begin
-        bank_data[b][stage] <= bank_data[b][stage-1];
+        data[stage] <= data[stage-1];
       end
     end
 
     always_ff @(posedge bank_clk) begin
       if (!rst_n) begin
         for (int stage = 1; stage <= DEPTH; stage++) begin
-          bank_live[b][stage] <= 1'b0;
+          valid[stage] <= 1'b0;
         end
       end else begin
-        bank_live[b][1] <= live;
+        valid[1] <= live;
         for (int stage = 2; stage <= DEPTH; stage++) begin
-          bank_live[b][stage] <= bank_live[b][stage-1];
+          valid[stage] <= valid[stage-1];
         end
       end
     end
@@ -128,8 +129,22 @@ module lane_delay
   assign tap_i[0] = {live, sample[15:0]};
   assign tap_q[0] = sample[31:16];
   for (genvar m = 1; m < TAPS; m++) begin : g_tap
-    assign tap_i[m] = {bank_live[phase_i][STEP*m], bank_data[phase_i][STEP*m][15:0]};
-    assign tap_q[m] = bank_data[phase_q][STEP*m][31:16];
+    logic [BANKS-1:0][16:0] bank_i;
+    logic [BANKS-1:0][15:0] bank_q;
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank_tap
+      assign bank_i[b] = {g_bank[b].valid[STEP*m], g_bank[b].data[STEP*m][15:0]};
+      assign bank_q[b] = g_bank[b].data[STEP*m][31:16];
+    end
+
+    always_comb begin
+      tap_i[m] = bank_i[0];
+      tap_q[m] = bank_q[0];
+      for (int b = 1; b < BANKS; b++) begin
+        if (phase_i == b) tap_i[m] = bank_i[b];
+        if (phase_q == b) tap_q[m] = bank_q[b];
+      end
+    end
   end
 
   for (genvar m = 0; m < FARROW_TAPS + 7; m++) begin : g_shift8
