@@ -186,12 +186,15 @@ check-scan: $(CHAN)/final.def $(TOP)/final.def
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # own checks. Every step runs, and the target fails if any of them failed.
 # Each sign-off run takes SIGNOFF_JOBS checks at a time. Its figures do not depend on the number.
+# SIGNOFF_FLAGS=--record writes the runs' main figures into runs/signoff.csv after a change that
+# moves them.
 SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/txcal_chan.toml --out $(BUILD)/signoff/txcal_chan -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/txcal.toml --out $(BUILD)/signoff/txcal -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/txcal_chan.toml --out $(BUILD)/signoff/txcal_chan -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/txcal.toml --out $(BUILD)/signoff/txcal -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-chan || status=1; \
 	$(MAKE) check-top || status=1; \
