@@ -110,3 +110,9 @@ reason = "the peak is the lowest lag of the largest power, so P[k-1] < P[k] and 
 module = "cfg_bus"
 text = ["rdata <= combined_valid ? combined_data : 32'd0;"]
 reason = "every address that reaches the partitions decodes to a chain or lane block of exactly one partition, which answers long before the 17-cycle time-out, so the time-out never ends a read without an answer"
+
+# POWER
+# Release 1.1 brings the block's power at TT on the workload to 15% below release 1.0's 454 mW.
+[[goal]]
+figure = "power_mw"
+max = 386

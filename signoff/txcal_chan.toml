@@ -51,3 +51,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout replaces the flip-flops by scan flip-flops and stitches the chains, and the RTL drives scan_out low"
+
+# POWER
+# The block's goal for release 1.1 is 386 mW. With the SRAM clocks gated the top took 77.2 mW of it
+# in its trial layout, which leaves 77 mW to each of the four partitions.
+[[goal]]
+figure = "power_mw"
+max = 77
