@@ -186,9 +186,11 @@ utl::info FLW 924 "clock: $copied of [llength $gates] clock gates reach beyond o
 # took 4,492 clock pins to 76 ps at typical. Clusters of at most 24 registers within 15 um keep
 # the leaf wires short: with the count alone, one leaf of 22 registers of a column of the delay
 # line, behind a BUFx4, left 7 to 18 clock pins at 60.2 to 60.9 ps at typical, with 75 ps or
-# 65 ps at the registers asked at the slow corner.
+# 65 ps at the registers asked at the slow corner. Leaves are BUFx8 at least: BUFx4 leaves of
+# 23 registers took 54 ps at the slow corner, against 33 to 47 ps for BUFx8 leaves, and left the
+# registers 65 ps apart after routing.
 set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 -max_sink_slew 65 \
   -sink_clustering_size 24 -sink_clustering_max_diameter 15 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L]
 utl::info FLW 921 "clock: trunk of $stages buffers to ([expr { $trunk_x / double($dbu) }], [expr { $trunk_top / double($dbu) }])"
