@@ -54,7 +54,8 @@ gatesyn ref --top "$level" "${lib_args[@]}" --ignore-assertions --remove-port sc
 # NETLIST COPY WITHOUT SCAN_OUT
 # Tap and fill cells stay in the copy. eqcheck drops cells that the libraries lack when none of
 # their pins is connected, and refuses any other unknown cell.
-python3 - "$netlist" "$work/in/net.v" <<'EOF'
+strip_scan_out() {
+  python3 - "$1" "$2" <<'EOF'
 import re
 import sys
 
@@ -67,6 +68,24 @@ if ports != 1 or declarations != 1:
     sys.exit(f"{sys.argv[1]}: no output port scan_out in the first module")
 open(sys.argv[2], "w").write(header + close + body)
 EOF
+}
+
+# The routed partition copies clock gates, one copy for each tile of a gate's registers, which a
+# proof against the RTL did not pair within its budget. Its netlist is therefore proved in two
+# steps: the synthesized netlist against the RTL, then the routed netlist against the synthesized
+# one, register by register, with the copies of a gate taken to power up as the gate does.
+synthesized=$(readlink -f "$build/$level/synth/synth.v")
+two_steps=0
+if [ "$level" = txcal_chan ] && [ "$netlist" != "$synthesized" ]; then
+  [ -f "$synthesized" ] || { echo "eqcheck: no synthesized netlist $synthesized" >&2; exit 2; }
+  two_steps=1
+  mkdir -p "$work/routed/in"
+  strip_scan_out "$synthesized" "$work/in/net.v"
+  cp "$work/in/net.v" "$work/routed/in/synthesized.v"
+  strip_scan_out "$netlist" "$work/routed/in/routed.v"
+else
+  strip_scan_out "$netlist" "$work/in/net.v"
+fi
 
 # SYNTHESIS STAGES AS HINTS
 # Hints are only a guide, so stages of another run cost time but never pass a wrong netlist.
@@ -79,9 +98,12 @@ else
   echo "eqcheck: no synthesis stages in $stages, the proof runs without hints"
 fi
 
-# JOB
+# JOBS
 # Several clocks need control_rule off, so glitches on clocks and resets and the clock domain
-# crossings are not checked here.
+# crossings are not checked here. In the second step of the partition the rule is off too: the
+# layout rebuilds the enable logic of the gate copies, which gives control registers readers that
+# the synthesized netlist lacks. A gate's latch holds its enable while the clock is high, so a
+# pulse on an enable does not reach a clock.
 control_rule=
 [ "$level" = txcal ] && control_rule="control_rule: off"
 liberty=$(printf "'%s', " $libs)
@@ -105,16 +127,47 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
-# PROOF
-status=0
-start=$SECONDS
-( cd "$work" && timeout $((budget_s + 60)) eqcheck --config job.yaml ) > "$work/eqcheck.out" 2>&1 || status=$?
-grep -h "Verdict:" "$work/eqcheck.out" || true
-if [ $status -eq 124 ]; then
-  echo "eqcheck: $level timed out after $((SECONDS - start)) s"
-elif [ $status -eq 0 ] && grep -q '"verdict": *"EQUIVALENT"' "$work/report.json"; then
-  echo "eqcheck: $level proved equal to its RTL in $((SECONDS - start)) s ($netlist)"
-  exit 0
+if [ $two_steps -eq 1 ]; then
+  cat > "$work/routed/job.yaml" <<EOF
+input_paths:
+  - ['in/synthesized.v']
+  - ['in/routed.v']
+verilog_design1_top: '$level'
+verilog_design2_top: '$level'
+liberty_files: [${liberty%, }]
+registers: paired
+cloned_gates: allow
+control_rule: off
+clock: [$clocks]
+constants: {scan_en: 0, test_mode: 0}
+threads: 4
+budget_wall_s: $budget_s
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
 fi
-echo "eqcheck: $level NOT proved, exit $status; see $work/eqcheck.out"
-exit $((status == 0 ? 1 : status))
+
+# PROOF
+# prove FOLDER WHAT: one job, passed only on exit 0 with an equivalent verdict
+prove() {
+  local status=0
+  local start=$SECONDS
+  ( cd "$1" && timeout $((budget_s + 60)) eqcheck --config job.yaml ) > "$1/eqcheck.out" 2>&1 || status=$?
+  grep -h "Verdict:" "$1/eqcheck.out" || true
+  if [ $status -eq 124 ]; then
+    echo "eqcheck: $2 timed out after $((SECONDS - start)) s"
+  elif [ $status -eq 0 ] && grep -q '"verdict": *"EQUIVALENT"' "$1/report.json"; then
+    echo "eqcheck: $2 proved in $((SECONDS - start)) s"
+    return 0
+  fi
+  echo "eqcheck: $2 NOT proved, exit $status; see $1/eqcheck.out"
+  return $((status == 0 ? 1 : status))
+}
+
+if [ $two_steps -eq 1 ]; then
+  prove "$work" "$level synthesized netlist against its RTL" || exit $?
+  prove "$work/routed" "$level routed netlist against the synthesized one ($netlist)" || exit $?
+else
+  prove "$work" "$level netlist against its RTL ($netlist)" || exit $?
+fi
+echo "eqcheck: $level proved equal to its RTL ($netlist)"
