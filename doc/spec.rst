@@ -116,7 +116,12 @@ Each partition holds two lanes, each a column of these units.
   each chain (15 samples of delay and the six-sample window), with the slot
   marker beside each sample. For each output it reads a whole window w[0..5]
   at one integer delay d. A change of d therefore cannot give a window with
-  samples from two delays.
+  samples from two delays. The line is split into two banks of 40 stages, one
+  for the even and one for the odd cycles of the interleave. Each bank shifts
+  only in its own cycles, behind its own clock gate. Each bank then holds two
+  chains, and stage 2m of this cycle's bank holds this cycle's chain's sample
+  m samples back. A two-way select in front of the taps picks the bank. The gates are open in reset, so
+  every valid bit clears.
 - ``lane_farrow`` is the Farrow interpolator, cubic in the fraction, with four
   branches of six taps on I and Q. It uses the centred fraction v = mu - 1/2.
   Branches 0 and 2 are symmetric and take the pre-add w[i] + w[5-i], branches
@@ -280,7 +285,10 @@ lag results            ``fakeram_256x64``      2      16.72 x 42.0  ``clk``     
 =====================  ======================  =====  ============  ===================  ==================================
 
 Each macro sits behind a wrapper (``sram_256x64``, ``regfile_128x64``) with its
-read data registered. The kit's Verilog model of ``fakeregfile_128x64`` has one
+read data registered. The wrapper clocks each macro port through a clock gate
+enabled by that port's enable, because the macros' Liberty views charge their
+clock energy on every edge whatever the enable. The read data register loads
+only in the cycle after a read, and holds between reads. The kit's Verilog model of ``fakeregfile_128x64`` has one
 clock and one address, unlike its LEF with ``wclk``, ``rclk`` and separate read
 and write addresses, so we write our own simulation model. Both macros have
 only a typical Liberty view (0.7 V, 25 C), which we derate by 10%. Timing
@@ -521,15 +529,26 @@ and 10 ps on each skew. The block skew budget is the partition's 50 ps plus
 Inside the partition a trunk of three dont_touch buffers runs from the clock
 pin in the middle of the south edge to the centre of the core, and every load
 of the clock port moves to the trunk's last net. The tree builder then builds
-a balanced tree below it, including the branches behind the 72 clock gates.
+a balanced tree below it, including the branches behind the 76 clock gates.
 Each lane's 33 output registers and its divider register hang on one final
-buffer placed among them, which is a leaf of that tree. A tree built only on
-the trunk's net and the gates' nets (the builder's list of nets) was not
-balanced across the gates: gated registers arrived up to 160 ps after the
-others, against 28 ps with the builder left to balance the whole tree. Leaves
-hold at most 24 registers within 15 um, at both levels. The ECO stage after
-the partition's routing repairs timing on the extracted layout and evens out
-the tree as it does so; it took the partition's skew from 58.7 to 56.7 ps.
+buffer placed among them, which is a leaf of that tree. Its net is held, so
+that the builder puts no buffer below it, which would split the lane's shared
+clock path. A tree built only on the trunk's net and the gates' nets (the
+builder's list of nets) was not balanced across the gates: gated registers
+arrived up to 160 ps after the others, against 28 ps with the builder left to
+balance the whole tree. Leaves hold at most 24 registers within 15 um, at
+both levels, and are BUFx8 or larger in the partition.
+
+A clock gate whose registers do not fit in one leaf is copied before the tree,
+once for each 15 um tile of its registers with at most 24 registers a copy,
+and each copy is sized for its load and placed among its registers, where a
+leaf buffer would stand. This covers the delay line's bank gates (1,320
+registers each) and the settings' gates, whose registers follow the lane
+stages up to 147 um apart. Built as they stand, the bank gates took two
+levels more than a leaf and the builder made the rest of the tree later to
+match, which left the registers 103 to 112 ps apart. The equivalence check
+proves the routed partition against its synthesized netlist register by
+register, with each copy taken as its gate.
 
 In the top, a buffered trunk runs from the clock pin at the west end of the
 south edge north to the north side of the south band and east along it to the
@@ -539,9 +558,9 @@ buffer under each partition clock pin, which drives that pin alone. The
 trunk and H-tree buffers are dont_touch and their nets are routed on M6 and
 M7. ASAP7 routes M7 north to south, so only the trunk's vertical leg is on
 M7. A branch next to the H-tree root feeds the top's own registers, on which
-the builder builds their tree. The SRAM clock pins are held back from the
-builder, which would otherwise give the macros a tree of their own, and each
-SRAM then gets a buffer beside it on the register tree. Last, delay buffers
+the builder builds their tree. Each SRAM port takes its clock through the
+clock gate in its wrapper, which is a sink of that tree like a register, and
+the builder puts one buffer between the gate and the macro. Last, delay buffers
 at the root of the register branch bring the top's registers to the
 partitions' mean register arrival: the arrival at the partition's clock pin
 plus the mean latency inside the partition, which the partition's flow

@@ -63,6 +63,9 @@ lane skew table             a checks folder with one partition row of the     ``
 power breakdown             the top's cell table cut off within a row, and    ``unreadable loads for _42922_``, and
                             the table without the limits that give each       ``no assumed power for fakeram_256x64``,
                             SRAM's assumed power                              exit 1
+equivalence, routed         trial V's routed netlist with its first AND2      second step ``NOT proved``, exit 2: a
+partition in two steps      made an OR2, by                                   register of the Farrow differs
+                            ``tests/cases/swap_netlist_gate.sh``
 ==========================  ================================================  ==========================================
 
 The flat timing check also failed on a real layout: on the top of commit 79816cb it read

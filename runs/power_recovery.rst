@@ -174,11 +174,33 @@ top with SRAMs (SRAM clock gates)           138.0 mW     77.2 mW      -60.8 mW
 block, four partitions and the top          454.0 mW     375 mW       -79 mW (estimate, by sum)
 ==========================================  ===========  ===========  ==========================
 
-Open before the changes can go into a release: the partition's clock tree (skew 73.6 ps against
-the 60 ps limit and the plan's 50 ps, and the setup and hold misses that came with it), the
-top's own checks and a whole sign-off at both levels on the changed RTL, with the coverage,
-mutants and equivalence of the changed units.
+The partition's clock tree was then built again from what the fourth trial left open.
 
-The design changes of the fourth trial at both levels (RTL, the partition's and the top's clock
-scripts, and the power goals of each level's configuration) are kept as
-``runs/power_trials.patch``, which ``git apply`` takes on this release's files.
+- Trial S copied every gate whose registers reach beyond one 15 um tile, the settings' gates
+  among them (577 copies), sized each copy for its load (ICGx2 up to 6 registers, ICGx3 up to
+  14, ICGx5 above), and dropped the step after the tree that moved wide gates one level up,
+  which had made the fourth trial's tree later. The registers came out 50.7 ps apart, but the
+  builder now put three leaf buffers below each lane's final buffer. That split the shared clock
+  path of a lane's data and clock, the common-path credit fell from 41.3 to 35.2 ps, and the
+  lane window at the partition's pins missed by 3.8 ps setup and 0.9 ps hold.
+- Trial T held the lane buffers' nets. The window came back to release 1.0's figures (-28.6 and
+  +17.3 ps at SS), the flow's final report met (+2.7 ps setup, +3.4 ps hold), the skew was
+  52.8 ps, and the sign-off ``power`` check read 73.6 mW. Its ``rtl`` check failed, though: the
+  two banks in one array made one memory written on two gated clocks, which that check cannot
+  map to registers, and the equivalence check of the routed netlist against the RTL ended
+  undecided.
+- Trial U gave each bank its own array. Read through an indexed select, the synthesis of the
+  Farrow adders behind the window changed, and the start utilization rose to 69.13%, outside the
+  frozen 68% +- 1; the select written as a chain of conditions gave 68.66%. Its tree, built
+  again on the new netlist, left the registers 64.8 ps apart: leaves of BUFx4 with 23 registers
+  took 54 ps at SS against 33 to 47 ps for BUFx8 leaves.
+- Trial V kept BUFx4 out of the partition's tree. The builder made 705 buffers in place of 823,
+  one level less, and the registers came out 45.7 ps apart (47.4 ps in release 1.0), with the
+  lane window at -28.9 and +17.0 ps at SS and the flow's final report met.
+
+The equivalence check of the routed partition against the RTL did not decide within its budget
+on any of these layouts (also with copies of a gate allowed, a named reset or settle ticks). The
+synthesized netlist is proved against the RTL in about 80 s, and the routed netlist against the
+synthesized one, register by register with each copy taken as its gate, in about 10 s, so the
+check now runs in these two steps (``tools/README.rst``). A copy of the routed netlist with one
+AND2 made an OR2 fails the second step.

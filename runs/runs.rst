@@ -46,4 +46,8 @@ trial O  txcal_chan  global route   --        --        --        --    --      
 trial P  txcal_chan  routed, GDS    --        --        --        --    --        --     --             power_recovery.rst; bank gates kept in place, skew 102.8 ps
 trial Q  txcal_chan  routed, GDS    -24.4     -0.224    -3.2      -3.9  --        --     --             power_recovery.rst; bank gates copied by tile, skew 73.6 ps, 74.4 mW
 trial R  txcal       routed, GDS    +20.0     --        -20.6     +1.0  --        --     --             power_recovery.rst; SRAM clock gates, 77.2 mW without partitions
+trial S  txcal_chan  routed, GDS    +0.4      --        -3.8      -2.5  69        0      --             power_recovery.rst; every wide gate copied and sized, skew 50.7 ps
+trial T  txcal_chan  routed, GDS    +4.7      0         +2.7      +3.6  23        0      --             power_recovery.rst; lane buffer nets held, skew 52.8 ps, 73.6 mW
+trial U  txcal_chan  routed, GDS    +12.6     0         +2.9      +4.1  47        0      --             power_recovery.rst; banks in own blocks, skew 64.8 ps
+trial V  txcal_chan  routed, GDS    +13.4     0         +3.0      +4.2  26        0      --             power_recovery.rst; leaves BUFx8 and up, skew 45.7 ps
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
