@@ -14,13 +14,10 @@ module regfile_128x64 (
   logic [63:0] macro_rdata;
   logic        macro_wclk;
   logic        macro_rclk;
-  logic        read_done;
-  logic        rdata_clk;
 
   // CLOCK GATES
   // The macro draws its clock energy on every edge of each port, whatever the port's enable, so
-  // each port is clocked only in the cycles that use it. Its read data holds between reads, and the
-  // register beside it loads only in the cycle after a read.
+  // each port is clocked only in the cycles that use it.
   clk_gate u_write_gate (
     .clk         (wclk),
     .enable      (wen),
@@ -35,17 +32,6 @@ module regfile_128x64 (
     .gated_clk   (macro_rclk)
   );
 
-  always_ff @(posedge rclk) begin
-    read_done <= ren;
-  end
-
-  clk_gate u_rdata_gate (
-    .clk         (rclk),
-    .enable      (read_done),
-    .test_enable (test_enable),
-    .gated_clk   (rdata_clk)
-  );
-
   fakeregfile_128x64 u_macro (
     .wclk      (macro_wclk),
     .wen_in    (wen),
@@ -58,7 +44,7 @@ module regfile_128x64 (
     .rdata_out (macro_rdata)
   );
 
-  always_ff @(posedge rdata_clk) begin
+  always_ff @(posedge rclk) begin
     rdata <= macro_rdata;
   end
 

@@ -11,29 +11,16 @@ module sram_256x64 (
 
   logic [63:0] macro_rdata;
   logic        macro_clk;
-  logic        read_done;
-  logic        rdata_clk;
 
   // CLOCK GATES
   // The macro draws its clock energy on every edge, whatever its enable, so it is clocked only in
-  // the cycles that access it. Its read data holds between reads, and the register beside it loads
-  // only in the cycle after a read.
+  // the cycles that access it. The read data register stays on the free clock: in the lag store
+  // it is a port register of the APB read path, and behind a gate it was clocked 37 ps late.
   clk_gate u_macro_gate (
     .clk         (clk),
     .enable      (ce),
     .test_enable (test_enable),
     .gated_clk   (macro_clk)
-  );
-
-  always_ff @(posedge clk) begin
-    read_done <= ce & ~we;
-  end
-
-  clk_gate u_rdata_gate (
-    .clk         (clk),
-    .enable      (read_done),
-    .test_enable (test_enable),
-    .gated_clk   (rdata_clk)
   );
 
   fakeram_256x64 u_macro (
@@ -45,7 +32,7 @@ module sram_256x64 (
     .rd_out  (macro_rdata)
   );
 
-  always_ff @(posedge rdata_clk) begin
+  always_ff @(posedge clk) begin
     rdata <= macro_rdata;
   end
 
