@@ -287,8 +287,9 @@ lag results            ``fakeram_256x64``      2      16.72 x 42.0  ``clk``     
 Each macro sits behind a wrapper (``sram_256x64``, ``regfile_128x64``) with its
 read data registered. The wrapper clocks each macro port through a clock gate
 enabled by that port's enable, because the macros' Liberty views charge their
-clock energy on every edge whatever the enable. The read data register loads
-only in the cycle after a read, and holds between reads. The kit's Verilog model of ``fakeregfile_128x64`` has one
+clock energy on every edge whatever the enable. The read data register stays
+on the free clock, since in the lag store it is a port register of the APB
+read path and has to arrive with the other port registers. The kit's Verilog model of ``fakeregfile_128x64`` has one
 clock and one address, unlike its LEF with ``wclk``, ``rclk`` and separate read
 and write addresses, so we write our own simulation model. Both macros have
 only a typical Liberty view (0.7 V, 25 C), which we derate by 10%. Timing
