@@ -180,10 +180,12 @@ foreach net $fixed_nets { assign_ndr -ndr CLOCK_TOP_2W2S -net [$net getName] }
 # The same builder settings as in the partition, leaves bounded too. Without the bound one leaf
 # buffer at the south edge drove 35 registers, 25 of them sample input registers, 53 um west and
 # 29 um south of its parent; with 98 ps through it those registers were clocked up to 45 ps after
-# the mean of the block's port registers. The other clock nets get their rule after the tree.
+# the mean of the block's port registers. As in the partition, leaves are BUFx8 at least: a BUFx4
+# leaf of 18 sample input registers took 65 ps at SS and clocked them 41 ps after that mean. The
+# other clock nets get their rule after the tree.
 set ::env(CTS_ARGS) [list -apply_ndr none -max_skew 30 -max_slew 50 \
   -sink_clustering_size 24 -sink_clustering_max_diameter 15 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L]
 
 foreach buffer $buffers {
