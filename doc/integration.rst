@@ -9,10 +9,11 @@ channel partition ``txcal_chan`` is hardened once and placed four times along th
 the top ``txcal``, whose logic and 14 SRAM macros fill the south band.
 
 We hand over both levels as layout, abstract, timing views, netlist, parasitics and constraints,
-together with the lane pin order and a per-lane table of bit-to-clock skew. The RTL is frozen at
-commit f951680. The design is not signed off.
+together with the lane pin order and a per-lane table of bit-to-clock skew. These notes describe
+release 1.1, whose RTL changed from release 1.0 to lower the power (the delay line and the SRAM
+wrappers); its ports and function are those of release 1.0. The design is not signed off.
 
-The figures in these notes were measured on the layouts of commit ceb1207, routed and extracted,
+The figures in these notes were measured on the layouts of commit e1eb0d8, routed and extracted,
 at SS with 5% OCV unless a line says otherwise, by the project's own checks and the whole
 sign-off runs of ``make signoff`` (``runs/signoff_runs.rst``).
 
@@ -78,8 +79,8 @@ figure                   ``txcal_chan``        ``txcal``
 =======================  ====================  ==============================
 outline (um)             94.176 x 188.460      423.792 x 264.060
 signal routing layers    M1 to M6              M1 to M7
-standard cells           75,774                48,193, partitions not counted
-SLVT share (limit 25%)   4.36%                 9.97%
+standard cells           76,979                47,577, partitions not counted
+SLVT share (limit 25%)   4.53%                 8.14%
 =======================  ====================  ==============================
 
 The partitions ``u_chan0`` to ``u_chan3`` are placed in orientation R0 with their lower left
@@ -112,13 +113,14 @@ counted from its supply pins. The drop in the chip grid above the M9 straps is n
 =========  =====  ===================================================================
 level      share  static drop
 =========  =====  ===================================================================
-partition  0.8%   0.500% on VDD, 0.575% on VSS
-top        1.2%   1.03% on VDD, 1.06% on VSS
+partition  0.8%   0.535% on VDD, 0.589% on VSS
+top        1.2%   0.64% on VDD, 0.61% on VSS
 =========  =====  ===================================================================
 
-The top's worst points are the observation register files at the east end of the south band.
-Under the partitions the top's mesh drops 3.4 to 4.6 mV, so a partition cell sees at most 8.6 mV
-(1.23%) with the partition's own drop added, against the 2%.
+The top's worst points are a clock buffer of its register tree (VDD) and the supply point of ``u_chan2`` (VSS). The two levels' worst drops add up to at most 1.2%
+against the 2%; the drop of the top's mesh under the partitions was last measured on release 1.0
+(3.4 to 4.6 mV, 8.6 mV or 1.23% at a partition cell with both levels), when the partitions drew
+more current.
 
 Clocks
 ------
@@ -139,20 +141,20 @@ one buffer under the clock pin of each partition, in the middle of its south edg
 partition a trunk of three buffers reaches the core centre, with a balanced tree below it. A branch
 at the root of the H-tree feeds the top's registers, delayed so that they arrive with the mean
 register arrival of the partitions. In the clock tree check the partition's mean register latency
-behind its clock pin is 285.9 ps at SS. The top's tree is balanced to the mean that the SS view
+behind its clock pin is 283.6 ps at SS. The top's tree is balanced to the mean that the SS view
 session writes into ``build/txcal_chan/abstract/clock_latency.txt``, a file that is not among the
 views.
 
 ===============================================  =================  =======  ===========
 figure at SS                                     measured           limit    plan budget
 ===============================================  =================  =======  ===========
-core insertion, latest register                  568.1 ps           650 ps   580 ps
-forwarded insertion, at the ``tx<k>_clk`` pins   642.8 to 655.3 ps  765 ps   710 ps
-skew across the block                            73.3 ps            120 ps   110 ps
-skew in a partition                              47.4 ps            60 ps    50 ps
-spread of the top's registers                    53.3 ps
-port registers from their mean arrival           21.9 ps            33.9 ps
-clock slew at the partition's registers, TT      58.6 ps            60 ps
+core insertion, latest register                  552.2 ps           650 ps   580 ps
+forwarded insertion, at the ``tx<k>_clk`` pins   645.4 to 654.1 ps  765 ps   710 ps
+skew across the block                            59.0 ps            120 ps   110 ps
+skew in a partition                              45.7 ps            60 ps    50 ps
+spread of the top's registers                    53.4 ps
+port registers from their mean arrival           27.0 ps            33.9 ps
+clock slew at the partition's registers, TT      56.8 ps            60 ps
 ===============================================  =================  =======  ===========
 
 Insertion is counted from the ``clk`` pin.
@@ -206,7 +208,7 @@ Scan
 
 Both levels use full scan with muxed scan flops and one clock domain per chain. The chains exist
 only in the layout netlists, because the RTL drives ``scan_out`` low. The block has 20 chains on
-``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge, 73,522 registers in all.
+``scan_in[19:0]`` and ``scan_out[19:0]`` at the west edge, 73,546 registers in all.
 
 ============  =========================  ===========  ==================================
 chain         registers                  clock        length
@@ -215,7 +217,7 @@ chain         registers                  clock        length
 1             top                        ``clk``      4,242
 2             top                        ``obs_clk``  241
 3             top                        ``pclk``     90
-4 + 4p + i    chain i of ``u_chan<p>``   ``clk``      4,044 for i = 0 to 2, 4,045 for i = 3
+4 + 4p + i    chain i of ``u_chan<p>``   ``clk``      4,045 for i = 0, 4,046 for i = 1 to 3
 ============  =========================  ===========  ==================================
 
 Shift mode is entered with ``scan_en`` and ``test_mode`` both high, and both are low in functional
@@ -232,7 +234,7 @@ chains, one line a flop from scan input to scan output, is written at stitching 
 ``build/txcal/scan_chains.txt``, with the chains of the partitions under their top-level numbers.
 It is not among the views.
 
-The flat timing of the shift mode meets hold by +22.51 ps at SS and +5.15 ps at FF. The scan shift
+The flat timing of the shift mode meets hold by +22.84 ps at SS and +4.18 ps at FF. The scan shift
 simulation (``make check-scan``) shifts through all chains of both routed netlists without cell
 delays. It checks connection, order, length and inversion, not timing. The constraints hold no
 capture mode.
@@ -306,9 +308,9 @@ Timing at the ports
 
 The flat check times the whole block at SS and FF with the partition's netlist and parasitics in
 each copy, 5% derates on all cells and the top's functional SDC, which holds the port budgets
-below. It meets setup by +0.48 ps at SS and hold by +0.07 ps at SS and +4.80 ps at FF. These worst
+below. It meets setup by +0.43 ps at SS and hold by +0.54 ps at SS and +4.18 ps at FF. These worst
 slacks are the late and early edges of the lane window less the uncertainties
-(40 - 20 - 19.52 ps and 40 - 8 - 31.93 ps).
+(40 - 20 - 19.57 ps and 40 - 8 - 31.46 ps).
 
 ==============================  ===================  =========================  ===================
 ports                           budget               counted from               flat timing
@@ -317,13 +319,13 @@ ports                           budget               counted from               
 ``apb_*`` inputs                0 to 4.0 ns          ``pclk`` at the registers  met
 ``apb_*`` outputs               0 to 4.5 ns          ``pclk`` at the registers  met
 ``obs_data``, ``obs_valid``     0.45 to 1.20 ns      ``obs_clk`` at the pin     met
-``tx<k>_data``, ``tx<k>_slot``  +-40 ps, both edges  ``tx<k>_clk`` at the pin   -31.9 / +19.5 ps at
-                                                                                SS, -19.1 / +10.4
+``tx<k>_data``, ``tx<k>_slot``  +-40 ps, both edges  ``tx<k>_clk`` at the pin   -31.5 / +19.6 ps at
+                                                                                SS, -18.9 / +10.3
                                                                                 ps at FF
 ==============================  ===================  =========================  ===================
 
-On its own layout the partition meets setup by +3.33 ps at SS, at the lane window, and hold by
-+2.87 ps at SS and +4.90 ps at FF. Its lane bits lie between -29.3 and +17.1 ps of their clock at
+On its own layout the partition meets setup by +3.25 ps at SS, at the lane window, and hold by
++3.05 ps at SS and +3.73 ps at FF. Its lane bits lie between -28.9 and +17.0 ps of their clock at
 its pins at SS. Paths through the SRAMs are estimates, as noted above.
 
 Power
@@ -335,14 +337,15 @@ run, which moves eight samples per core cycle. Each SRAM macro is taken at 3 mW,
 ===============================  ========  ===============================================
 part                             power     layout
 ===============================  ========  ===============================================
-one partition                    79.0 mW   partition of commit ceb1207
-block, with its four partitions  454.0 mW  commit ceb1207
+one partition                    73.6 mW   partition of commit e1eb0d8 (release 1.0: 79.0)
+block, with its four partitions  372.7 mW  commit e1eb0d8 (release 1.0: 454.0)
 ===============================  ========  ===============================================
 
-The block's figure counts each partition with the 79.0 mW of the partition's own run, 316 mW for
-the four. Of the 454.0 mW, 423.3 mW is in the partitions and the SRAM macros, and 6.5 mW in the
-top's clock tree. Activity comes from a simulation without cell delays, so glitch power is not
-included.
+The block's figure counts each partition with the 73.6 mW of the partition's own run, 294.3 mW
+for the four, and the top's cells and SRAMs with 78.4 mW, of which 42 mW is the SRAMs' assumed
+power. Each SRAM port is clocked only in the cycles that access it, and the delay line shifts each
+of its two banks on every other cycle. ``runs/power_recovery.rst`` gives the power by unit and
+kind. Activity comes from a simulation without cell delays, so glitch power is not included.
 
 Lane pin order and skew
 -----------------------
@@ -351,7 +354,7 @@ The order and places of the lane pins on the north edge are given in the documen
 order", which ``make pin-order`` writes from the routed top.
 
 The table below is generated by ``make lane-skew-table`` from the lane skew checks of both levels
-at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit ceb1207. The
+at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit e1eb0d8. The
 same figures are in ``runs/lane_skew.csv``. Skew is the arrival of a bit at its pin less that of the same lane clock edge at its
 pin, and a negative figure is a bit ahead of its clock. The early figure pairs early data with a
 late clock and the late figure late data with an early clock, with credit for the shared clock
@@ -368,7 +371,7 @@ The design is not signed off. One item of the top's sign-off stays open in ``sig
 - Lane window through the partition's views. The top's run times each lane bit and its clock as
   two arcs of the partition's Liberty view, each with its own early and late bound of the clock
   path that both share inside the partition, because a Liberty view carries no common clock path.
-  It reads -15.8 ps of setup and -15.8 ps of hold at SS, -5.6 and -3.2 ps at TT, and meets at FF.
+  It reads -18.0 ps of setup and -18.3 ps of hold at SS, -6.8 and -4.6 ps at TT, and -1.1 ps of setup at FF.
   The flat timing of both levels and the partition's own sign-off meet the window, so chip-level
   timing of the lane outputs must be done flat, as in the section on views.
 

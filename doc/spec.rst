@@ -625,9 +625,28 @@ signed off against its share:
   share, and the sum stays at 2%.
 
 Each SRAM is taken at 3 mW, 42 mW for the 14 macros in the south band. The
-logic power comes from the activity of the testbench's workload run. On the
-closing layouts (commit ceb1207) a partition takes 79.0 mW and the block
-454.0 mW at TT, of which 423.3 mW is in the four partitions and the SRAMs.
+logic power comes from the activity of the testbench's workload run. Release
+1.0 (layouts of commit ceb1207) took 79.0 mW a partition and 454.0 mW for the
+block at TT. Release 1.1 has a goal of 386 mW for the block and 77 mW for a
+partition, and its layouts (commit e1eb0d8) take the figures below, by the
+sign-off power check and the breakdown by unit of ``make power-breakdown``.
+
+==========================================  =========  ===========
+part, at TT on the workload                 mW         release 1.0
+==========================================  =========  ===========
+partition                                   73.6       79.0
+of which Farrow interpolators               33.9       33.5
+of which delay lines                        19.5       26.4
+of which NCO and rotator                    12.2       12.0
+of which clock tree, all units              10.7       10.9
+top's cells and SRAMs                       78.4       138.0
+of which SRAMs, 3 mW each assumed           42.0       42.0
+of which SRAMs, Liberty view                4.0        63.5
+block, four partitions and the top          372.7      454.0
+==========================================  =========  ===========
+
+The delay line's banks and the SRAM clock gates are what changed between the
+releases. What remains is mostly work done on every live sample.
 
 Test
 ----

@@ -43,3 +43,31 @@ The remaining survivors, as read in the RTL:
 
 The top's count of 26 of 30 is exactly at the bar, with all four survivors of that draw equivalent
 or visible only through the test pin. A later draw that finds one more live survivor fails it.
+
+Release 1.1
+-----------
+
+The clean ``make signoff`` of commit e1eb0d8 drew the mutants again on the changed RTL, with the
+testbench unchanged (it is locked as of release 1.0).
+
+==============  ===========  ===============
+level           all          control
+==============  ===========  ===============
+``txcal``       26 of 30     15 of 20
+``txcal_chan``  29 of 30     19 of 20
+==============  ===========  ===============
+
+The partition's draw has two survivors, a Booth digit of the fraction powers stuck at 0 (the
+"negative zero" above) and a fraction power rewritten more often with the same value, and one
+mutant proved equivalent. None of the partition's draw fell in the delay line's banks. The top's
+survivors are those listed above (the reset write of ``line_mark``, ``req_seen``, the shift step
+and the ``denominator != 0`` guard and the latched chain of ``corr_err``, the start stamp of
+``obs_capture``, the odd write of ``ref_capture``, and the reset of ``cfg_valid``), and one new one:
+bit 2 of partition 0's registered phase error (``meas_phase_err_q``) stuck at 0. Why the bench
+misses it was not traced. It stands as a weakness of the bench, which is locked and was not
+changed; the top's score of 26 of 30 is again exactly at the bar.
+
+An earlier draw during the work, on the two-bank delay line with both banks in one array, had
+two survivors in the delay line: the reset of its valid bits inverted and stuck at 0. As read in
+the RTL, valid bits leave the bank before the first aligned marker run can read them, so only a marker run
+within 80 cycles of a reset would show them, and the bench sends none that early.

@@ -204,3 +204,66 @@ synthesized netlist is proved against the RTL in about 80 s, and the routed netl
 synthesized one, register by register with each copy taken as its gate, in about 10 s, so the
 check now runs in these two steps (``tools/README.rst``). A copy of the routed netlist with one
 AND2 made an OR2 fails the second step.
+
+The top was then built on trial V's partition.
+
+- Trial W, the top with every SRAM port and every read data register behind a clock gate, met
+  the core clock in the flow's final report (+17.3 ps setup, +6.0 ps hold) and passed its own
+  checks, and its sign-off ``power`` check read 77.4 mW. Its sign-off ``clocks`` check failed: the
+  lag store's read data registers, port registers of the APB read path, hung on their gate's own
+  subtree and were clocked 36.9 ps after the mean of the port registers, against 33.9 ps.
+- Trial X copied each read data gate by tile, as in the partition. The registers came only 15 ps
+  earlier, and the change was dropped.
+- Trial Y put the read data registers back on the free clock, which gives back about 1.3 mW. The
+  synthesis of the changed top moved its placement, and a BUFx4 leaf of 18 sample input registers
+  took 65 ps at SS: 12 port registers came 40.7 ps after their mean. The top's tree then got the
+  partition's rule of BUFx8 leaves and larger.
+- Trial Z, with that rule, met the core clock in the flow's final report (+17.6 ps setup, +7.3 ps
+  hold), its port registers within 27.0 ps of their mean at SS and 21.9 ps at FF (21.9 and
+  16.6 ps in release 1.0), every own check of the top, and a block skew of 59.0 ps (73.3 ps in
+  release 1.0). Its layout is the one that the release's clean ``make signoff`` built again.
+
+Release 1.1
+-----------
+
+Release 1.1 holds the changes below, each committed with the line of the breakdown that is its
+reason. The figures come from the clean ``make signoff`` of commit e1eb0d8 (whole sign-off runs
+of both levels, ``runs/signoff_runs.rst``) and ``make power-breakdown`` on those runs.
+
+.. include:: power_breakdown_1.1.rst
+
+=============================================  ===========  ===========  ==========
+power at TT on the workload, sign-off          release 1.0  release 1.1  change
+=============================================  ===========  ===========  ==========
+partition                                      79.00 mW     73.58 mW     -5.42 mW
+of which the delay line                        26.43 mW     19.46 mW     -6.97 mW
+top's cells and SRAMs, 42 mW assumed included  137.99 mW    78.41 mW     -59.58 mW
+of which the SRAMs' Liberty power              63.52 mW     4.02 mW      -59.50 mW
+block, four partitions and the top             453.99 mW    372.7 mW     -81.3 mW (-17.9%)
+=============================================  ===========  ===========  ==========
+
+=============================================================  ===============  ============
+change                                                         commits          saving
+=============================================================  ===============  ============
+SRAM ports clocked through gates enabled by the port's enable  4bc5b43,         59.6 mW at
+(the read data registers stay on the free clock)               1690f85          the top
+delay line in two banks, each gated on its own half of the     0666c7a,         7.0 mW a
+cycles                                                         c3aaaa4          partition
+partition clock tree: gates copied by tile, lane buffer nets   fca8a01,         part of the
+held, leaves BUFx8 and larger; top leaves BUFx8 and larger     c029ef2,         above
+                                                               e1eb0d8
+=============================================================  ===============  ============
+
+In the partition the delay line's register clock pins fell from 9.22 to 5.19 mW and its register
+data from 9.57 to 5.86 mW. Against that, the 563 gate copies take 1.71 mW, the bank select adds
+0.9 mW of logic, and the clock tree of the other units grew by 1.6 mW with the copies and the
+BUFx8 leaves, so the partition as a whole saves 5.4 mW. The Farrow interpolators (33.9 mW), the NCO and rotator
+(12.2 mW) and the 42 mW assumed for the SRAMs remain the largest parts, all of them work done on
+every live sample.
+
+The block's goal of 386 mW is met with 13 mW in hand. The partition takes 73.6 mW against its own
+goal of 77 mW; the 62 mW that the plan expected came from four banks, which need 70.03% of the
+frozen partition's core at the start against 68% +- 1. Every other figure of release 1.0 is held,
+with two changes within their limits: the flat setup margin at SS is +0.43 ps (+0.48 ps in
+release 1.0, with the hold margin up from +0.07 to +0.54 ps), and the top's port registers lie
+27.0 ps from their mean at SS (21.9 ps, against 33.9 ps).

@@ -50,4 +50,10 @@ trial S  txcal_chan  routed, GDS    +0.4      --        -3.8      -2.5  69      
 trial T  txcal_chan  routed, GDS    +4.7      0         +2.7      +3.6  23        0      --             power_recovery.rst; lane buffer nets held, skew 52.8 ps, 73.6 mW
 trial U  txcal_chan  routed, GDS    +12.6     0         +2.9      +4.1  47        0      --             power_recovery.rst; banks in own blocks, skew 64.8 ps
 trial V  txcal_chan  routed, GDS    +13.4     0         +3.0      +4.2  26        0      --             power_recovery.rst; leaves BUFx8 and up, skew 45.7 ps
+trial W  txcal       routed, GDS    +17.3     --        -18.3     +6.0  1,310     0      --             power_recovery.rst; on trial V, port registers 36.9 ps, 77.4 mW
+trial X  txcal       routed, GDS    +53.4     --        -18.3     +6.9  1,466     0      --             power_recovery.rst; read data gates copied by tile, dropped
+trial Y  txcal       routed, GDS    +23.4     --        -18.3     +1.0  409       0      --             power_recovery.rst; read data ungated, port registers 40.7 ps
+trial Z  txcal       routed, GDS    +17.6     --        -18.3     +7.3  296       0      --             power_recovery.rst; leaves BUFx8 and up, port registers 27.0 ps
+e1eb0d8  txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1, SIGNOFF PASS, 73.6 mW
+e1eb0d8  txcal       sign-off       +17.6     0         -18.0     +7.3  296       0      7,220 (top)    signoff_runs.rst; release 1.1, SIGNOFF OPEN (tool: row), 372.7 mW
 =======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

@@ -1,11 +1,202 @@
 Whole sign-off runs
 ===================
 
-Release 1.0.1 is commit 989379a. Its layouts are those of commit ceb1207, and its
-``runs/signoff.csv`` was written by the sign-off command itself, with ``--record``, on whole runs
-of both levels on those layouts. The run below is ``make signoff`` from a clean checkout of commit
-989379a with an empty build folder. The closing runs of release 1.0 and those of the first full
-pass follow, for the record of what they found.
+Release 1.1 is the commit that adds the record of the first run below to commit e1eb0d8, whose
+design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
+and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of both levels. The
+clean runs of both releases come first, then the closing runs of release 1.0 and those of the
+first full pass, for the record of what they found.
+
+Release 1.1, clean ``make signoff`` of commit e1eb0d8
+-----------------------------------------------------
+
+Release 1.1 lowers the block's power at TT on the workload from 454.0 to 372.7 mW
+(``runs/power_recovery.rst``). The run below is ``make signoff SIGNOFF_FLAGS=--record`` from a
+clean checkout of commit e1eb0d8 with an empty build folder, in a clone that stood beside the
+folder of locked files, so ``lock`` compared them (3 of 3 items at both levels). With ``--record``
+each run wrote its main figures into ``runs/signoff.csv``, which the release commit adds, and
+``record`` had nothing to compare (N/A). The layouts are equal, netlist for netlist, to those of
+trials V (partition) and Z (top).
+
+On this machine (15 cores), ``make signoff`` took 2 hours 5 minutes and exited with status 0: the
+build to views 14 minutes, the partition's sign-off 38 minutes and the top's 68 minutes, with ten
+checks at a time in each, then the own checks, the scan shift through every chain and the
+equivalence of both routed netlists in 5 minutes.
+
+Partition::
+
+  PASS  lock         3 of 3 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  coverage     3 of 3 items passed
+          lines: 100 % (at least 90), 2678 of 2678 covered
+  PASS  mutants      2 of 2 items passed
+          all: 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent); see
+               build/signoff/txcal_chan/mutants/mutants.csv
+  PASS  gatesim      24 of 24 items passed
+  PASS  size         2 of 2 items passed
+  PASS  equiv        5 of 5 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  structure    6 of 6 items passed
+  PASS  crossings    2 of 2 items passed
+  N/A   frozen       0 of 0 items passed
+  PASS  placement    4 of 4 items passed
+  N/A   macros       0 of 0 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  N/A   antenna      0 of 0 items passed
+  PASS  power        3 of 3 items passed
+          total: 73.58 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 0.53486 % (at most 0.8), 3.74 mV at clkbuf_leaf_5_clk_trunk_2
+               (44.172, 20.79)
+          drop/VSS: 0.58886 % (at most 0.8), 4.12 mV at clkbuf_leaf_4_clk_trunk_2
+               (47.412, 12.42)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        30 of 30 items passed
+          setup/func/SS: 0.016118 ns (at least 0),
+               g_lane[0].u_lane.u_nco.digit[25]$_DFF_P_/QN to
+               g_lane[0].u_lane.u_rotator.low_r1[1][20]$_DFF_P_/D
+          output_setup/func/SS: 0.003254 ns (at least 0),
+               g_lane[0].u_lane.u_tx.tx_data[1]$_DFF_P_/QN to tx0_data[1]
+          hold/func/SS: 0.021663 ns (at least 0), cfg_wdata[16] to
+               cfg_wdata_q[16]$_DFF_P_/D
+          output_hold/func/SS: 0.00305 ns (at least 0),
+               g_lane[1].u_lane.u_tx.tx_data[0]$_DFF_P_/QN to tx1_data[0]
+          hold/func/FF: 0.003727 ns (at least 0),
+               g_lane[1].u_lane.u_delay.g_bank[0].data[16][21]$_DFF_P_/QN to
+               g_lane[1].u_lane.u_delay.g_bank[1].data[16][21]$_DFF_P_/SI
+  PASS  clocks       10 of 10 items passed
+          port_skew/func/SS/clk: 0.014152 ns (at most 0.0339),
+               g_lane[1].u_lane.u_delay.g_bank[0].data[17][10]$_DFF_P_/CLK at 0.2753,
+               mean 0.2611; 0 of 273 port registers over
+          slew/func/TT: 56.772 ps (at most 60),
+               g_lane[0].u_lane.u_delay.g_bank[1].data[22][14]$_DFF_P_/CLK; 0 of 16183
+               pins over
+  PASS  electrical   13 of 13 items passed
+          slew/func/TT: 0 pins over; worst output317/A 0.1868 ns (at most 0.32)
+  PASS  sdc          20 of 20 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  N/A   rebuilt      0 of 0 items passed
+  N/A   levels       0 of 0 items passed
+  PASS  goals        2 of 2 items passed
+          power_mw: 73.581 (at most 77)
+  N/A   faults       0 of 0 items passed
+  N/A   record       0 of 0 items passed
+  figures: setup_slack_ns=0.003254 hold_slack_ns=0.00305 synth_cells=69224 die_area_um2=17748
+           cell_area_um2=12612 power_mw=73.581
+  SIGNOFF PASS txcal_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels,
+  faults, record
+
+Top::
+
+  PASS  lock         3 of 3 items passed
+  PASS  design       14 of 14 items passed
+  PASS  bench        17 of 17 items passed
+  PASS  coverage     6 of 6 items passed
+          lines: 99.896 % (at least 90), 3835 of 3839 covered; not rtl/apb_regs.sv:313,
+               rtl/apb_regs.sv:314, rtl/corr_err.sv:284, rtl/corr_err.sv:285; see
+               build/signoff/txcal/coverage/uncovered.txt
+  PASS  mutants      2 of 2 items passed
+          all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent); see
+               build/signoff/txcal/mutants/mutants.csv
+  PASS  gatesim      24 of 24 items passed
+  PASS  size         2 of 2 items passed
+          cells: 39690 cells (at most 1.05e+05), buffers and ties aside; 70000 planned
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  crossings    8 of 8 items passed
+  N/A   frozen       0 of 0 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  macros       15 of 15 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  routing      5 of 5 items passed
+  N/A   antenna      0 of 0 items passed
+  PASS  power        5 of 5 items passed
+          total: 372.7 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+          drop/VDD: 0.63843 % (at most 1.2), 4.47 mV at clkbuf_2_0__f_clk_top (114.858,
+               12.69)
+          drop/VSS: 0.61043 % (at most 1.2), 4.27 mV at u_chan2 (264.816, 159.96)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  corners      11 of 11 items passed
+          cells/func: cells take 1.95 times as long at slow as at fast (over 1)
+          cells/shift: cells take 1.95 times as long at slow as at fast (over 1)
+  PASS  parasitics   3 of 3 items passed
+  OPEN  slack        37 of 42 items passed
+          setup/func/SS: 0.024722 ns (at least 0), u_corr.ref_digits[354]$_DFF_P_/QN to
+               u_corr.partial[693]$_DFF_P_/D
+          fail output_setup/func/SS: -0.018034 ns (at least 0), u_chan3/tx1_data[30] to
+               tx7_data[30]; 264 of 302 endpoints miss, by 4.116 ns in all
+          hold/func/SS: 0.027774 ns (at least 0), u_corr.ref_digits[187]$_DFF_P_/QN to
+               u_corr.ref_digits[185]$_DFF_P_/SI
+          fail output_hold/func/SS: -0.018277 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 264 of 318 endpoints miss, by 3.674 ns in all
+          fail output_setup/func/TT: -0.00684 ns (at least 0), u_chan3/tx1_data[30] to
+               tx7_data[30]; 260 of 302 endpoints miss, by 1.244 ns in all
+          fail output_hold/func/TT: -0.004647 ns (at least 0), u_chan1/tx1_data[0] to
+               tx3_data[0]; 124 of 318 endpoints miss, by 0.1857 ns in all
+          fail output_setup/func/FF: -0.001145 ns (at least 0), u_chan3/tx1_data[30] to
+               tx7_data[30]; 105 of 302 endpoints miss, by 0.06335 ns in all
+          hold/func/FF: 0.006643 ns (at least 0), u_apb_regs.access_addr[0]$_DFFE_PP_/QN
+               to u_apb_regs.access_addr[2]$_DFFE_PP_/SI
+  PASS  clocks       22 of 22 items passed
+          port_skew/func/SS/clk: 0.027034 ns (at most 0.0339),
+               u_smp_in.in_data[63]$_DFF_P_/CLK at 0.5161, mean 0.4891; 0 of 291 port
+               registers over
+          port_skew/func/SS/obs_clk: 0.0065618 ns (at most 0.1356),
+               u_obs_capture.in_data[8]$_DFF_P_/CLK at 0.2581, mean 0.2646; 0 of 35 port
+               registers over
+          port_skew/func/SS/pclk: 0.0047037 ns (at most 0.5),
+               u_apb_regs.req_wdata[10]$_DFFE_PP_/CLK at 0.1092, mean 0.1045; 0 of 82
+               port registers over
+          slew/func/TT: 32.483 ps (at most 60), u_cfg_bus.back_data[5]$_DFF_P_/CLK; 0 of
+               8820 pins over
+  PASS  electrical   13 of 13 items passed
+          slew/func/TT: 0 pins over; worst port_offset[13]$_DFF_P_/D 0.1658 ns (at most
+               0.32)
+  PASS  sdc          22 of 22 items passed
+  PASS  constrained  19 of 19 items passed
+  PASS  exceptions   3 of 3 items passed
+  N/A   rebuilt      0 of 0 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  goals        5 of 5 items passed
+          power_mw: 372.73 (at most 386)
+  N/A   faults       0 of 0 items passed
+  N/A   record       0 of 0 items passed
+  figures: setup_slack_ns=-0.018034 hold_slack_ns=-0.018277 synth_cells=39942
+           die_area_um2=1.1191e+05 cell_area_um2=7220.4 power_mw=372.73
+  SIGNOFF OPEN txcal (not signed off): 28 passed; open: slack; not applicable: frozen, antenna,
+  rebuilt, faults, record
+
+The top's only open item is the lane window as its run times it through the partition's views,
+the ``tool:`` row of ``signoff/pending``. It reads -18.0 and -18.3 ps at SS (release 1.0: -15.8
+and -15.8 ps), and now also -1.1 ps of setup at FF, where release 1.0 met it; the flat timing,
+which stands in for it, meets the window at both corners.
+
+The own checks of the same ``make signoff`` all met their limits:
+
+========================================  ==============================================
+check                                     result
+========================================  ==============================================
+flat timing, func, SS                     setup +0.43 ps, hold +0.54 ps
+flat timing, func, FF                     hold +4.18 ps
+flat timing, shift, SS and FF             hold +22.84 ps and +4.18 ps
+clock tree, top                           core insertion 552.2 ps, forwarded 645.4 to
+                                          654.1 ps, block skew 59.0 ps
+clock tree, partition                     skew 45.66 ps
+lane skew, both levels, SS and FF         64 top and 16 partition figures within +-40 ps
+SLVT share                                4.53% partition, 8.14% top
+floorplan targets                         every item passed
+scan shift                                4 chains of the partition, 20 of the top
+equivalence of the routed netlists        both equivalent (the partition in two steps)
+========================================  ==============================================
 
 Release 1.0.1, clean ``make signoff`` of commit 989379a
 -------------------------------------------------------
