@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Release 1.1 is the commit that adds the record of the first run below to commit e1eb0d8, whose
-design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
+Release 1.1 is commit 98e90ce, which adds the record of the first run below to commit e1eb0d8,
+whose design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
 and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of both levels. The
 clean runs of both releases come first, then the closing runs of release 1.0 and those of the
 first full pass, for the record of what they found.

@@ -30,7 +30,7 @@ Releases are named by their commit; the repository holds no tag.
 |---|---|---|
 | 1.0 | af93d6d | the layouts of commit ceb1207, their views, lane pin order and skew table, integration notes |
 | 1.0.1 | 989379a | release 1.0's layouts and views, with the sign-off record (`runs/signoff.csv`) written by the sign-off command and the documents put right |
-| 1.1 | the commit after e1eb0d8 that adds its record | power at TT on the workload 372.7 mW against 454.0 mW (-17.9%): the delay line in two gated banks, the SRAM clocks gated by their enables, the clock trees built around the gates; the design files of commit e1eb0d8, whose clean `make signoff` wrote `runs/signoff.csv` |
+| 1.1 | 98e90ce | power at TT on the workload 372.7 mW against 454.0 mW (-17.9%): the delay line in two gated banks, the SRAM clocks gated by their enables, the clock trees built around the gates; the design files of commit e1eb0d8, whose clean `make signoff` wrote `runs/signoff.csv` |
 
 `main` builds the design of release 1.1. Release 1.0.1 stays buildable from its commit. `make
 views` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
