@@ -41,9 +41,11 @@ reason from the power breakdown of release 1.0). The outline and the partition's
 utilization stay as frozen at RTL freeze (die 423.792 x 264.060 um, 111,907 um2, 1.605:1). An RTL
 change needs a reason from a report, a review or a failing test, written in its commit.
 
-Release 1.1 holds every figure of release 1.0 but two, both still within their limits: the flat
-setup margin at SS is +0.43 ps against +0.48 ps (the hold margin rose from +0.07 to +0.54 ps), and
-the top's port registers lie 27.0 ps from their mean at SS against 21.9 ps. The partition takes
+Release 1.1 meets every limit that release 1.0 met. Some figures moved the wrong way within their
+limits: the flat setup margin at SS is +0.43 ps against +0.48 ps (the hold margin rose from +0.07
+to +0.54 ps), the partition's hold at FF +3.73 ps against +4.90 ps, and the top's port registers
+lie 27.0 ps from their mean at SS against 21.9 ps. Through the partition's views the lane window
+now misses at FF too (-1.1 ps of setup), on the same `tool:` row. The partition takes
 73.6 mW, above the 62 mW that four delay-line banks were expected to give: four banks need 70.03%
 of the frozen partition's core at the start, and two banks fit (`runs/power_recovery.rst`).
 
