@@ -472,7 +472,7 @@ area 111,907 um2            423.792 x 264.060
 The north strip of 8 um (about 29 rows of 0.27 um) has its own rows and taps
 and holds one port buffer for each ``tx`` pin, the same balanced cell for data
 and clock. The 68 buffers above a partition fill less than half of one row
-(0.43 um each for BUFx4f), so the strip's height is set by rows, taps and rails
+(0.54 um each for BUFx6f), so the strip's height is set by rows, taps and rails
 rather than by cell area.
 
 South band
@@ -576,8 +576,11 @@ one final clock buffer with no clock gate, and each drives the partition port
 through the same balanced LVT buffer (BUFx4f). The ASAP7 scan flop SDFHx1 has
 only an inverted output, so an LVT INVx2 follows each flop, the same for data,
 marker and clock. The flops, inverters and buffers are fixed in a row at the
-lane's pins and kept from resizing, and the top's strip repeats the buffer at
-the die pin. The partition's part of the stage measured about 103 ps at SS after
+lane's pins and kept from resizing, and the top's strip buffers each die pin
+again with a faster balanced LVT buffer (BUFx6f). The top's buffer is outside
+the common clock path of a bit and its clock, so its delay carries the full 5%
+derate into the window, and the shorter delay of BUFx6f narrows the window by
+about 0.2 ps on each side at SS. The partition's part of the stage measured about 103 ps at SS after
 placement. From the final clock buffer to the top's pin the stage is
 budgeted at 130 ps. An ordinary scan flop with RVT buffers takes 165 to 178 ps
 at SS and differs between rise and fall, which would break both the 765 ps

@@ -226,7 +226,8 @@ foreach bterm [ports {tx*_data* tx*_slot tx*_clk}] {
   set driver [lindex [lmap iterm [[$bterm getNet] getITerms] { expr { [$iterm isOutputSignal] ? [$iterm getInst] : [continue] } }] 0]
   lappend stage_cells [[$driver getMaster] getName]
 }
-result [expr { [llength [lsort -unique $stage_cells]] == 1 && [lindex $stage_cells 0] eq "BUFx4f_ASAP7_75t_L" }] \
+set stage_cell [dict get {txcal_chan BUFx4f_ASAP7_75t_L txcal BUFx6f_ASAP7_75t_L} $level]
+result [expr { [llength [lsort -unique $stage_cells]] == 1 && [lindex $stage_cells 0] eq $stage_cell }] \
   "[llength $stage_cells] tx pins driven by [lsort -unique $stage_cells]"
 
 if { $level eq "txcal_chan" } {
