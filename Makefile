@@ -98,6 +98,7 @@ place-top: $(TOP)/placed.def
 $(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.txt $(FLOW_COMMON) $(wildcard flow/txcal/*) tools/layout_settings.tcl
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
 	$(call flow_sdc,$(TOP_SDC),$(TOP)/func.sdc)
+	cat flow/txcal/scan_out_hold.sdc >> $(TOP)/func.sdc
 	cp $(TOP)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,txcal,place)
