@@ -632,7 +632,10 @@ logic power comes from the activity of the testbench's workload run. Release
 1.0 (layouts of commit ceb1207) took 79.0 mW a partition and 454.0 mW for the
 block at TT. Release 1.1 has a goal of 386 mW for the block and 77 mW for a
 partition, and its layouts (commit e1eb0d8) take the figures below, by the
-sign-off power check and the breakdown by unit of ``make power-breakdown``.
+sign-off power check and the breakdown by unit of ``make power-breakdown``. Release 1.1.1
+(commit 9575078) changes only the top's lane port buffers and its hold repair,
+and its sign-off power check reads 73.6 mW a partition and 373.8 mW for the
+block; the table below was not made again for it.
 
 ==========================================  =========  ===========
 part, at TT on the workload                 mW         release 1.0

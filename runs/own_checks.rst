@@ -15,6 +15,9 @@ floorplan targets           top placed DEF with lag SRAM 1 moved onto lag     ``
                             SRAM 0                                            without overlap``, and its keep-out, exit 1
 floorplan targets           top placed DEF whose VDD net connects only        ``FAIL 183828 supply pins on VDD and VSS``,
                             ``u_chan0``                                       exit 1
+floorplan targets           release 1.1's top placed DEF, whose tx pins the   ``FAIL 272 tx pins driven by
+                            top drives through BUFx4f where BUFx6f is         BUFx4f_ASAP7_75t_L``, exit 1
+                            expected
 placed slack                the partition's report with its slack not listed  ``FAIL ... not listed``, exit 1
                             in the open items, and one with an unreadable     ``FAIL ... cannot read the worst slack``,
                             slack                                             exit 1

@@ -9,51 +9,55 @@ the flow's final report on extracted parasitics, unless the record names the fla
 overflow is that at the end of the first global route. A trial row is a run of an uncommitted
 state between two commits; the next commit took its change or the record says why not.
 
-=======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
-commit   level       stage reached  WNS (ps)  TNS (ns)  lane WNS  hold  overflow  DRC    cell area um2  record
-=======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
-4d36dd0  txcal_chan  placement      -52.7     -3.71     -83       --    --        --     11,770         first_placement.rst
-4d36dd0  txcal       placement      -781.5    -304.8    -101      --    --        --     --             first_placement.rst
-f4bfe0c  txcal_chan  placement      -98.8     --        -83       --    --        --     --             CI run, RTL before eff3a0e
-f4bfe0c  txcal       placement      -447.1    --        -101      --    --        --     --             CI run, case analysis in
-eff3a0e  txcal_chan  placement      -50.7     -3.56     -83       --    --        --     11,895         RTL pipelining
-02913ff  txcal_chan  placement      -14.5     -0.024    -83       --    --        --     11,581         placement repair
-19ccf8f  txcal_chan  placement      +23.2     0         -83       --    --        --     11,964         dont-use list in the repair
-3ffdb29  txcal       placement      +65.8     0         -102      --    --        --     85,548 (all)   placement_closure.rst
-ec2d689  txcal       routed, R0     --        --        --        --    --        2,776  --             first_full_pass.rst, register files facing west
-ec2d689  txcal_chan  routed, GDS    +11.8     0         met       +3.4  19        0      12,294         first_full_pass.rst, partition sign-off
-ec2d689  txcal       routed, GDS    +0.95     0         -1.15     +2.7  479       0      86,025 (all)   first_full_pass.rst, flat timing of both levels
-79816cb  txcal       global route   --        --        --        --    22,176    --     --             trial: M8 and M9 every 5.4 um; congestion stop after repair
-79816cb  txcal_chan  routed, GDS    +1.5      0         -1.6      -2.2  16        0      --             signoff_runs.rst: sign-off lane hold, clock slew
-79816cb  txcal       routed, GDS    -1.01     --        --        -4.9  245       0      --             flat timing; 1,574 buffers at global route
-trial E  txcal       routed, GDS    -22.7     -3.57     --        --    --        0      --             lane clock trim BUFx2, leaves of 24; noise cures on
-trial F  txcal       routed, GDS    +5.4      --        --        +6.2  --        0      --             trial E with noise cures off: 6 buffers at global route
-trial H  txcal_chan  routed, GDS    +4.9      0         +3.1      +3.5  --        0      --             BUFx6f trim; 7 clock pins at 60.2 ps at TT
-trial I  txcal       routed, GDS    +51.1     --        --        +6.7  --        0      --             flat timing met; partition hold -3.0 ps at FF (inputs)
-d1842c6  txcal_chan  routed, GDS    +8.0      0         +3.1      +0.6  40        0      --             signoff_runs.rst
-d1842c6  txcal       routed, GDS    +9.2      0         --        +4.2  305       0      --             signoff_runs.rst
-23ea24e  txcal_chan  routed, GDS    +4.6      0         +3.1      +2.1  40        0      12,425         closure.rst; ECO stage, sign-off hold +1.56 ps at FF
-23ea24e  txcal       routed, GDS    +27.5     0         -16.7     +4.3  478       0      85,118 (all)   closure.rst; lane window through the views
-trial K  txcal_chan  routed, GDS    +3.4      0         +3.4      +3.5  --        0      --             closure.rst; 62 gates one level up by estimate, skew 68.4 ps
-trial L  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.7  --        0      --             closure.rst; 16 gates spanning 120 um up, skew 50.7 ps
-trial M  txcal_chan  routed, GDS    +2.9      0         +2.9      +2.7  43        0      --             closure.rst; 32 gates spanning half the core up, skew 47.4 ps
-ceb1207  txcal_chan  routed, GDS    +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; SIGNOFF PASS
-ceb1207  txcal       routed, GDS    +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; open: lane window through the views (tool:)
-989379a  txcal_chan  sign-off       +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; clean make signoff, SIGNOFF PASS, record met
-989379a  txcal       sign-off       +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; clean make signoff, SIGNOFF OPEN (tool: row)
-trial N  txcal_chan  routed, GDS    +3.1      0         +3.1      +2.1  --        --     --             power_recovery.rst; two delay-line banks, skew 111.6 ps
-trial O  txcal_chan  global route   --        --        --        --    --        --     --             power_recovery.rst; ten gates a bank, stopped in global route
-trial P  txcal_chan  routed, GDS    --        --        --        --    --        --     --             power_recovery.rst; bank gates kept in place, skew 102.8 ps
-trial Q  txcal_chan  routed, GDS    -24.4     -0.224    -3.2      -3.9  --        --     --             power_recovery.rst; bank gates copied by tile, skew 73.6 ps, 74.4 mW
-trial R  txcal       routed, GDS    +20.0     --        -20.6     +1.0  --        --     --             power_recovery.rst; SRAM clock gates, 77.2 mW without partitions
-trial S  txcal_chan  routed, GDS    +0.4      --        -3.8      -2.5  69        0      --             power_recovery.rst; every wide gate copied and sized, skew 50.7 ps
-trial T  txcal_chan  routed, GDS    +4.7      0         +2.7      +3.6  23        0      --             power_recovery.rst; lane buffer nets held, skew 52.8 ps, 73.6 mW
-trial U  txcal_chan  routed, GDS    +12.6     0         +2.9      +4.1  47        0      --             power_recovery.rst; banks in own blocks, skew 64.8 ps
-trial V  txcal_chan  routed, GDS    +13.4     0         +3.0      +4.2  26        0      --             power_recovery.rst; leaves BUFx8 and up, skew 45.7 ps
-trial W  txcal       routed, GDS    +17.3     --        -18.3     +6.0  1,310     0      --             power_recovery.rst; on trial V, port registers 36.9 ps, 77.4 mW
-trial X  txcal       routed, GDS    +53.4     --        -18.3     +6.9  1,466     0      --             power_recovery.rst; read data gates copied by tile, dropped
-trial Y  txcal       routed, GDS    +23.4     --        -18.3     +1.0  409       0      --             power_recovery.rst; read data ungated, port registers 40.7 ps
-trial Z  txcal       routed, GDS    +17.6     --        -18.3     +7.3  296       0      --             power_recovery.rst; leaves BUFx8 and up, port registers 27.0 ps
-e1eb0d8  txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1, SIGNOFF PASS, 73.6 mW
-e1eb0d8  txcal       sign-off       +17.6     0         -18.0     +7.3  296       0      7,220 (top)    signoff_runs.rst; release 1.1, SIGNOFF OPEN (tool: row), 372.7 mW
-=======  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
+========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
+commit    level       stage reached  WNS (ps)  TNS (ns)  lane WNS  hold  overflow  DRC    cell area um2  record
+========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
+4d36dd0   txcal_chan  placement      -52.7     -3.71     -83       --    --        --     11,770         first_placement.rst
+4d36dd0   txcal       placement      -781.5    -304.8    -101      --    --        --     --             first_placement.rst
+f4bfe0c   txcal_chan  placement      -98.8     --        -83       --    --        --     --             CI run, RTL before eff3a0e
+f4bfe0c   txcal       placement      -447.1    --        -101      --    --        --     --             CI run, case analysis in
+eff3a0e   txcal_chan  placement      -50.7     -3.56     -83       --    --        --     11,895         RTL pipelining
+02913ff   txcal_chan  placement      -14.5     -0.024    -83       --    --        --     11,581         placement repair
+19ccf8f   txcal_chan  placement      +23.2     0         -83       --    --        --     11,964         dont-use list in the repair
+3ffdb29   txcal       placement      +65.8     0         -102      --    --        --     85,548 (all)   placement_closure.rst
+ec2d689   txcal       routed, R0     --        --        --        --    --        2,776  --             first_full_pass.rst, register files facing west
+ec2d689   txcal_chan  routed, GDS    +11.8     0         met       +3.4  19        0      12,294         first_full_pass.rst, partition sign-off
+ec2d689   txcal       routed, GDS    +0.95     0         -1.15     +2.7  479       0      86,025 (all)   first_full_pass.rst, flat timing of both levels
+79816cb   txcal       global route   --        --        --        --    22,176    --     --             trial: M8 and M9 every 5.4 um; congestion stop after repair
+79816cb   txcal_chan  routed, GDS    +1.5      0         -1.6      -2.2  16        0      --             signoff_runs.rst: sign-off lane hold, clock slew
+79816cb   txcal       routed, GDS    -1.01     --        --        -4.9  245       0      --             flat timing; 1,574 buffers at global route
+trial E   txcal       routed, GDS    -22.7     -3.57     --        --    --        0      --             lane clock trim BUFx2, leaves of 24; noise cures on
+trial F   txcal       routed, GDS    +5.4      --        --        +6.2  --        0      --             trial E with noise cures off: 6 buffers at global route
+trial H   txcal_chan  routed, GDS    +4.9      0         +3.1      +3.5  --        0      --             BUFx6f trim; 7 clock pins at 60.2 ps at TT
+trial I   txcal       routed, GDS    +51.1     --        --        +6.7  --        0      --             flat timing met; partition hold -3.0 ps at FF (inputs)
+d1842c6   txcal_chan  routed, GDS    +8.0      0         +3.1      +0.6  40        0      --             signoff_runs.rst
+d1842c6   txcal       routed, GDS    +9.2      0         --        +4.2  305       0      --             signoff_runs.rst
+23ea24e   txcal_chan  routed, GDS    +4.6      0         +3.1      +2.1  40        0      12,425         closure.rst; ECO stage, sign-off hold +1.56 ps at FF
+23ea24e   txcal       routed, GDS    +27.5     0         -16.7     +4.3  478       0      85,118 (all)   closure.rst; lane window through the views
+trial K   txcal_chan  routed, GDS    +3.4      0         +3.4      +3.5  --        0      --             closure.rst; 62 gates one level up by estimate, skew 68.4 ps
+trial L   txcal_chan  routed, GDS    +3.1      0         +3.1      +2.7  --        0      --             closure.rst; 16 gates spanning 120 um up, skew 50.7 ps
+trial M   txcal_chan  routed, GDS    +2.9      0         +2.9      +2.7  43        0      --             closure.rst; 32 gates spanning half the core up, skew 47.4 ps
+ceb1207   txcal_chan  routed, GDS    +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; SIGNOFF PASS
+ceb1207   txcal       routed, GDS    +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; open: lane window through the views (tool:)
+989379a   txcal_chan  sign-off       +4.8      0         +2.9      +2.7  43        0      12,331         signoff_runs.rst; clean make signoff, SIGNOFF PASS, record met
+989379a   txcal       sign-off       +6.1      0         -15.9     +6.7  276       0      7,266 (top)    signoff_runs.rst; clean make signoff, SIGNOFF OPEN (tool: row)
+trial N   txcal_chan  routed, GDS    +3.1      0         +3.1      +2.1  --        --     --             power_recovery.rst; two delay-line banks, skew 111.6 ps
+trial O   txcal_chan  global route   --        --        --        --    --        --     --             power_recovery.rst; ten gates a bank, stopped in global route
+trial P   txcal_chan  routed, GDS    --        --        --        --    --        --     --             power_recovery.rst; bank gates kept in place, skew 102.8 ps
+trial Q   txcal_chan  routed, GDS    -24.4     -0.224    -3.2      -3.9  --        --     --             power_recovery.rst; bank gates copied by tile, skew 73.6 ps, 74.4 mW
+trial R   txcal       routed, GDS    +20.0     --        -20.6     +1.0  --        --     --             power_recovery.rst; SRAM clock gates, 77.2 mW without partitions
+trial S   txcal_chan  routed, GDS    +0.4      --        -3.8      -2.5  69        0      --             power_recovery.rst; every wide gate copied and sized, skew 50.7 ps
+trial T   txcal_chan  routed, GDS    +4.7      0         +2.7      +3.6  23        0      --             power_recovery.rst; lane buffer nets held, skew 52.8 ps, 73.6 mW
+trial U   txcal_chan  routed, GDS    +12.6     0         +2.9      +4.1  47        0      --             power_recovery.rst; banks in own blocks, skew 64.8 ps
+trial V   txcal_chan  routed, GDS    +13.4     0         +3.0      +4.2  26        0      --             power_recovery.rst; leaves BUFx8 and up, skew 45.7 ps
+trial W   txcal       routed, GDS    +17.3     --        -18.3     +6.0  1,310     0      --             power_recovery.rst; on trial V, port registers 36.9 ps, 77.4 mW
+trial X   txcal       routed, GDS    +53.4     --        -18.3     +6.9  1,466     0      --             power_recovery.rst; read data gates copied by tile, dropped
+trial Y   txcal       routed, GDS    +23.4     --        -18.3     +1.0  409       0      --             power_recovery.rst; read data ungated, port registers 40.7 ps
+trial Z   txcal       routed, GDS    +17.6     --        -18.3     +7.3  296       0      --             power_recovery.rst; leaves BUFx8 and up, port registers 27.0 ps
+e1eb0d8   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1, SIGNOFF PASS, 73.6 mW
+e1eb0d8   txcal       sign-off       +17.6     0         -18.0     +7.3  296       0      7,220 (top)    signoff_runs.rst; release 1.1, SIGNOFF OPEN (tool: row), 372.7 mW
+trial AA  txcal       routed, GDS    --        --        --        -3.1  --        0      --             lane_margin.rst; top port buffers BUFx6f, flat hold at FF to scan_out[1]
+trial AB  txcal       routed, GDS    +14.2     --        -18.1     +5.0  1,186     0      --             lane_margin.rst; 45 ps of hold at the scan outputs in the flow, flat lane +0.52 / +0.71 ps
+9575078   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1.1, SIGNOFF PASS, 73.6 mW
+9575078   txcal       sign-off       +14.2     0         -17.9     +5.0  1,186     0      7,315 (top)    signoff_runs.rst; release 1.1.1, SIGNOFF OPEN (tool: row), 373.8 mW, SLVT 22.94%
+========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

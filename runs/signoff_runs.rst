@@ -1,11 +1,58 @@
 Whole sign-off runs
 ===================
 
-Release 1.1 is commit 98e90ce, which adds the record of the first run below to commit e1eb0d8,
+Release 1.1.1 adds the record of the first run below to commit 9575078, whose design files it
+keeps. Release 1.1 is commit 98e90ce, which adds the record of the first run below to commit e1eb0d8,
 whose design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
 and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of both levels. The
 clean runs of both releases come first, then the closing runs of release 1.0 and those of the
 first full pass, for the record of what they found.
+
+Release 1.1.1, clean ``make signoff`` of commit 9575078
+-------------------------------------------------------
+
+Release 1.1.1 keeps release 1.1's design but for the top's lane port buffers (BUFx6f) and the
+flow's hold request at the core-clock scan outputs (``runs/lane_margin.rst``). The run below is
+``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9575078 with an empty build
+folder, beside the folder of locked files, so ``lock`` compared them. It wrote
+``runs/signoff.csv`` and exited with status 0 after 1 hour 7 minutes on this machine (15 cores):
+the partition's sign-off 20 minutes, the top's 36 minutes. The open reasons quoted by the top's
+``slack`` check are those of ``signoff/pending`` at commit 9575078, which still gave release 1.1's
+figures; the release commit puts this run's figures in.
+
+Partition (layout equal in every figure to release 1.1's)::
+
+  SIGNOFF PASS txcal_chan: 27 passed
+  PASS  power        total: 73.58 mW on the run test=workload, mode func, corner TT
+  PASS  slack        30 of 30 items passed; output_setup/func/SS +3.254 ps, output_hold/func/SS +3.05 ps,
+                     hold/func/FF +3.727 ps
+  PASS  mutants      2 of 2 items passed (29 of 30 caught)
+  figures: synth_cells=69224 cell_area_um2=12612 power_mw=73.581 setup_slack_ns=0.003254
+           hold_slack_ns=0.00305
+
+Top::
+
+  SIGNOFF OPEN txcal (not signed off): 28 passed; open: slack
+  OPEN  slack        37 of 42 items passed
+          fail output_setup/func/SS: -0.017876 ns, u_chan3/tx1_data[30] to tx7_data[30]  [open: tool: ...]
+          fail output_hold/func/SS:  -0.018044 ns, u_chan1/tx1_data[0] to tx3_data[0]    [open: tool: ...]
+          fail output_setup/func/TT: -0.006806 ns; output_hold/func/TT: -0.004562 ns    [open: tool: ...]
+          fail output_setup/func/FF: -0.001131 ns                                       [open: tool: ...]
+  PASS  power        5 of 5 items passed; each txcal_chan counts with the 73.58 mW of its own run
+  PASS  ir           drop/VDD: 0.67457 % (at most 1.2), 4.72 mV at clkbuf_leaf_47_clk_top
+                     drop/VSS: 0.71557 % (at most 1.2), 5.01 mV at clkbuf_leaf_110_clk_top
+  PASS  clocks       port_skew/func/SS/clk: 19.948 ps, port_skew/func/FF/clk: 22.817 ps (at most 33.9);
+                     slew/func/TT: 30.277 ps (at most 60)
+  PASS  mutants      2 of 2 items passed (survivors 3, 6, 8, 19 of all; 91, 93, 100, 102, 109 of control)
+  figures: synth_cells=39942 cell_area_um2=7314.8 wire_length_um=4.9867e+05 power_mw=373.79
+           setup_slack_ns=-0.017876 hold_slack_ns=-0.018044
+
+Own checks of the same run: the floorplan checks (0 failed at each level), every figure of
+``flat_timing.tcl`` (setup +0.52 ps, hold +0.71 ps at SS, +4.18 ps at FF, shift hold +4.18 ps at
+FF), ``clock_tree.tcl`` (core insertion 545.7 ps, forwarded 643.1 to 645.8 ps, block skew 52.3 ps,
+partition skew 45.7 ps), ``lane_skew.tcl`` (64 figures at the top, 16 at the partition, all within
+the window), ``slvt_share.sh`` (4.53% partition, 22.94% top), the scan shift through every chain
+and the equivalence of both routed netlists to their RTL.
 
 Release 1.1, clean ``make signoff`` of commit e1eb0d8
 -----------------------------------------------------

@@ -1,0 +1,108 @@
+Lane window margins at the top after release 1.1
+================================================
+
+Release 1.1 (clean run of commit e1eb0d8) kept every lane bit within its window, but flat timing
+at SS read +0.43 ps of setup and +0.54 ps of hold on the window at the top's pins, against
++0.48 and +0.07 ps in release 1.0. The hold margin rose, and the setup margin fell 0.05 ps short
+of release 1.0's. The worst bits were ``tx7_data[30]`` falling (setup, late by +19.57 ps against
+the 20 ps that the window leaves after uncertainty) and ``tx3_data[0]`` rising (hold, early by
+-31.46 ps against -32 ps).
+
+Cause
+-----
+
+At the partition's pins the same window reads -28.9 / +17.0 ps, 3 ps inside on each side, so the
+top adds 2.6 ps to each side. From the partition's port buffer on, a bit and its clock take
+separate wires and separate top port buffers. The top's buffer, a BUFx4f driving the pin load,
+took 25.8 ps late and 21.9 ps early at SS, and that whole delay carries the 5% derate and the
+range of the cells' pin capacitance. A faster buffer of the same balanced kind leaves less delay
+outside the shared clock path.
+
+We compared cells in a timing session on release 1.1's routed top and partition, with the top's
+port buffers replaced and the parasitics left as routed (``replace_cell`` on the 272 buffers,
+then ``tests/lane_skew.tcl``'s measurement). Margins are against 20 ps (setup) and -32 ps (hold).
+
+============  ===========  ==========  ==============  =============
+top buffer    early (ps)   late (ps)   setup margin    hold margin
+============  ===========  ==========  ==============  =============
+BUFx4f (1.1)  -31.46       +19.57      +0.43           +0.54
+BUFx6f        -31.27       +19.41      +0.59           +0.73
+BUFx12f       -31.94       +20.11      -0.11           +0.06
+BUFx16f       -33.14       +21.32      -1.32           -1.14
+============  ===========  ==========  ==============  =============
+
+The larger cells load the partition's BUFx4f with twice the input capacitance or more, and the
+slower partition buffer costs more than the faster top buffer gains. BUFx6f (1.16 fF against
+0.98 fF) gains about 0.17 ps on each side. Commit d90b3a8 makes it the top's port buffer; the
+floorplan check now expects BUFx6f at the top's tx pins and BUFx4f at the partition's.
+
+Trial AA: the top rebuilt with BUFx6f
+-------------------------------------
+
+The top was placed and routed again on release 1.1's partition. The window came out as the
+comparison said: -31.29 / +19.48 ps at SS (flat setup +0.52 ps, hold +0.71 ps), -18.86 / +10.30 ps
+at FF. The new placement, however, broke flat hold at FF in both modes:
+
+::
+
+  check      WNS ps       TNS ps    failing
+  hold         -3.1         -3.1          1
+      -3.1  clk       core_rst_stage_n$_DFF_P_/QN -> scan_out[1]
+
+The stitcher had made the core reset pipeline register the last of top chain 1, and its path to
+the port took 48 ps at FF. The flow times the top with the partitions as views,
+so it counts the port's budget from the top registers' mean clock arrival, and it read +20.4 ps
+on the same path. Flat timing counts from the mean of every register, the partitions' included,
+whose clock arrives later at FF. On release 1.1's layout the same port read +52.7 ps in the
+flow's view and +12.2 ps flat (another register ended the chain), so the two views differ by
+23.5 to 40.5 ps on this port, and the flow never saw a miss to repair.
+
+Trial AB: the flow asks for 45 ps of hold at the scan outputs
+--------------------------------------------------------------
+
+Commit 9575078 appends ``flow/txcal/scan_out_hold.sdc`` to the flow's copy of the top's SDC. It
+raises the minimum output delay of the core-clock scan outputs to 45 ps, so that the flow's
+hold repair covers the larger of the two gaps. The sign-off SDC and the views keep 0 ps. The top
+was built again from placement:
+
+===========================================  =============  =============  =============
+figure                                       release 1.1    trial AA       trial AB
+===========================================  =============  =============  =============
+flat setup, func, SS (ps)                    +0.43          +0.52          +0.52
+flat hold, func, SS (ps)                     +0.54          +0.71          +0.71
+flat hold, func, FF (ps)                     +4.18          -3.14          +4.18
+flat hold, shift, FF (ps)                    +4.18          -3.68          +4.18
+scan_out[1] hold at FF, flow's view (ps)     +52.7          +20.4          +42.0
+lane bits at the top's pins, SS (ps)         -31.46/+19.57  -31.29/+19.48  -31.29/+19.48
+lane bits at the top's pins, FF (ps)         -18.86/+10.30  -18.86/+10.30  -18.86/+10.30
+core insertion (ps)                          552.2          --             545.7
+skew across the block (ps)                   59.0           --             52.3
+global route overflow (tracks)               296            --             1,186
+router markers                               0              0              0
+===========================================  =============  =============  =============
+
+In trial AB the worst flat hold at FF is the partitions' own delay-line scan path again
+(+4.18 ps, as in release 1.1). The lane figures do not move between trials AA and AB, because
+the lane stage and the port buffers are fixed in place before the rest is placed.
+
+The sign-off ``slack`` check alone on trial AB (``--only slack``) passed 37 of 42 items. The five
+misses are the lane window as timed through the partition's views, the ``tool:`` row: setup
+-17.9 ps and hold -18.0 ps at SS, -6.8 and -4.6 ps at TT, setup -1.1 ps at FF. The core clock
+read +18.1 ps of setup and +25.8 ps of hold at SS and +5.6 ps of hold at FF. This was the
+``tool:`` row tried again on a new layout, with the views written one corner a session and
+without a driving cell on the clock port, as before. The arcs keep their early and late split,
+and the row stands.
+
+Release 1.1.1: the clean run of commit 9575078
+----------------------------------------------
+
+A clean ``make signoff`` of commit 9575078 rebuilt both levels; the top's figures equal trial AB's
+(``runs/signoff_runs.rst``): flat setup +0.52 ps and hold +0.71 ps on the lane window at SS, at
+least release 1.0's +0.48 and +0.07 ps, and every other figure of release 1.0 held. The top's
+SLVT share rose from 8.14% to 22.94% in this placement. The log of its clock tree stage shows why:
+the setup repair after the tree chases the lane window arcs of the partition's views (-17.7 ps at
+``tx1_data[30]``, the ``tool:`` row, which no top cell can mend), sizes the whole top on each
+round (16,910 cells, 13,745 of them to another threshold voltage) and reaches the 25% cap, where
+the flow's cap swapped 1,917 cells back to LVT. This is listed as a weakness; a flow that kept the
+lane window arcs out of the top's repair would leave the share near release 1.1's, and was not
+tried.

@@ -14,7 +14,7 @@ band.
 
 ![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit e1eb0d8, with
+The design is **not signed off**. One `make signoff` from a clean checkout of commit 9575078, with
 an empty build folder, built both levels to GDS and views and read **SIGNOFF PASS** for the
 partition and **SIGNOFF OPEN** for the top. The top's one open item is the lane window as timed
 through the partition's Liberty views, which can carry no common clock path between a lane bit and
@@ -30,9 +30,10 @@ Releases are named by their commit; the repository holds no tag.
 |---|---|---|
 | 1.0 | af93d6d | the layouts of commit ceb1207, their views, lane pin order and skew table, integration notes |
 | 1.0.1 | 989379a | release 1.0's layouts and views, with the sign-off record (`runs/signoff.csv`) written by the sign-off command and the documents put right |
-| 1.1 | 98e90ce | power at TT on the workload 372.7 mW against 454.0 mW (-17.9%): the delay line in two gated banks, the SRAM clocks gated by their enables, the clock trees built around the gates; the design files of commit e1eb0d8, whose clean `make signoff` wrote `runs/signoff.csv` |
+| 1.1 | 98e90ce | power at TT on the workload 372.7 mW against 454.0 mW (-17.9%): the delay line in two gated banks, the SRAM clocks gated by their enables, the clock trees built around the gates; the design files of commit e1eb0d8, whose clean `make signoff` wrote `runs/signoff.csv`; its flat setup margin on the lane window at SS (+0.43 ps) fell 0.05 ps short of release 1.0's |
+| 1.1.1 | the commit that adds this row | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and 45 ps of hold asked of the flow at the core-clock scan outputs (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
 
-`main` builds the design of release 1.1. Release 1.0.1 stays buildable from its commit. `make
+`main` builds the design of release 1.1.1. Release 1.0.1 stays buildable from its commit. `make
 views` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
 `doc/integration.rst` says what each is good for.
 
@@ -41,17 +42,21 @@ reason from the power breakdown of release 1.0). The outline and the partition's
 utilization stay as frozen at RTL freeze (die 423.792 x 264.060 um, 111,907 um2, 1.605:1). An RTL
 change needs a reason from a report, a review or a failing test, written in its commit.
 
-Release 1.1 meets every limit that release 1.0 met. Some figures moved the wrong way within their
-limits: the flat setup margin at SS is +0.43 ps against +0.48 ps (the hold margin rose from +0.07
-to +0.54 ps), the partition's hold at FF +3.73 ps against +4.90 ps, and the top's port registers
-lie 27.0 ps from their mean at SS against 21.9 ps. Through the partition's views the lane window
+Release 1.1.1 meets every limit that release 1.0 met, with at least its lane window margins (flat
+setup +0.52 ps against +0.48 ps, hold +0.71 ps against +0.07 ps at SS). Some figures moved the
+wrong way within their limits: the partition's hold at FF is +3.73 ps against +4.90 ps in release
+1.0; the top's SLVT share rose from 8.14% (release 1.1) to 22.94% of its cells, because the
+flow's setup repair after the clock tree keeps sizing the whole top while it chases the lane
+window miss that only the partition's views show (the `tool:` row), and reached the 25% cap, which
+swapped 1,917 cells back (log of the clock tree stage); the top's static drop is 0.72% (VSS) against
+0.64%; and the block takes 373.8 mW against release 1.1's 372.7 mW. Through the partition's views the lane window
 now misses at FF too (-1.1 ps of setup), on the same `tool:` row. The partition takes
 73.6 mW, above the 62 mW that four delay-line banks were expected to give: four banks need 70.03%
 of the frozen partition's core at the start, and two banks fit (`runs/power_recovery.rst`).
 
 ## Targets
 
-Measured figures come from the clean `make signoff` of commit e1eb0d8 (release 1.1), routed and
+Measured figures come from the clean `make signoff` of commit 9575078 (release 1.1.1), routed and
 extracted, with 5% derates and one corner per session: the own checks `tests/flat_timing.tcl`,
 `tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
 `flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in `runs/signoff_runs.rst`, and
@@ -60,25 +65,25 @@ the testbench's `workload` run.
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, partition | 678 ps | met: setup +3.25 ps at SS; hold +3.05 ps at SS, +3.73 ps at FF; shift hold +3.73 ps at FF | partition sign-off |
-| core clock, block, flat | 678 ps | met: setup +0.43 ps at SS; hold +0.54 ps at SS, +4.18 ps at FF; shift mode hold +22.84 ps at SS, +4.18 ps at FF | `flat_timing.tcl` |
+| core clock, block, flat | 678 ps | met: setup +0.52 ps at SS; hold +0.71 ps at SS, +4.18 ps at FF; shift mode hold +22.84 ps at SS, +4.18 ps at FF | `flat_timing.tcl` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
-| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.5 / +19.6 ps at SS, -18.9 / +10.3 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
+| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.3 / +19.5 ps at SS, -18.9 / +10.3 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
 | lane bit to clock at the partition's pins | +-40 ps | -28.9 / +17.0 ps at SS, -17.3 / +8.7 ps at FF | `lane_skew.tcl`, partition sign-off |
-| lane window through the partition's views | +-40 ps | setup -18.0 ps, hold -18.3 ps at SS; -6.8 / -4.6 ps at TT; setup -1.1 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
-| core insertion delay | 650 ps | 552.2 ps | `clock_tree.tcl` |
-| forwarded insertion delay | 765 ps | 645.4 to 654.1 ps | `clock_tree.tcl` |
+| lane window through the partition's views | +-40 ps | setup -17.9 ps, hold -18.0 ps at SS; -6.8 / -4.6 ps at TT; setup -1.1 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
+| core insertion delay | 650 ps | 545.7 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 643.1 to 645.8 ps | `clock_tree.tcl` |
 | skew in a partition | 60 ps (plan 50 ps) | 45.7 ps | `clock_tree.tcl` |
-| skew across the block | 120 ps | 59.0 ps | `clock_tree.tcl` |
-| port registers from their mean | 33.9 ps (5% of the period) | 27.0 ps at SS, 21.9 ps at FF top; 14.2 ps partition | sign-off `clocks` |
-| clock slew at registers | 60 ps at TT | 56.8 ps partition, 32.5 ps top | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 4.53% partition, 8.14% top | `slvt_share.sh` |
+| skew across the block | 120 ps | 52.3 ps | `clock_tree.tcl` |
+| port registers from their mean | 33.9 ps (5% of the period) | 19.9 ps at SS, 22.8 ps at FF top; 14.2 ps partition | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 56.8 ps partition, 30.3 ps top | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.53% partition, 22.94% top | `slvt_share.sh` |
 | partition starting utilization | 68% | 68.66% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
 | synthesized cells | 62,000 partition, 35,000 top | 69,224 partition, 39,942 top | sign-off `size` |
-| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.535% VDD, 0.589% VSS partition; 0.64% VDD, 0.61% VSS top | sign-off `ir` |
-| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.6 mW a partition, 372.7 mW the block with the four partitions (release 1.0: 79.0 and 454.0 mW) | sign-off `power` |
+| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.535% VDD, 0.589% VSS partition; 0.67% VDD, 0.72% VSS top | sign-off `ir` |
+| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.6 mW a partition, 373.8 mW the block with the four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1: 73.6 and 372.7 mW) | sign-off `power` |
 | routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
 | coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
 
@@ -111,12 +116,13 @@ ends with a line `N passed, M failed`. The steps run in three lanes side by side
 mutants, layout). On this machine, with an empty home folder, a clean clone of commit 8287a1a
 (release 1.1's design but for the last two commits to `rtl/` and `flow/`) took 31 minutes
 51 seconds beside a whole sign-off run (19 passed, 0 failed), and one of commit 1da142b (release
-1.0.1) 30 minutes 7 seconds alone.
+1.0.1) 30 minutes 7 seconds alone. A clean clone of commit 9575078 (release 1.1.1's design) took 32 minutes
+35 seconds beside a whole sign-off run, on an earlier machine (19 passed, 0 failed).
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
 checkout, then runs the `signoff` command at both levels and the own checks; on this machine
-(15 cores) it took 2 hours 5 minutes for commit e1eb0d8. The tools needed are
+(15 cores) it took 1 hour 7 minutes for commit 9575078 (2 hours 5 minutes for commit e1eb0d8 on an earlier machine). The tools needed are
 the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
 OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
