@@ -31,7 +31,7 @@ Releases are named by their commit; the repository holds no tag.
 | 1.0 | af93d6d | the layouts of commit ceb1207, their views, lane pin order and skew table, integration notes |
 | 1.0.1 | 989379a | release 1.0's layouts and views, with the sign-off record (`runs/signoff.csv`) written by the sign-off command and the documents put right |
 | 1.1 | 98e90ce | power at TT on the workload 372.7 mW against 454.0 mW (-17.9%): the delay line in two gated banks, the SRAM clocks gated by their enables, the clock trees built around the gates; the design files of commit e1eb0d8, whose clean `make signoff` wrote `runs/signoff.csv`; its flat setup margin on the lane window at SS (+0.43 ps) fell 0.05 ps short of release 1.0's |
-| 1.1.1 | the commit that adds this row | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and 45 ps of hold asked of the flow at the core-clock scan outputs (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
+| 1.1.1 | a706991 | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and 45 ps of hold asked of the flow at the core-clock scan outputs (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
 
 `main` builds the design of release 1.1.1. Release 1.0.1 stays buildable from its commit. `make
 views` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
