@@ -32,8 +32,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 set route_args [list -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt]
+if { [info exists ::env(LANE_WINDOW_TCL)] } {
+  source $::env(LANE_WINDOW_TCL)
+  lane_window_widen
+}
 repair_routed_timing -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args $extract_args -route_args $route_args -skip_layers
+if { [info exists ::env(LANE_WINDOW_TCL)] } {
+  lane_window_restore 1
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
