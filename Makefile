@@ -98,16 +98,21 @@ place-top: $(TOP)/placed.def
 $(TOP)/placed.def: $(TOP)/synth/synth.v $(TOP)/outline.txt $(FLOW_COMMON) $(wildcard flow/txcal/*) tools/layout_settings.tcl
 	rm -rf $(TOP)/orfs && mkdir -p $(TOP_RESULTS)
 	$(call flow_sdc,$(TOP_SDC),$(TOP)/func.sdc)
-	cat flow/txcal/scan_out_hold.sdc >> $(TOP)/func.sdc
+	cat flow/txcal/port_hold.sdc >> $(TOP)/func.sdc
 	cp $(TOP)/synth/synth.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP)/func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(call orfs,txcal,place)
 
-route-top: $(TOP)/final.def
-$(TOP)/final.def: $(TOP)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal/*)
+$(TOP)/routed.odb: $(TOP)/placed.def $(FLOW_COMMON) $(wildcard flow/txcal/*)
 	rm -f $(TOP_RESULTS)/[456]_*
 	$(call orfs,txcal,finish)
-	$(call final_copy,$(TOP),$(TOP_RESULTS))
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+# ECO on the routed layout, as for the partition.
+route-top: $(TOP)/final.def
+$(TOP)/final.def: $(TOP)/routed.odb tools/eco.tcl
+	$(call orfs_eco,txcal)
+	$(call final_copy,$(TOP),$(TOP)/orfs/results/asap7/txcal/eco)
 
 abstract-top: $(TOP)/abstract/txcal.lef
 $(TOP)/abstract/txcal.lef: $(TOP)/final.def flow/common/abstract.tcl

@@ -14,9 +14,16 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 set_dont_use $::env(DONT_USE_CELLS)
+if { [info exists ::env(LANE_WINDOW_TCL)] } {
+  source $::env(LANE_WINDOW_TCL)
+  lane_window_widen
+}
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(PROJECT_ROOT)/flow/common/slvt_cap.tcl
+if { [info exists ::env(LANE_WINDOW_TCL)] } {
+  lane_window_restore 1
+}
 detailed_placement
 check_placement -verbose
 

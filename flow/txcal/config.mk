@@ -46,11 +46,24 @@ export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
 
+# LANE WINDOW OUT OF REPAIR
+# Every timing repair at the top sees the lane window widened (lane_window.tcl).
+export LANE_WINDOW_TCL = $(PROJECT_ROOT)/flow/txcal/lane_window.tcl
+
 # CLOCK TREE
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/txcal/clock.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/txcal/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 8
 
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/txcal/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/txcal/global_route_post.tcl
+
 # FINISH
 export POST_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/common/final_timing.tcl
+
+# ECO
+# Slack kept in hand by the repair on the routed layout, in ps, as in the partition.
+export ECO_SETUP_MARGIN = 2
+export ECO_HOLD_MARGIN  = 2

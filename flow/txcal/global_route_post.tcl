@@ -1,0 +1,1 @@
+lane_window_restore 1

@@ -1,0 +1,2 @@
+source $::env(LANE_WINDOW_TCL)
+lane_window_widen
