@@ -631,11 +631,11 @@ Each SRAM is taken at 3 mW, 42 mW for the 14 macros in the south band. The
 logic power comes from the activity of the testbench's workload run. Release
 1.0 (layouts of commit ceb1207) took 79.0 mW a partition and 454.0 mW for the
 block at TT. Release 1.1 has a goal of 386 mW for the block and 77 mW for a
-partition, and its layouts (commit e1eb0d8) take the figures below, by the
-sign-off power check and the breakdown by unit of ``make power-breakdown``. Release 1.1.1
-(commit 9575078) changes only the top's lane port buffers and its hold repair,
-and its sign-off power check reads 73.6 mW a partition and 373.8 mW for the
-block; the table below was not made again for it.
+partition, and its layouts (commit e1eb0d8) took 73.6 mW a partition and
+372.7 mW for the block. Release 1.1.2 (commit 83ffda5) keeps the RTL and the
+partition's layout, and changes only the top's timing repair. Its layouts take
+the figures below, by the sign-off power check and the breakdown by unit of
+``make power-breakdown``.
 
 ==========================================  =========  ===========
 part, at TT on the workload                 mW         release 1.0
@@ -645,10 +645,10 @@ of which Farrow interpolators               33.9       33.5
 of which delay lines                        19.5       26.4
 of which NCO and rotator                    12.2       12.0
 of which clock tree, all units              10.7       10.9
-top's cells and SRAMs                       78.4       138.0
+top's cells and SRAMs                       79.8       138.0
 of which SRAMs, 3 mW each assumed           42.0       42.0
 of which SRAMs, Liberty view                4.0        63.5
-block, four partitions and the top          372.7      454.0
+block, four partitions and the top          374.1      454.0
 ==========================================  =========  ===========
 
 The delay line's banks and the SRAM clock gates are what changed between the

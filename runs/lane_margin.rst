@@ -106,3 +106,92 @@ round (16,910 cells, 13,745 of them to another threshold voltage) and reaches th
 the flow's cap swapped 1,917 cells back to LVT. This is listed as a weakness; a flow that kept the
 lane window arcs out of the top's repair would leave the share near release 1.1's, and was not
 tried.
+
+The ``tool:`` row tried again with sign-off 1.6d
+-----------------------------------------------
+
+Sign-off 1.6d warns that a view written with several corners loaded takes the slow
+clock-to-output at every corner. Our views were already written one corner a session, from an SDC
+without ``set_driving_cell``. A clean ``make signoff`` of commit 19a715f (release 1.1.1's design)
+on this machine with sign-off 1.6d read the same figures as release 1.1.1 at both levels: the
+partition SIGNOFF PASS at 73.58 mW, and the top SIGNOFF OPEN on the lane window alone (setup
+-17.9 ps and hold -18.0 ps at SS, -6.8 and -4.6 ps at TT, setup -1.1 ps at FF), with
+``corners`` passed at both levels. The views' arcs keep their early and late split, so the row
+stands as a fault of the view format.
+
+Trials AC to AE: the lane window out of the top's repair
+--------------------------------------------------------
+
+The clock tree stage's log of that run shows the cause of the top's SLVT share. The setup repair
+after the tree starts from -56.5 ps on core paths, brings them to the lane window's -17.7 ps in
+four steps, and then goes on sizing the whole top for the 264 lane ports that no top cell can
+mend: 16,910 cells resized, 13,745 of them to another threshold voltage, and the share reached the
+25% cap. Placement repair did the same for the lane window's -84 ps before the tree (16,279 cells
+resized).
+
+Commit 83ffda5 keeps the lane window out of every timing repair at the top
+(``flow/txcal/lane_window.tcl``). Placement repair, the clock tree stage's repair, the global
+route repair and the routed ECO see the window 200 ps wider on each side, and the SDC is read
+again after each, so every report and the written SDC keep the specification's window. A session
+that widened and read the SDC again gave the same lane slack to a femtosecond as before
+(-17.567 ps setup at ``tx1_data[30]``, -18.085 ps hold at ``tx5_data[0]``).
+
+===========================================  =============  =============  =============  =============
+figure                                       release 1.1.1  trial AC       trial AD       trial AE
+===========================================  =============  =============  =============  =============
+cells resized after the tree                 16,910         11,007         8,752          8,752
+SLVT share after the tree                    25.0% (cap)    4.2%           4.0%           4.0%
+SLVT share, routed                           22.94%         13.30%         17.35%         17.29%
+core setup, flow's final report (ps)         +14.2          +26.3          +44.3          +44.3
+sign-off setup, func, SS (ps)                +18.1          +29.4          +52.1          +49.2
+sign-off hold, func, FF (ps)                 +5.6           -1.1           -10.1          +2.3
+flat setup / hold on the lane window, SS     +0.52 / +0.71  --             --             +0.5 / +0.7
+flat hold, func, FF (ps)                     +4.18          --             -7.6           +3.4
+===========================================  =============  =============  =============  =============
+
+Trial AC is the change alone. The global route repair, now free of the lane ports, sized 8,638
+cells for 46 core endpoints at -35 ps and took the share from 4.2% to 13.30%. Two sample inputs
+then missed hold at FF by up to 1.1 ps (``smp0_data[10]``): their registers are clocked up to
+50 ps after the mean arrival that the input delay counts from, and detailed routing took 8 to 10 ps
+of the margin that the global route repair had left. Trial AD asks the flow for 10 ps more hold at
+the sample inputs (``flow/txcal/port_hold.sdc``, formerly ``scan_out_hold.sdc``). The sample
+inputs then passed, but ``scan_in[2]`` (the observation clock's chain) read -10.1 ps at FF, with
++5.2 ps at global route: its register hangs two levels deeper in the observation clock's tree.
+Trial AE adds the partition's routed-layout ECO to the top (``tools/eco.tcl``, with the lane
+window widened around its repair). It added 160 cells and resized or moved 95, with no router
+marker, and the sign-off ``slack`` check then failed only on the five lane window items of the
+``tool:`` row. Trial AE's clock figures: core insertion 549.7 ps, forwarded 639.2 to 644.2 ps,
+skew across the block 60.3 ps.
+
+Release 1.1.2: the clean run of commit 83ffda5
+----------------------------------------------
+
+A clean ``make signoff`` of commit 83ffda5 rebuilt both levels; the top equals trial AE
+(``runs/signoff_runs.rst``). Against release 1.1.1:
+
+===========================================  =============  =============
+figure                                       release 1.1.1  release 1.1.2
+===========================================  =============  =============
+SLVT share, top                              22.94%         17.29%
+top's cells, fill and taps excluded          47,575         47,925
+core setup, sign-off, SS (ps)                +18.1          +49.2
+core hold, sign-off, FF (ps)                 +5.6           +2.3
+flat lane window setup / hold, SS (ps)       +0.52 / +0.71  +0.52 / +0.71
+flat hold, func and shift, FF (ps)           +4.18          +3.4
+core insertion (ps)                          545.7          549.7
+skew across the block (ps)                   52.3           60.3
+port registers from their mean, SS / FF      19.9 / 22.8    22.5 / 23.5
+clock slew at registers, top, TT (ps)        30.3           34.6
+static drop, top, VDD / VSS                  0.67% / 0.72%  0.63% / 0.64%
+power at TT on the workload, block (mW)      373.8          374.1
+top's own cells and SRAMs (mW)               --             79.8
+===========================================  =============  =============
+
+The SLVT share fell by a quarter, but the power did not: leakage is 1.9 mW of the top's 79.8 mW at
+TT (``runs/power_breakdown_1.1.2.rst``), and the 350 more cells, most of them hold buffers at the
+ports and the ECO's 160, take a little more than the swapped cells saved. The share stays above
+release 1.1's 8.14% because the global route repair, no longer held back by the lane ports, sizes
+the whole top for the core paths that miss on global route parasitics (46 endpoints, -35 ps).
+Several figures moved the wrong way within their limits: the core hold at FF, the flat hold at FF,
+the block skew, the port register spread and the clock slew. The lane window figures and the
+``tool:`` row did not move.

@@ -60,4 +60,11 @@ trial AA  txcal       routed, GDS    --        --        --        -3.1  --     
 trial AB  txcal       routed, GDS    +14.2     --        -18.1     +5.0  1,186     0      --             lane_margin.rst; 45 ps of hold at the scan outputs in the flow, flat lane +0.52 / +0.71 ps
 9575078   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1.1, SIGNOFF PASS, 73.6 mW
 9575078   txcal       sign-off       +14.2     0         -17.9     +5.0  1,186     0      7,315 (top)    signoff_runs.rst; release 1.1.1, SIGNOFF OPEN (tool: row), 373.8 mW, SLVT 22.94%
+19a715f   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         lane_margin.rst; release 1.1.1's design on sign-off 1.6d, SIGNOFF PASS
+19a715f   txcal       sign-off       +14.2     0         -17.9     +5.0  1,186     0      7,315 (top)    lane_margin.rst; the same on sign-off 1.6d, SIGNOFF OPEN (tool: row)
+trial AC  txcal       routed, GDS    +26.3     --        -18.1     +0.8  --        0      --             lane_margin.rst; lane window out of repair, SLVT 13.30%, hold -1.1 ps at FF
+trial AD  txcal       routed, GDS    +44.3     --        -18.1     +3.4  1,241     0      --             lane_margin.rst; 10 ps more hold at the sample inputs, scan_in[2] -10.1 ps
+trial AE  txcal       routed, ECO    +44.3     --        -18.1     +3.4  1,241     0      --             lane_margin.rst; routed-layout ECO at the top, 160 cells, SLVT 17.29%
+83ffda5   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1.2, SIGNOFF PASS, 73.6 mW
+83ffda5   txcal       sign-off       +44.3     0         -17.9     +3.4  1,241     0      7,326 (top)    signoff_runs.rst; release 1.1.2, SIGNOFF OPEN (tool: row), 374.1 mW, SLVT 17.29%
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

@@ -2,20 +2,20 @@ name,figure,value
 txcal,bench_corr_cycles,4061
 txcal,bench_lane_samples_per_cycle,8
 txcal,bench_latency_cycles,22
-txcal,cell_area_um2,7314.8
+txcal,cell_area_um2,7326.29
 txcal,core_area_um2,110425
 txcal,die_area_um2,111907
 txcal,excepted_endpoints,1146
 txcal,exceptions,33
-txcal,hold_slack_ns,-0.018044
+txcal,hold_slack_ns,-0.018042
 txcal,max_delays_ns,13.39
 txcal,multicycles,-1
 txcal,period_ns,0.678
-txcal,power_mw,373.789
+txcal,power_mw,374.144
 txcal,setup_slack_ns,-0.017876
 txcal,synth_cells,39942
 txcal,timed_endpoints,39379
-txcal,wire_length_um,498669
+txcal,wire_length_um,501821
 txcal_chan,bench_corr_cycles,4061
 txcal_chan,bench_lane_samples_per_cycle,8
 txcal_chan,bench_latency_cycles,22

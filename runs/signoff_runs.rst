@@ -1,12 +1,58 @@
 Whole sign-off runs
 ===================
 
-Release 1.1.1 is commit a706991, which adds the record of the first run below to commit 9575078, whose design files it
-keeps. Release 1.1 is commit 98e90ce, which adds the record of the first run below to commit e1eb0d8,
+Release 1.1.2 is the commit that adds the record of the first run below to commit 83ffda5, whose
+design files it keeps. Release 1.1.1 is commit a706991, which adds the record of the second run below to commit 9575078, whose design files it
+keeps. Release 1.1 is commit 98e90ce, which adds the record of its run to commit e1eb0d8,
 whose design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
 and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of both levels. The
-clean runs of both releases come first, then the closing runs of release 1.0 and those of the
+clean runs of the releases come first, then the closing runs of release 1.0 and those of the
 first full pass, for the record of what they found.
+
+Release 1.1.2, clean ``make signoff`` of commit 83ffda5
+-------------------------------------------------------
+
+Release 1.1.2 keeps release 1.1.1's RTL, constraints and partition flow. The top's flow keeps the
+lane window out of every timing repair, asks 10 ps more hold at the sample inputs, and gets the
+routed-layout ECO (``runs/lane_margin.rst``). The run below is ``make signoff
+SIGNOFF_FLAGS=--record`` with sign-off 1.6d from a clean clone of commit 83ffda5 with an empty
+build folder, beside the folder of locked files, so ``lock`` compared them. It wrote
+``runs/signoff.csv`` and ended after 1 hour 53 minutes on this machine (15 cores) with no failed
+step; a second run of the same kind (release 1.1.1's design) ran beside it for its first part.
+The partition's layout is equal in every figure to release 1.1.1's.
+
+Partition::
+
+  SIGNOFF PASS txcal_chan: 27 passed
+  PASS  power        total: 73.58 mW on the run test=workload, mode func, corner TT
+  PASS  slack        output_setup/func/SS +3.254 ps, output_hold/func/SS +3.05 ps, hold/func/FF +3.727 ps
+  PASS  ir           drop/VDD: 0.53486 %, drop/VSS: 0.58886 % (at most 0.8)
+  PASS  mutants      all: 29 of 30 caught; control: 19 of 20 caught
+
+Top::
+
+  SIGNOFF OPEN txcal (not signed off): 28 passed; open: slack
+  OPEN  slack        37 of 42 items passed
+          fail output_setup/func/SS: -0.017876 ns, u_chan3/tx1_data[30] to tx7_data[30]  [open: tool: ...]
+          fail output_hold/func/SS:  -0.018042 ns, u_chan1/tx1_data[0] to tx3_data[0]    [open: tool: ...]
+          fail output_setup/func/TT: -0.006806 ns; output_hold/func/TT: -0.004561 ns    [open: tool: ...]
+          fail output_setup/func/FF: -0.001131 ns                                       [open: tool: ...]
+          pass setup/func/SS: +49.245 ps; hold/func/SS: +25.917 ps; hold/func/FF: +2.279 ps
+  PASS  power        total: 374.1 mW on the run test=workload, mode func, corner TT
+  PASS  ir           drop/VDD: 0.62614 % (at most 1.2), 4.38 mV at clkbuf_leaf_77_clk_top
+                     drop/VSS: 0.63671 % (at most 1.2), 4.46 mV at clkbuf_leaf_5_clk_top
+  PASS  clocks       port_skew/func/SS/clk: 22.511 ps, port_skew/func/FF/clk: 23.497 ps (at most 33.9);
+                     slew/func/TT: 34.61 ps (at most 60)
+  PASS  mutants      all: 26 of 30 caught; control: 15 of 20 caught
+  figures: synth_cells=39942 cell_area_um2=7326.3 wire_length_um=5.0182e+05 power_mw=374.14
+           setup_slack_ns=-0.017876 hold_slack_ns=-0.018042
+
+Own checks of the same run: the floorplan checks, every figure of ``flat_timing.tcl`` (setup
++0.52 ps, hold +0.71 ps at SS, +3.4 ps at FF, shift hold +3.4 ps at FF), ``clock_tree.tcl`` (core
+insertion 549.7 ps, forwarded 639.2 to 644.2 ps, block skew 60.3 ps, partition skew 45.7 ps),
+``lane_skew.tcl`` (64 figures at the top, 16 at the partition, all within the window, the same as
+release 1.1.1's), ``slvt_share.sh`` (4.53% partition, 17.29% top), the scan shift through every
+chain and the equivalence of both routed netlists to their RTL.
 
 Release 1.1.1, clean ``make signoff`` of commit 9575078
 -------------------------------------------------------
