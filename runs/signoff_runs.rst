@@ -1,8 +1,8 @@
 Whole sign-off runs
 ===================
 
-Release 1.1.2 is the commit that adds the record of the first run below to commit 83ffda5, whose
-design files it keeps. Release 1.1.1 is commit a706991, which adds the record of the second run below to commit 9575078, whose design files it
+Release 1.1.2 is commit 3a97fb3, which adds the record of the first run below to commit 83ffda5,
+whose design files it keeps. Release 1.1.1 is commit a706991, which adds the record of the second run below to commit 9575078, whose design files it
 keeps. Release 1.1 is commit 98e90ce, which adds the record of its run to commit e1eb0d8,
 whose design files it keeps. Release 1.0.1 is commit 989379a, whose layouts are those of commit ceb1207
 and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of both levels. The
