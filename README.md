@@ -122,12 +122,13 @@ mutants, layout). On this machine, with an empty home folder, a clean clone of c
 (release 1.1's design but for the last two commits to `rtl/` and `flow/`) took 31 minutes
 51 seconds beside a whole sign-off run (19 passed, 0 failed), and one of commit 1da142b (release
 1.0.1) 30 minutes 7 seconds alone. A clean clone of commit 9575078 (release 1.1.1's design) took 32 minutes
-35 seconds beside a whole sign-off run, on an earlier machine (19 passed, 0 failed).
+35 seconds beside a whole sign-off run, on an earlier machine, and one of commit ef395a8 (release
+1.1.2's design and record) about 25 minutes alone on this machine (19 passed, 0 failed each).
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
 checkout, then runs the `signoff` command at both levels and the own checks; on this machine
-(15 cores) it took 1 hour 7 minutes for commit 9575078 (2 hours 5 minutes for commit e1eb0d8 on an earlier machine). The tools needed are
+(15 cores) it took 1 hour 53 minutes for commit 83ffda5, with another such run beside it for its first hour (1 hour 7 minutes for commit 9575078 and 2 hours 5 minutes for commit e1eb0d8 on earlier machines). The tools needed are
 the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
 OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
