@@ -57,13 +57,17 @@ whose clock arrives later at FF. On release 1.1's layout the same port read +52.
 flow's view and +12.2 ps flat (another register ended the chain), so the two views differ by
 23.5 to 40.5 ps on this port, and the flow never saw a miss to repair.
 
-Trial AB: the flow asks for 45 ps of hold at the scan outputs
---------------------------------------------------------------
+Trial AB: a minimum output delay of +45 ps at the scan outputs in the flow
+--------------------------------------------------------------------------
 
 Commit 9575078 appends ``flow/txcal/scan_out_hold.sdc`` to the flow's copy of the top's SDC. It
-raises the minimum output delay of the core-clock scan outputs to 45 ps, so that the flow's
-hold repair covers the larger of the two gaps. The sign-off SDC and the views keep 0 ps. The top
-was built again from placement:
+raises the minimum output delay of the core-clock scan outputs to +45 ps. It was meant to make the
+flow's hold repair cover the larger of the two gaps, but the sign is wrong: an output's hold check
+adds the minimum output delay to the data arrival, so +45 ps gave these ports 45 ps more hold
+slack in the flow's view, not less, and asked for no margin. On an ASAP7 flop and inverter driving
+a port at FF the hold slack reads +27.6 ps with 0 ps, +72.6 ps with +45 ps and -17.4 ps with
+-45 ps. The sign-off SDC and the views keep 0 ps. Release 1.1.3 sets -45 ps. The top was built
+again from placement:
 
 ===========================================  =============  =============  =============
 figure                                       release 1.1    trial AA       trial AB
@@ -82,8 +86,10 @@ router markers                               0              0              0
 ===========================================  =============  =============  =============
 
 In trial AB the worst flat hold at FF is the partitions' own delay-line scan path again
-(+4.18 ps, as in release 1.1). The lane figures do not move between trials AA and AB, because
-the lane stage and the port buffers are fixed in place before the rest is placed.
+(+4.18 ps, as in release 1.1). The scan outputs recovered through the new placement and chain
+order, not through the constraint, which relaxed them. The lane figures do not move between
+trials AA and AB, because the lane stage and the port buffers are fixed in place before the rest
+is placed.
 
 The sign-off ``slack`` check alone on trial AB (``--only slack``) passed 37 of 42 items. The five
 misses are the lane window as timed through the partition's views, the ``tool:`` row: setup

@@ -57,7 +57,7 @@ trial Z   txcal       routed, GDS    +17.6     --        -18.3     +7.3  296    
 e1eb0d8   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1, SIGNOFF PASS, 73.6 mW
 e1eb0d8   txcal       sign-off       +17.6     0         -18.0     +7.3  296       0      7,220 (top)    signoff_runs.rst; release 1.1, SIGNOFF OPEN (tool: row), 372.7 mW
 trial AA  txcal       routed, GDS    --        --        --        -3.1  --        0      --             lane_margin.rst; top port buffers BUFx6f, flat hold at FF to scan_out[1]
-trial AB  txcal       routed, GDS    +14.2     --        -18.1     +5.0  1,186     0      --             lane_margin.rst; 45 ps of hold at the scan outputs in the flow, flat lane +0.52 / +0.71 ps
+trial AB  txcal       routed, GDS    +14.2     --        -18.1     +5.0  1,186     0      --             lane_margin.rst; +45 ps minimum output delay at the scan outputs in the flow (relaxes their hold), flat lane +0.52 / +0.71 ps
 9575078   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1.1, SIGNOFF PASS, 73.6 mW
 9575078   txcal       sign-off       +14.2     0         -17.9     +5.0  1,186     0      7,315 (top)    signoff_runs.rst; release 1.1.1, SIGNOFF OPEN (tool: row), 373.8 mW, SLVT 22.94%
 19a715f   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         lane_margin.rst; release 1.1.1's design on sign-off 1.6d, SIGNOFF PASS

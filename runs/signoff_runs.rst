@@ -57,10 +57,11 @@ chain and the equivalence of both routed netlists to their RTL.
 Release 1.1.1, clean ``make signoff`` of commit 9575078
 -------------------------------------------------------
 
-Release 1.1.1 keeps release 1.1's design but for the top's lane port buffers (BUFx6f) and the
-flow's hold request at the core-clock scan outputs (``runs/lane_margin.rst``). The run below is
-``make signoff SIGNOFF_FLAGS=--record`` from a clean clone of commit 9575078 with an empty build
-folder, beside the folder of locked files, so ``lock`` compared them. It wrote
+Release 1.1.1 keeps release 1.1's design but for the top's lane port buffers (BUFx6f) and a
++45 ps minimum output delay at the core-clock scan outputs in the flow's SDC
+(``runs/lane_margin.rst``). The run below is ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of commit 9575078 with an empty build folder, beside the folder of locked files, so ``lock``
+compared them. It wrote
 ``runs/signoff.csv`` and exited with status 0 after 1 hour 7 minutes on this machine (15 cores):
 the partition's sign-off 20 minutes, the top's 36 minutes. The open reasons quoted by the top's
 ``slack`` check are those of ``signoff/pending`` at commit 9575078, which still gave release 1.1's
