@@ -66,6 +66,10 @@ Scan chains 0 and 1 are the top's own on ``clk``, chain 2 is on ``obs_clk``,
 chain 3 on ``pclk``, and chains 4 + 4p + i are chain i of partition p. Scan
 outputs are driven low until the chains are stitched in the layout.
 
+``test_mode`` is for scan test only. While it is high the lane outputs and the
+registers behind clock gates are not defined, and the block needs a core reset
+after it.
+
 Channel partition ports (``txcal_chan``)
 ----------------------------------------
 
@@ -112,8 +116,7 @@ Sample input
 Each lane carries four chains interleaved in the order 0, 1, 2, 3, one sample
 per core cycle. A marker run is one or more consecutive cycles with both
 ``smp<k>_valid`` and ``smp<k>_slot`` high. Its first sample is chain 0 of the
-lane. After a core reset a lane is unaligned. It sends zero samples with
-``tx<k>_slot`` low, holds ``tx<k>_clk`` low and applies no setting until the
+lane. After a core reset a lane is unaligned and applies no setting until the
 first marker run aligns it. A later run that does not start on chain 0
 realigns the lane and adds one to its misaligned count.
 
@@ -122,15 +125,20 @@ the first marker sent is that of the run's chain 0 sample. A slot marker on a
 valid sample of chain c marks the first sample of a symbol of chain c. A sample with valid low enters the lane as zero, and its marker is
 ignored. Markers of one chain must be at least 24 chain samples apart.
 
+All lanes must carry chain 0 in the same core cycle. A lane aligned at another
+phase can measure its chains' delays one sample apart from the other lanes'.
+
 Lane output
 -----------
 
 ``tx<k>_data`` and ``tx<k>_slot`` change on every edge of ``tx<k>_clk``, at the
-same instant as the clock. After alignment the forwarded clock starts so that
-it rises with the outputs of chains 0 and 2 and falls with those of chains 1
-and 3. A later realignment leaves the clock running, so chain 0 may then fall
-on a falling edge. The training word below lets the converter find chain 0
-after alignment and after every realignment.
+same instant as the clock. The forwarded clock starts, and a training lane
+sends its first word, with the output of the aligning run's chain 0 sample.
+Until then the lane sends zeros with the clock low. The clock rises with the
+outputs of chains 0 and 2 and falls with those of chains 1 and 3. A later
+realignment leaves the clock running, so chain 0 may then fall on a falling
+edge. The training word below lets the converter find chain 0 after alignment
+and after every realignment.
 
 In training (``LANE_CTRL.train``), chain 0's slot carries the word 0x8000_7FFF
 with ``tx<k>_slot`` high, and the other three slots carry consecutive words of
@@ -149,7 +157,10 @@ Lane arithmetic
 
 The lane computes, for output j of chain c, the window
 w[i] = x[j - d - i], i = 0..5, where x is the chain's input sample stream and d
-is the integer part of the active delay. The centre sample is w[2].
+is the integer part of the active delay. The stream is the samples that entered
+in the chain's slot, so after a realignment a window can hold another chain's
+samples until d + 6 new samples have entered that slot. The centre sample is
+w[2].
 
 Fractional delay (Farrow, one rail of I or Q):
 
@@ -238,8 +249,9 @@ from the active copy. When software and a result write the same chain in the
 same cycle, software wins and the result is dropped. A result for a chain with
 no ``meas_start`` since the core reset is dropped too.
 
-``LOOP`` bit 17 is set by any write of the shadow copy, by software or by a
-result, and cleared when the snapshot that holds the write becomes active.
+``LOOP`` bit 17 is set by any write of the shadow copy, by software or by an
+applied result, also one with no part enabled. It is cleared when the snapshot
+that holds the write becomes active.
 
 Measurement
 -----------
@@ -327,7 +339,8 @@ Top registers:
 offset  name                type  fields
 ======  ==================  ====  ================================================
 0x000   ``BLOCK_STATUS``    RO    0: core out of reset, 1: observation out of reset (APB domain)
-0x010   ``MEAS_START``      WO    4:0 chain; a write requests a measurement
+0x010   ``MEAS_START``      WO    4:0 chain; a write requests a measurement,
+                                  reads as zero
 0x014   ``MEAS_STATUS``     RO    0: capture busy, 1: correlator busy, 2: offset valid,
                                   11:8 last code, 20:16 last chain
 0x018   ``MEAS_DELAY``      RO    19:0 last measured delay, s8.12
@@ -346,12 +359,16 @@ offset  name                type  fields
 
 ``MEAS_DELAY`` and ``MEAS_PHASE`` change only with code 1. ``REF_ENERGY`` and
 ``PEAK_POWER`` change at every completed correlation. ``COUNT_FAILED`` counts
-codes 6 to 12. When several refusals apply, the first in the order pending,
+codes 6 to 12. ``COMMON_OFFSET`` bits 15:0 keep the last offset while it is
+invalid and read zero after a core reset. A measurement takes ``OBS_OFFSET`` at
+its request, and ``REF_ENERGY_MIN`` and ``PEAK_MIN`` when its error detector
+finishes. When several refusals apply, the first in the order pending,
 invalid, busy is recorded.
 
 Codes in ``MEAS_STATUS``: 0 none, 1 ``SENT``, 2 ``OFFSET_SET``,
 3 ``REFUSED_PENDING``, 4 ``REFUSED_INVALID``, 5 ``REFUSED_BUSY``, 6 to 12 as in
-the table above, 13 ``ABANDONED`` (an observation reset during the capture).
+the table above, 13 ``ABANDONED`` (an observation reset before the measurement
+finished).
 
 Chain registers (offset within the chain's block):
 
@@ -387,8 +404,9 @@ APB transfers
 
 The APB port is an APB3 slave. An access to any register but ``BLOCK_STATUS``
 crosses to the core clock and back, so ``apb_ready`` stays low for several
-``pclk`` cycles. While the core is in reset such an access completes in its
-first access cycle with ``apb_slverr`` high, and a write has no effect.
+``pclk`` cycles. While the core is in reset, an access to any address but
+``BLOCK_STATUS``, unmapped addresses included, completes in its first access
+cycle with ``apb_slverr`` high, and a write has no effect.
 ``apb_slverr`` is low in every other case.
 
 Requests that meet
@@ -405,8 +423,9 @@ software write to a chain during its measurement      the result is dropped, ``L
 or whose last sample was not valid
 ``MEAS_START`` while a capture is in progress, or     refused, code 5. A start while only the correlator is busy
 with both buffers holding uncorrelated captures       is accepted and captures into the free buffer
-a marker run not on chain 0                           the lane realigns and counts it; settings in flight follow
-                                                      the new chain numbers
+a marker run not on chain 0                           the lane realigns and counts it. A snapshot in flight moves
+                                                      with its marked sample and goes to the chain number that
+                                                      the sample's slot carries after the realignment
 APB read of the lag store while the correlator        the correlator writes first, the read waits and returns
 writes it                                             a whole word
 APB access to a core register in core reset           completes at once with ``apb_slverr`` high, no effect
@@ -431,7 +450,7 @@ These follow from the implementation and are visible at the ports.
 - ``MEAS_START`` while the observation domain is in reset is refused with
   code 5. An observation reset abandons every unfinished measurement and
   records one code 13, with the chain of the last accepted request, and
-  advances no counter.
+  advances no counter. With no measurement unfinished, it records nothing.
 - An accepted start does not change the last code or chain in
   ``MEAS_STATUS``. Bit 1 of ``MEAS_STATUS`` is set while a capture waits for
   the correlator, a correlation runs or the error detector works. A start
@@ -452,9 +471,12 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a
-synchronizer in its domain. No port accepts a transfer while the logic behind
-it is in reset: the lanes send zeros with the forwarded clocks low, the
-observation input drops samples, and the APB port answers as above.
+synchronizer in its domain. A reset pulse of any width, even one with no clock
+edge inside it, resets its domain.
+
+No port accepts a transfer while the logic behind it is in reset: the lanes
+send zeros with the forwarded clocks low, the observation input drops samples,
+and the APB port answers as above.
 
 ==============  ================================================================
 reset alone     effect
@@ -463,8 +485,9 @@ core            Lanes stop, send zeros and hold their forwarded clocks low, then
                 for a marker run to align. Settings, set points, counters and the
                 common offset clear. A capture or correlation in progress is
                 abandoned. APB accesses to core registers end with an error.
-observation     The capture in progress is abandoned and recorded as code 13. The
-                common offset becomes invalid. Lanes and loops are not disturbed.
+observation     Every unfinished measurement, in its capture or its correlation, is
+                abandoned and recorded as one code 13. The common offset becomes
+                invalid. Lanes and loops are not disturbed.
 APB             Lanes, loops and the sequencer keep their settings and run on. The
                 register crossing returns to idle on both sides, and an access cut
                 by the reset has no effect.

@@ -222,16 +222,17 @@ Top units
 Time stamps
 ~~~~~~~~~~~
 
-A chain-sample counter in ``clk`` advances once every four cycles, in the
-observed lane's chain-0 slot. All four chains of one sample index therefore get
-the same count, and the count of the first reference sample is kept with the
-capture. A sample counter in ``obs_clk`` is latched at the first observation
-sample and returns with done. Their difference, less the common offset,
-corrects the peak lag, so the synchronizer's choice of ``obs_clk`` edge does
-not move the result.
+A chain-sample counter in ``clk`` advances once every four cycles at a fixed
+phase from the core reset, and is read at the observed lane's chain-0 slot. All
+four chains of one sample index therefore get the same count, and the count
+of the first reference sample is kept with the capture. A sample counter in
+``obs_clk`` is latched at the first observation sample and returns with done.
+Their difference, less the common offset, corrects the peak lag, so the
+synchronizer's choice of ``obs_clk`` edge does not move the result.
 
-With ``obs_clk`` frequency-locked, the origins of the two counters differ by
-one amount that is common to all chains. The common offset register holds it.
+With ``obs_clk`` frequency-locked and chain 0 of every lane in the same cycle,
+the origins of the two counters differ by one amount that is common to all
+chains. The common offset register holds it.
 It becomes invalid after a core or an observation reset, and the first
 measurement after that only sets it and sends no result.
 
