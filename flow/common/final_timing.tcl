@@ -14,3 +14,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1 >> $report
 report_clock_skew -digits 1 >> $report
 report_design_area >> $report
+
+# LANE WINDOW APART
+source $::env(PROJECT_ROOT)/flow/common/lane_slack.tcl
+lane_slack $report {max min}

@@ -35,3 +35,7 @@ foreach clock [get_clocks *] {
   puts $summary [format "%-10s WNS %8.1f ps  TNS %10.1f ps  %6d failing endpoints" $name $worst $total $count]
 }
 close $summary
+
+# LANE WINDOW APART
+source $::env(PROJECT_ROOT)/flow/common/lane_slack.tcl
+lane_slack $report max
