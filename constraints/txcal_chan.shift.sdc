@@ -33,7 +33,7 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival clk]
 set outside [expr {0.4 * $period}]
 
-set inputs [get_ports {rst_n chan_id* smp0_* smp1_* cfg_valid cfg_write cfg_addr* cfg_wdata* meas_valid meas_start meas_chain* meas_delay_err* meas_phase_err* scan_in*}]
+set inputs [get_ports {rst_n chan_id* smp0_* smp1_* cfg_valid cfg_write cfg_addr* cfg_wdata* meas_valid meas_start meas_chain* meas_buffer meas_delay_err* meas_phase_err* scan_in*}]
 set_input_delay {*}$core -max $outside $inputs
 set_input_delay {*}$core -min 0 $inputs
 

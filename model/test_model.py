@@ -209,6 +209,7 @@ def test_invalid_sample_enters_as_zero_and_drops_its_marker():
     samples = [(1000 + n, -n) for n in range(60)]
     lane = Lane(chain_count=1)
     lane.chains[0].write(delay=0x3000)
+    lane.step(0, 0, True, True)
     outputs = [lane.step(i, q, n != 30, n in (0, 30)) for n, (i, q) in enumerate(samples)]
     assert (outputs[35].i, outputs[35].q) == (0, 0)
     assert not any(out.slot for out in outputs[3:])
@@ -219,10 +220,10 @@ def test_invalid_sample_enters_as_zero_and_drops_its_marker():
 def test_samples_before_alignment_count_as_zero():
     lane = Lane(chain_count=1)
     lane.chains[0].write(delay=0x3000)
-    outputs = [lane.step(100 + n, n, True, n == 10) for n in range(30)]
-    assert all(out.word == 0 and not out.slot for out in outputs[:12])
-    assert outputs[12].slot
-    assert [(out.i, out.q) for out in outputs[12:17]] == [(0, 0)] * 3 + [(110, 10), (111, 11)]
+    outputs = [lane.step(100 + n, n, True, n in (10, 11)) for n in range(30)]
+    assert all(out.word == 0 and not out.slot for out in outputs[:13])
+    assert outputs[13].slot
+    assert [(out.i, out.q) for out in outputs[13:18]] == [(0, 0)] * 3 + [(111, 11), (112, 12)]
 
 
 def lane_frames(lane, frames, marked=(), valid=True):
@@ -236,30 +237,62 @@ def lane_frames(lane, frames, marked=(), valid=True):
 
 
 @pytest.mark.parametrize("phase", range(4))
-def test_lane_aligns_on_first_marker_run(phase):
+def test_lane_aligns_at_fourth_sample_of_marker_run(phase):
     lane = Lane()
     for _ in range(phase):
         lane.step(7, 7, True, False)
-    outputs = lane_frames(lane, 20, marked=(5,))
-    assert all(out.word == 0 and not out.slot for out in outputs[:28])
-    assert [out.chain for out in outputs[28:32]] == [0, 1, 2, 3]
-    assert [out.slot for out in outputs[28:36]] == [True] * 4 + [False] * 4
-    assert [(out.i, out.q) for out in outputs[28:32]] == [(5, -5), (1005, -5), (2005, -5), (3005, -5)]
+    outputs = lane_frames(lane, 20, marked=(5, 12))
     assert lane.status_register() == 1
+    assert [out.chain for out in outputs[24:32]] == [0, 1, 2, 3] * 2
+    assert all(out.word == 0 and not out.slot for out in outputs[:56])
+    assert [(out.i, out.q) for out in outputs[56:60]] == [(12, -12), (1012, -12), (2012, -12), (3012, -12)]
+    assert [j for j, out in enumerate(outputs) if out.slot] == [56, 57, 58, 59]
+    assert [(out.i, out.q) for out in outputs[60:64]] == [(13, -13), (1013, -13), (2013, -13), (3013, -13)]
 
 
-def test_misaligned_run_realigns_and_counts():
+def test_lane_sends_from_first_marker_of_chain_0():
+    lane = Lane()
+    outputs = []
+    for frame in range(20):
+        for chain in range(4):
+            valid = not (chain == 0 and frame == 6)
+            outputs.append(lane.step(1000 * chain + frame, 0, valid, frame in (1, 6, 12)))
+    assert lane.status_register() == 1
+    assert all(out.word == 0 and not out.slot for out in outputs[:56])
+    assert [j for j, out in enumerate(outputs) if out.slot] == [56, 57, 58, 59]
+
+
+def test_short_marker_runs_neither_align_nor_realign():
+    for muted in range(4):
+        lane = Lane()
+        for frame in range(12):
+            for chain in range(4):
+                lane.step(1000 * chain + frame, 0, chain != muted, frame in (0, 6))
+        assert lane.status_register() == 0
+        lane_frames(lane, 1, marked=(0,))
+        assert lane.status_register() == 1
+        for frame in range(12):
+            for chain in range(4):
+                out = lane.step(1000 * chain + frame, 0, chain != muted, frame in (3, 9))
+                assert out.chain == chain
+        assert lane.status_register() == 1
+
+
+def test_misaligned_run_realigns_at_its_fourth_sample_and_counts():
     lane = Lane()
     lane_frames(lane, 10, marked=(1,))
     lane.step(0, 0, True, False)
-    lane.step(0, 0, True, True)
+    chains = [lane.step(0, 0, True, n < 3).chain for n in range(4)]
+    assert chains == [1, 2, 3, 0] and lane.status_register() == 1
+    chains = [lane.step(0, 0, True, True).chain for n in range(5)]
+    assert chains == [1, 2, 3, 3, 0]
     assert lane.counter == 1
     assert lane.status_register() == 1 | 1 << 8
 
 
 def test_training_word_and_prbs():
     lane = Lane()
-    lane_frames(lane, 4, marked=(0,))
+    lane_frames(lane, 4, marked=(0, 1))
     lane.set_training(True)
     outputs = lane_frames(lane, 4)
     words = model.prbs15_words(12)
@@ -417,13 +450,47 @@ def test_result_dropped_after_software_write_or_new_setting():
     assert chain.dropped and not chain.pending and chain.shadow.delay == 0x2000
 
     chain.start_measurement()
-    chain.activate(Setting(0x2000))
+    chain.activate(chain.take_snapshot())
     assert not chain.apply_result(0, 0)
 
     chain.start_measurement()
-    chain.activate(Setting(0x2000))
+    chain.activate(chain.take_snapshot())
     assert chain.apply_result(0, 0)
     assert not chain.dropped and chain.pending
+
+
+def test_result_dropped_when_a_software_write_waits_at_its_start():
+    chain = model.Chain(active=Setting(0x4000))
+    chain.write_loop(1 << 12)
+    chain.write(delay=0x5000)
+    chain.start_measurement()
+    assert not chain.apply_result(0, 0)
+    assert chain.shadow.delay == 0x5000
+
+    chain.take_snapshot()
+    chain.start_measurement()
+    assert not chain.apply_result(0, 0)
+
+    chain.activate(Setting(0x5000))
+    chain.start_measurement()
+    assert chain.apply_result(0, 0)
+
+
+def test_each_measurement_in_flight_is_judged_alone():
+    chain = model.Chain(active=Setting(0x4000))
+    chain.write_loop(1 << 12)
+    chain.start_measurement(0)
+    chain.write(delay=0x3000)
+    chain.start_measurement(1)
+    assert not chain.apply_result(0, 0, 0)
+    assert not chain.apply_result(0, 0, 1)
+
+    chain.activate(chain.take_snapshot())
+    chain.start_measurement(0)
+    chain.activate(Setting(0x3800))
+    chain.start_measurement(1)
+    assert not chain.apply_result(0, 0, 0)
+    assert chain.apply_result(0, 0, 1)
 
 
 def test_pending_clears_when_its_snapshot_goes_active():

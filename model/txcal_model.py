@@ -185,7 +185,9 @@ class Chain:
     update_taken: bool = False
     change_new: bool = False
     change_taken: bool = False
-    disturbed: bool = True    # no measurement started since reset
+    software_new: bool = False
+    software_taken: bool = False
+    disturbed: list = field(default_factory=lambda: [True, True])    # per capture buffer
 
     @property
     def pending(self):
@@ -195,6 +197,11 @@ class Chain:
     def changed(self):
         return self.change_new or self.change_taken
 
+    @property
+    def software_waiting(self):
+        """A software write is in the shadow copy and not yet active."""
+        return self.software_new or self.software_taken
+
     def write(self, delay=None, phase=None, freq=None):
         """Software write of the shadow copy."""
         self.shadow = Setting(
@@ -202,7 +209,8 @@ class Chain:
             self.shadow.phase if phase is None else phase & 0xFFFF,
             self.shadow.freq if freq is None else freq & 0xFFFF_FFFF)
         self.change_new = True
-        self.disturbed = True
+        self.software_new = True
+        self.disturbed = [True, True]
 
     def write_set_points(self, delay=None, phase=None):
         """Writes of SET_DELAY (20-bit s8.12 register value) and SET_PHASE."""
@@ -226,8 +234,8 @@ class Chain:
                 | self.pending << 16 | self.changed << 17
                 | self.dropped << 18 | (self.updates & 0xFF) << 24)
 
-    def start_measurement(self):
-        self.disturbed = False
+    def start_measurement(self, buffer=0):
+        self.disturbed[buffer] = self.software_waiting
 
     def loop_update(self, delay_error, phase_error):
         """Setting that a result would write, computed against the active copy."""
@@ -239,9 +247,9 @@ class Chain:
         freq = (self.active.freq - ((error_phase << 8) >> self.freq_shift)) & 0xFFFF_FFFF
         return Setting(delay, phase, freq)
 
-    def apply_result(self, delay_error, phase_error):
+    def apply_result(self, delay_error, phase_error, buffer=0):
         """Result from the measurement bus. Returns False when it is dropped."""
-        if self.disturbed:
+        if self.disturbed[buffer]:
             self.dropped = True
             return False
         update = self.loop_update(delay_error, phase_error)
@@ -258,16 +266,19 @@ class Chain:
     def take_snapshot(self):
         self.update_taken = self.update_taken or self.update_new
         self.change_taken = self.change_taken or self.change_new
+        self.software_taken = self.software_taken or self.software_new
         self.update_new = False
         self.change_new = False
+        self.software_new = False
         return self.shadow
 
     def activate(self, setting):
         if setting != self.active:
-            self.disturbed = True
+            self.disturbed = [True, True]
         self.active = setting
         self.update_taken = False
         self.change_taken = False
+        self.software_taken = False
 
 
 # LANE
@@ -289,8 +300,10 @@ class Lane:
 
     step() returns the output of the chain whose sample enters in that cycle,
     for the same chain-sample index. The hardware sends it a fixed number of
-    cycles later, which this model leaves out. Samples that arrive before
-    alignment enter the delay line as zero.
+    cycles later, which this model leaves out. The lane aligns at the last
+    sample of a marker run as long as the lane has chains, which is its last
+    chain. Samples up to that one enter the delay line as zero. The lane sends
+    nothing before the first marker of its chain 0 after alignment.
     """
 
     def __init__(self, chain_count=CHAINS_PER_LANE):
@@ -301,8 +314,7 @@ class Lane:
         self.aligned = False
         self.sending = False
         self.misaligned = 0
-        self.marked_before = False
-        self.countdown = 0
+        self.run_length = 0    # marked samples before this one in the current run
         self.training = False
         self.prbs = Prbs15()
 
@@ -319,31 +331,25 @@ class Lane:
 
     def step(self, i, q, valid=True, slot=False):
         chain_count = len(self.chains)
+        last = chain_count - 1
         marked = bool(valid and slot)
 
-        # alignment by marker runs
-        if marked and not self.marked_before:
-            if not self.aligned:
-                self.aligned = True
-                self.countdown = 2 * chain_count
-            elif self.counter != 0:
-                self.misaligned = min(255, self.misaligned + 1)
-            self.counter = 0
-        self.marked_before = marked
+        # alignment by runs of marked samples, one for each chain
         index = self.counter
-        self.counter = (self.counter + 1) % chain_count
+        was_aligned = self.aligned
+        if marked and self.run_length == last:
+            if self.aligned and index != last:
+                self.misaligned = min(255, self.misaligned + 1)
+            self.aligned = True
+            index = last
+        self.run_length = min(self.run_length + 1, chain_count) if marked else 0
+        self.counter = (index + 1) % chain_count
 
         chain = self.chains[index]
-        snapshot = chain.take_snapshot() if (marked and self.aligned) else None
-        live = valid and self.aligned
+        snapshot = chain.take_snapshot() if (marked and was_aligned) else None
+        live = valid and was_aligned
         self.history.append([i, q, snapshot] if live else [0, 0, None])
-
-        if self.aligned and not self.sending:
-            if self.countdown == 0:
-                self.sending = True
-            else:
-                self.countdown -= 1
-        if not self.sending:
+        if not was_aligned:
             return LaneOutput(0, 0, False, index)
 
         # snapshot at the centre under the old delay
@@ -363,6 +369,10 @@ class Lane:
         out_i, out_q = rotate(farrow_i, farrow_q, angle)
         chain.accumulator = (chain.accumulator + chain.active.freq) & 0xFFFF_FFFF
 
+        if activated and index == 0:
+            self.sending = True
+        if not self.sending:
+            return LaneOutput(0, 0, False, index)
         if self.training:
             if index == 0:
                 return LaneOutput(*unpack(TRAIN_WORD), True, index)
@@ -374,12 +384,14 @@ def run_chain(samples, setting=Setting(), changes=None, markers=()):
     """Outputs of a single chain for complex samples (i, q).
 
     `changes` maps a sample index to the shadow setting written just before
-    that sample enters, and `markers` lists the marked sample indices. The
-    first sample is always marked so that the lane aligns on it, with the
-    starting `setting` as its snapshot. Returns one LaneOutput per sample.
+    that sample enters, and `markers` lists the marked sample indices. A
+    marked zero sample aligns the lane first, and the first sample is always
+    marked, with the starting `setting` as its snapshot. Returns one
+    LaneOutput per sample.
     """
     lane = Lane(chain_count=1)
     lane.chains[0].write(setting.delay, setting.phase, setting.freq)
+    lane.step(0, 0, True, True)
     changes = changes or {}
     marked = set(markers) | {0}
     outputs = []

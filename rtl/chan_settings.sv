@@ -15,6 +15,7 @@ module chan_settings
   // LOOP RESULTS
   input  logic                                        loop_valid,
   input  logic [2:0]                                  loop_chain,
+  input  logic                                        loop_buffer,
   input  logic                                        loop_delay_enable,
   input  logic                                        loop_phase_enable,
   input  logic                                        loop_freq_enable,
@@ -25,6 +26,7 @@ module chan_settings
   // MEASUREMENT STARTS
   input  logic                                        start_valid,
   input  logic [2:0]                                  start_chain,
+  input  logic                                        start_buffer,
 
   // SNAPSHOT EVENTS OF THE LANES
   input  logic [LANES_PER_CHAN-1:0]                   take_valid,
@@ -63,11 +65,13 @@ module chan_settings
     logic        take;
     logic        activate;
     logic        start;
-    logic        dirty;
+    logic [1:0]  disturbed;      // per capture buffer
     logic        update_new;
     logic        update_taken;
     logic        change_new;
     logic        change_taken;
+    logic        software_new;
+    logic        software_taken;
 
     logic        delay_clk;
     logic        phase_clk;
@@ -96,7 +100,7 @@ module chan_settings
 
     // Software wins over a loop result in the same cycle
     assign loop_hit   = loop_valid && loop_chain == 3'(chain);
-    assign loop_apply = loop_hit && !dirty && !write_shadow;
+    assign loop_apply = loop_hit && !disturbed[loop_buffer] && !write_shadow;
 
     assign take     = take_valid[LANE] && take_chain[LANE] == 2'(INDEX);
     assign activate = activate_valid[LANE] && activate_chain[LANE] == 2'(INDEX);
@@ -233,14 +237,38 @@ module chan_settings
       end
     end
 
-    // A result is kept only if nothing changed the settings since its measurement started
+    // SOFTWARE WRITE NOT YET ACTIVE
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        dirty <= 1'b1;
-      end else if (write_shadow || (activate && activate_differs[LANE])) begin
-        dirty <= 1'b1;
-      end else if (start) begin
-        dirty <= 1'b0;
+        software_new   <= 1'b0;
+        software_taken <= 1'b0;
+      end else begin
+        if (write_shadow) begin
+          software_new <= 1'b1;
+        end else if (take) begin
+          software_new <= 1'b0;
+        end
+
+        if (take) begin
+          software_taken <= software_taken || software_new;
+        end else if (activate) begin
+          software_taken <= 1'b0;
+        end
+      end
+    end
+
+    // DROP FLAGS
+    // Each measurement in flight has a capture buffer of its own, so a flag per buffer judges it alone.
+    // A start clears its flag only if the shadow copy holds no software write that is still to go active.
+    for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          disturbed[buffer] <= 1'b1;
+        end else if (write_shadow || (activate && activate_differs[LANE])) begin
+          disturbed[buffer] <= 1'b1;
+        end else if (start && start_buffer == 1'(buffer)) begin
+          disturbed[buffer] <= software_new || software_taken;
+        end
       end
     end
 

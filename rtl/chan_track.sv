@@ -10,6 +10,7 @@ module chan_track
   input  logic                                        meas_valid,
   input  logic                                        meas_start,
   input  logic [4:0]                                  meas_chain,
+  input  logic                                        meas_buffer,
   input  logic [MEAS_DELAY_W-1:0]                     meas_delay_err,
   input  logic [MEAS_PHASE_W-1:0]                     meas_phase_err,
 
@@ -24,8 +25,10 @@ module chan_track
   // TO THE CHAIN SETTINGS
   output logic                                        start_valid,
   output logic [2:0]                                  start_chain,
+  output logic                                        start_buffer,
   output logic                                        loop_valid,
   output logic [2:0]                                  loop_chain,
+  output logic                                        loop_buffer,
   output logic                                        loop_delay_enable,
   output logic                                        loop_phase_enable,
   output logic                                        loop_freq_enable,
@@ -37,12 +40,14 @@ module chan_track
   logic                           ours;
   logic                           valid_k1;
   logic [2:0]                     chain_k1;
+  logic                           buffer_k1;
   logic [MEAS_DELAY_W-1:0]        delay_err_k1;
   logic [MEAS_PHASE_W-1:0]        phase_err_k1;
 
   logic [14:0]                    control;
   logic                           valid_k2;
   logic [2:0]                     chain_k2;
+  logic                           buffer_k2;
   logic [2:0]                     enable_k2;
   logic [11:0]                    shift_k2;
   logic signed [20:0]             error_delay_k2;
@@ -51,6 +56,7 @@ module chan_track
   logic signed [31:0]             error_freq;
   logic                           valid_k3;
   logic [2:0]                     chain_k3;
+  logic                           buffer_k3;
   logic [2:0]                     enable_k3;
   logic signed [20:0]             step_delay_k3;
   logic signed [15:0]             step_phase_k3;
@@ -63,9 +69,10 @@ module chan_track
 
   assign ours = meas_valid && meas_chain[4:3] == chan_id;
 
-  // Starts go straight to the chain's dirty flag
-  assign start_valid = ours && meas_start;
-  assign start_chain = meas_chain[2:0];
+  // Starts go straight to the chain's drop flags
+  assign start_valid  = ours && meas_start;
+  assign start_chain  = meas_chain[2:0];
+  assign start_buffer = meas_buffer;
 
   // TAKE THE RESULT
   always_ff @(posedge clk) begin
@@ -78,6 +85,7 @@ module chan_track
 
   always_ff @(posedge clk) begin
     chain_k1     <= meas_chain[2:0];
+    buffer_k1    <= meas_buffer;
     delay_err_k1 <= meas_delay_err;
     phase_err_k1 <= meas_phase_err;
   end
@@ -96,6 +104,7 @@ module chan_track
 
   always_ff @(posedge clk) begin
     chain_k2       <= chain_k1;
+    buffer_k2      <= buffer_k1;
     enable_k2      <= control[14:12];
     shift_k2       <= control[11:0];
     error_delay_k2 <= 21'(signed'(delay_err_k1)) - 21'(signed'(set_delay[chain_k1]));
@@ -115,6 +124,7 @@ module chan_track
 
   always_ff @(posedge clk) begin
     chain_k3      <= chain_k2;
+    buffer_k3     <= buffer_k2;
     enable_k3     <= enable_k2;
     step_delay_k3 <= error_delay_k2 >>> shift_k2[3:0];
     step_phase_k3 <= error_phase_k2 >>> shift_k2[7:4];
@@ -140,6 +150,7 @@ module chan_track
 
   always_ff @(posedge clk) begin
     loop_chain        <= chain_k3;
+    loop_buffer       <= buffer_k3;
     loop_delay_enable <= enable_k3[0];
     loop_phase_enable <= enable_k3[1];
     loop_freq_enable  <= enable_k3[2];

@@ -9,6 +9,7 @@ module corr_err
   // MEASUREMENT TO EVALUATE
   input  logic        start,
   input  logic [4:0]  start_chain,
+  input  logic        start_buffer,
   input  logic [15:0] stamp_diff,      // T_obs - T_ref
   input  logic        ref_all_valid,
   input  logic [31:0] ref_energy,      // energy >> 10
@@ -31,6 +32,7 @@ module corr_err
   output logic        result,          // pulse
   output logic [3:0]  result_code,
   output logic [4:0]  result_chain,
+  output logic        result_buffer,
   output logic        send,            // pulse, a result for the partitions
   output logic [19:0] send_delay,
   output logic [15:0] send_phase,
@@ -62,6 +64,7 @@ module corr_err
 
   state_t      state;
   logic [4:0]  chain;
+  logic        buffer;
   logic [15:0] stamps;
   logic        all_valid;
   logic [31:0] energy;
@@ -192,6 +195,7 @@ module corr_err
     if (!rst_n || abort) begin
       state     <= IDLE;
       chain     <= '0;
+      buffer    <= 1'b0;
       stamps    <= '0;
       all_valid <= 1'b0;
       energy    <= '0;
@@ -199,15 +203,16 @@ module corr_err
       lag       <= '0;
       count     <= '0;
       read      <= 1'b0;
-      peak_step    <= 1'b0;
-      denom_step   <= 1'b0;
-      shift_step   <= 1'b0;
-      add_step     <= 1'b0;
-      read_addr    <= '0;
-      result       <= 1'b0;
-      result_code  <= '0;
-      result_chain <= '0;
-      send         <= 1'b0;
+      peak_step     <= 1'b0;
+      denom_step    <= 1'b0;
+      shift_step    <= 1'b0;
+      add_step      <= 1'b0;
+      read_addr     <= '0;
+      result        <= 1'b0;
+      result_code   <= '0;
+      result_chain  <= '0;
+      result_buffer <= 1'b0;
+      send          <= 1'b0;
     end else begin
       read   <= 1'b0;
       result <= 1'b0;
@@ -223,6 +228,7 @@ module corr_err
           if (start) begin
             state     <= READ;
             chain     <= start_chain;
+            buffer    <= start_buffer;
             stamps    <= stamp_diff;
             all_valid <= ref_all_valid;
             energy    <= ref_energy;
@@ -275,11 +281,12 @@ module corr_err
           end
         end
         FINISH: begin
-          state        <= IDLE;
-          result       <= 1'b1;
-          result_code  <= code;
-          result_chain <= chain;
-          send         <= code == CODE_SENT;
+          state         <= IDLE;
+          result        <= 1'b1;
+          result_code   <= code;
+          result_chain  <= chain;
+          result_buffer <= buffer;
+          send          <= code == CODE_SENT;
         end
         default: begin
           state <= IDLE;

@@ -40,8 +40,9 @@ module lane
   localparam int OUTPUT_STAGES = 10;  // window register to the rotator's second stage
 
   logic                                     mark_now;
-  logic                                     run_start;
-  logic                                     previous_mark;
+  logic                                     fourth_now;
+  logic [1:0]                               run_length;        // marked samples before this one, up to three
+  logic                                     after_third;       // previous sample was the third of a run
   logic [1:0]                               chain_previous;
   logic [1:0]                               chain_expected;
   logic [1:0]                               chain_now;
@@ -88,10 +89,10 @@ module lane
   logic [1:0]                               tag_following;
   logic [1:0][3:0]                          delay_following;   // one copy for each rail
   logic [3:0]                               old_delay_following;
-  logic                                     activate_restart;
-  logic [1:0]                               tag_restart;
-  logic [1:0][3:0]                          delay_restart;
-  logic [3:0]                               old_delay_restart;
+  logic                                     activate_realign;
+  logic [1:0]                               tag_realign;
+  logic [1:0][3:0]                          delay_realign;
+  logic [3:0]                               old_delay_realign;
   logic                                     activate_now;
   logic [1:0]                               tag_now;
   logic [1:0][3:0]                          delay_now;
@@ -115,40 +116,48 @@ module lane
   logic [3:0][2:0][15:0]                    operand;        // rotator product and piece
   logic [3:0][7:0][2:0]                     angle_digit;
   logic [3:0]                               angle_top;
-  logic                                     differs_restart;
+  logic                                     differs_realign;
   logic                                     differs_following;
   logic [31:0]                              rotated;
 
   // CHAIN COUNTER AND ALIGNMENT
+  // Only the fourth sample of a marker run sets the count, to chain 3. A shorter run, such as a symbol
+  // start with one chain sent with valid low, keeps the running count. The fourth sample is known from
+  // registered state alone, because the count steers the window read in the same cycle.
   assign mark_now       = sample_valid & sample_slot;
-  assign run_start      = mark_now & !previous_mark;
+  assign fourth_now     = mark_now & after_third;
   assign chain_expected = chain_previous + 2'd1;
-  assign chain_now      = run_start ? 2'd0 : chain_expected;
+  assign chain_now      = fourth_now ? 2'd3 : chain_expected;
 
-  // An unaligned lane sees a marked sample only at the start of a run, which aligns it.
-  // Samples that arrive before alignment count as zero.
-  assign live_now = sample_valid & (aligned | sample_slot);
+  // Samples up to the fourth of the aligning run count as zero, and their markers are ignored
+  assign live_now = sample_valid & aligned;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      previous_mark    <= 1'b0;
+      run_length       <= 2'd0;
+      after_third      <= 1'b0;
       chain_previous   <= 2'd0;
       aligned          <= 1'b0;
       misaligned_count <= '0;
     end else begin
-      previous_mark  <= mark_now;
+      if (!mark_now) begin
+        run_length <= 2'd0;
+      end else if (run_length != 2'd3) begin
+        run_length <= run_length + 2'd1;
+      end
+      after_third    <= mark_now && run_length == 2'd2;
       chain_previous <= chain_now;
-      if (run_start) begin
+      if (fourth_now) begin
         aligned <= 1'b1;
       end
-      if (run_start && aligned && chain_expected != 2'd0 && misaligned_count != 8'hFF) begin
+      if (fourth_now && aligned && chain_expected != 2'd3 && misaligned_count != 8'hFF) begin
         misaligned_count <= misaligned_count + 8'd1;
       end
     end
   end
 
   // SNAPSHOTS
-  assign take_valid = mark_now;
+  assign take_valid = mark_now & aligned;
   assign take_chain = chain_now;
 
   for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_pending
@@ -256,8 +265,8 @@ module lane
   // ACTIVATION
   // A marked sample carries the number of the chain whose snapshot it took. The decision for a
   // chain's next output is taken one cycle ahead from the stage before its centre, for the chain
-  // that follows and for chain 0. Only the choice between them, by the start of a marker run, is
-  // left for the cycle itself, because it steers the whole window read.
+  // that follows and for chain 3. Only the choice between them, by the fourth sample of a marker
+  // run, is left for the cycle itself, because it steers the whole window read.
   for (genvar chain = 0; chain < CHAINS_PER_LANE; chain++) begin : g_lookahead
     assign active_integer[chain]  = active_delay[chain][DELAY_W-1:DELAY_FRAC_W];
     assign pending_integer[chain] = pending_delay[chain][DELAY_W-1:DELAY_FRAC_W];
@@ -272,26 +281,26 @@ module lane
       tag_following       <= 2'd0;
       delay_following     <= '0;
       old_delay_following <= '0;
-      activate_restart    <= 1'b0;
-      tag_restart         <= 2'd0;
-      delay_restart       <= '0;
-      old_delay_restart   <= '0;
+      activate_realign    <= 1'b0;
+      tag_realign         <= 2'd0;
+      delay_realign       <= '0;
+      old_delay_realign   <= '0;
     end else begin
       activate_following  <= lookahead_mark[chain_following];
       tag_following       <= lookahead_tag[chain_following];
       delay_following     <= {2{delay_next[chain_following]}};
       old_delay_following <= active_integer[chain_following];
-      activate_restart    <= lookahead_mark[0];
-      tag_restart         <= lookahead_tag[0];
-      delay_restart       <= {2{delay_next[0]}};
-      old_delay_restart   <= active_integer[0];
+      activate_realign    <= lookahead_mark[3];
+      tag_realign         <= lookahead_tag[3];
+      delay_realign       <= {2{delay_next[3]}};
+      old_delay_realign   <= active_integer[3];
     end
   end
 
-  assign activate_now  = run_start ? activate_restart : activate_following;
-  assign tag_now       = run_start ? tag_restart : tag_following;
-  assign delay_now     = run_start ? delay_restart : delay_following;
-  assign old_delay_now = run_start ? old_delay_restart : old_delay_following;
+  assign activate_now  = fourth_now ? activate_realign : activate_following;
+  assign tag_now       = fourth_now ? tag_realign : tag_following;
+  assign delay_now     = fourth_now ? delay_realign : delay_following;
+  assign old_delay_now = fourth_now ? old_delay_realign : old_delay_following;
 
   assign snapshot_delay = pending_delay[tag_now];
   assign snapshot_phase = pending_phase[tag_now];
@@ -340,11 +349,11 @@ module lane
     assign active_v3[chain]    = v3_reg;
   end
 
-  // Snapshot against active copy, for the measurement's dirty flag
-  // Both outcomes of the marker run test are compared ahead of it, so that the late run start only
+  // Snapshot against active copy, for the measurements' drop flags
+  // Both outcomes of the fourth sample test are compared ahead of it, so that the late test only
   // picks one.
-  assign differs_restart   = {pending_delay[tag_restart], pending_phase[tag_restart], pending_freq[tag_restart]}
-                          != {active_delay[0], active_phase[0], active_freq[0]};
+  assign differs_realign   = {pending_delay[tag_realign], pending_phase[tag_realign], pending_freq[tag_realign]}
+                          != {active_delay[3], active_phase[3], active_freq[3]};
   assign differs_following = {pending_delay[tag_following], pending_phase[tag_following], pending_freq[tag_following]}
                           != {active_delay[chain_expected], active_phase[chain_expected], active_freq[chain_expected]};
 
@@ -356,7 +365,7 @@ module lane
     end else begin
       activate_valid   <= activate_now;
       activate_chain   <= chain_now;
-      activate_differs <= run_start ? differs_restart : differs_following;
+      activate_differs <= fourth_now ? differs_realign : differs_following;
     end
   end
 
@@ -367,7 +376,7 @@ module lane
     .test_enable     (test_enable),
     .sample          (sample_data),
     .live            (live_now),
-    .mark            (mark_now),
+    .mark            (take_valid),
     .tag             (chain_now),
     .delay           (delay_now),
     .consume         (activate_now),

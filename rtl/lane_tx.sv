@@ -14,13 +14,17 @@ module lane_tx
 );
 
   logic        running;
+  logic        first;
   logic        sending;
   logic [14:0] prbs;
   logic [14:0] prbs_next;
   logic [31:0] prbs_word;
 
-  // The first marker after alignment starts the lane with chain 0 on a rising edge
-  assign sending = running | slot;
+  // The first marker of chain 0 after alignment starts the lane on a rising edge. Markers of
+  // the other chains before it are not sent, so that a chain 0 muted at a symbol start cannot
+  // start the clock on another chain.
+  assign first   = slot & (chain == 2'd0);
+  assign sending = running | first;
 
   // PRBS-15, 32 bits a word, most significant bit first
   always_comb begin
@@ -48,7 +52,7 @@ module lane_tx
       tx_slot <= 1'b0;
     end else begin
       running <= sending;
-      tx_clk  <= running ? !tx_clk : slot;
+      tx_clk  <= running ? !tx_clk : first;
 
       if (!sending) begin
         tx_data <= '0;

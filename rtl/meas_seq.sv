@@ -44,6 +44,7 @@ module meas_seq
   // ERROR DETECTOR
   output logic                        err_start,
   output logic [4:0]                  err_chain,
+  output logic                        err_buffer,
   output logic [15:0]                 err_stamp_diff,
   output logic                        err_all_valid,
   output logic [31:0]                 err_energy,
@@ -53,6 +54,7 @@ module meas_seq
   input  logic                        err_result,
   input  logic [3:0]                  err_code,
   input  logic [4:0]                  err_result_chain,
+  input  logic                        err_result_buffer,
   input  logic                        err_send,
   input  logic [19:0]                 err_delay,
   input  logic [15:0]                 err_phase,
@@ -61,6 +63,7 @@ module meas_seq
   output logic [CHANS-1:0]            meas_valid,
   output logic [CHANS-1:0]            meas_start,
   output logic [CHANS-1:0][4:0]       meas_chain,
+  output logic [CHANS-1:0]            meas_buffer,
   output logic [CHANS-1:0][19:0]      meas_delay_err,
   output logic [CHANS-1:0][15:0]      meas_phase_err,
 
@@ -287,10 +290,15 @@ module meas_seq
           corr_buffer               <= full_buffer;
           corr_chain                <= buffer_chain[full_buffer];
         end
+        // A buffer is free again only when the error detector has finished with its capture. The
+        // measurement bus tags each start and result with its buffer, so two measurements in flight
+        // must never share one.
         if (correlating && corr_done) begin
+          correlating <= 1'b0;
+          err_start   <= 1'b1;
+        end
+        if (err_result) begin
           buffer_state[corr_buffer_held] <= FREE;
-          correlating                    <= 1'b0;
-          err_start                      <= 1'b1;
         end
       end
     end
@@ -312,6 +320,7 @@ module meas_seq
   always_ff @(posedge clk) begin
     if (correlating && corr_done) begin
       err_chain      <= buffer_chain[corr_buffer_held];
+      err_buffer     <= corr_buffer_held;
       err_stamp_diff <= buffer_obs_stamp[corr_buffer_held] - buffer_ref_stamp[corr_buffer_held];
       err_all_valid  <= buffer_all_valid[corr_buffer_held];
       err_energy     <= buffer_energy[corr_buffer_held];
@@ -352,6 +361,7 @@ module meas_seq
   logic        bus_valid;
   logic        bus_start;
   logic [4:0]  bus_chain;
+  logic        bus_buffer;
   logic [19:0] bus_delay;
   logic [15:0] bus_phase;
 
@@ -361,6 +371,7 @@ module meas_seq
       bus_valid   <= 1'b0;
       bus_start   <= 1'b0;
       bus_chain   <= '0;
+      bus_buffer  <= 1'b0;
       bus_delay   <= '0;
       bus_phase   <= '0;
     end else begin
@@ -368,12 +379,14 @@ module meas_seq
       if (accept) begin
         bus_start   <= 1'b1;
         bus_chain   <= request_chain;
+        bus_buffer  <= free_buffer;
         bus_delay   <= '0;
         bus_phase   <= '0;
         result_held <= err_send | result_held;
       end else begin
         bus_start   <= 1'b0;
         bus_chain   <= err_result_chain;
+        bus_buffer  <= err_result_buffer;
         bus_delay   <= err_delay;
         bus_phase   <= err_phase;
         result_held <= 1'b0;
@@ -387,6 +400,7 @@ module meas_seq
   logic [CHANS-1:0]       hop_valid;
   logic [CHANS-1:0]       hop_start;
   logic [CHANS-1:0][4:0]  hop_chain;
+  logic [CHANS-1:0]       hop_buffer;
   logic [CHANS-1:0][19:0] hop_delay;
   logic [CHANS-1:0][15:0] hop_phase;
 
@@ -406,10 +420,12 @@ module meas_seq
     for (int p = 0; p < CHANS; p++) begin
       hop_start[p]      <= bus_start;
       hop_chain[p]      <= bus_chain;
+      hop_buffer[p]     <= bus_buffer;
       hop_delay[p]      <= bus_delay;
       hop_phase[p]      <= bus_phase;
       meas_start[p]     <= hop_start[p];
       meas_chain[p]     <= hop_chain[p];
+      meas_buffer[p]    <= hop_buffer[p];
       meas_delay_err[p] <= hop_delay[p];
       meas_phase_err[p] <= hop_phase[p];
     end

@@ -33,9 +33,9 @@ module smp_in
   logic [LANES-1:0]       in_slot;
   logic [LANES-1:0]       mark_valid;    // copies for the chain counters and the tap
   logic [LANES-1:0]       mark_slot;
-  logic [LANES-1:0]       prev_mark;
-  logic [LANES-1:0]       run_start;
-  logic [LANES-1:0]       aligned_now;
+  logic [LANES-1:0][1:0]  run_length;    // marked samples before this one, up to three
+  logic [LANES-1:0]       after_third;   // previous sample was the third of a run
+  logic [LANES-1:0]       fourth_now;
   logic [LANES-1:0][1:0]  chain_now;
   logic [LANES-1:0][1:0]  chain_next;
 
@@ -54,27 +54,33 @@ module smp_in
   end
 
   // CHAIN COUNTERS
+  // The same count as in the lanes. The fourth sample of a marker run is chain 3 and aligns the lane.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      run_start[l]   = mark_valid[l] & mark_slot[l] & ~prev_mark[l];
-      aligned_now[l] = lane_aligned[l] | run_start[l];
-      chain_now[l]   = run_start[l] ? 2'd0 : chain_next[l];
+      fourth_now[l] = mark_valid[l] & mark_slot[l] & after_third[l];
+      chain_now[l]  = fourth_now[l] ? 2'd3 : chain_next[l];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (!lane_rst_n[l / LANES_PER_CHAN]) begin
-        prev_mark[l]    <= 1'b0;
+        run_length[l]   <= 2'd0;
+        after_third[l]  <= 1'b0;
         chain_next[l]   <= '0;
         lane_aligned[l] <= 1'b0;
         for (int c = 0; c < CHAINS_PER_LANE; c++) begin
           chain_valid[l * CHAINS_PER_LANE + c] <= 1'b0;
         end
       end else begin
-        prev_mark[l]    <= mark_valid[l] & mark_slot[l];
+        if (!(mark_valid[l] & mark_slot[l])) begin
+          run_length[l] <= 2'd0;
+        end else if (run_length[l] != 2'd3) begin
+          run_length[l] <= run_length[l] + 2'd1;
+        end
+        after_third[l]  <= mark_valid[l] & mark_slot[l] & (run_length[l] == 2'd2);
         chain_next[l]   <= chain_now[l] + 2'd1;
-        lane_aligned[l] <= aligned_now[l];
+        lane_aligned[l] <= lane_aligned[l] | fourth_now[l];
         chain_valid[l * CHAINS_PER_LANE + int'(chain_now[l])] <= mark_valid[l];
       end
     end
@@ -107,8 +113,8 @@ module smp_in
         part_hit[p]    <= 1'b0;
         part_chain0[p] <= 1'b0;
       end else begin
-        part_hit[p]    <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == tap_chain[1:0]);
-        part_chain0[p] <= aligned_now[tap_lane[p]] & (chain_now[tap_lane[p]] == 2'd0);
+        part_hit[p]    <= lane_aligned[tap_lane[p]] & (chain_now[tap_lane[p]] == tap_chain[1:0]);
+        part_chain0[p] <= lane_aligned[tap_lane[p]] & (chain_now[tap_lane[p]] == 2'd0);
       end
     end
   end

@@ -433,6 +433,7 @@ module txcal
   // ERROR DETECTOR
   logic        err_start;
   logic [4:0]  err_chain;
+  logic        err_buffer;
   logic [15:0] err_stamp_diff;
   logic        err_all_valid;
   logic [31:0] err_energy;
@@ -442,6 +443,7 @@ module txcal
   logic        err_result;
   logic [3:0]  err_code;
   logic [4:0]  err_result_chain;
+  logic        err_result_buffer;
   logic        err_send;
   logic [19:0] err_delay;
   logic [15:0] err_phase;
@@ -464,6 +466,7 @@ module txcal
     .abort          (err_abort),
     .start          (err_start),
     .start_chain    (err_chain),
+    .start_buffer   (err_buffer),
     .stamp_diff     (err_stamp_diff),
     .ref_all_valid  (err_all_valid),
     .ref_energy     (err_energy),
@@ -480,6 +483,7 @@ module txcal
     .result         (err_result),
     .result_code    (err_code),
     .result_chain   (err_result_chain),
+    .result_buffer  (err_result_buffer),
     .send           (err_send),
     .send_delay     (err_delay),
     .send_phase     (err_phase),
@@ -500,6 +504,7 @@ module txcal
   logic [CHANS-1:0]                       meas_valid;
   logic [CHANS-1:0]                       meas_start;
   logic [CHANS-1:0][4:0]                  meas_chain;
+  logic [CHANS-1:0]                       meas_buffer;
   logic [CHANS-1:0][19:0]                 meas_delay_err;
   logic [CHANS-1:0][15:0]                 meas_phase_err;
   logic                                   capture_busy;
@@ -541,6 +546,7 @@ module txcal
     .corr_done        (corr_done),
     .err_start        (err_start),
     .err_chain        (err_chain),
+    .err_buffer       (err_buffer),
     .err_stamp_diff   (err_stamp_diff),
     .err_all_valid    (err_all_valid),
     .err_energy       (err_energy),
@@ -550,12 +556,14 @@ module txcal
     .err_result       (err_result),
     .err_code         (err_code),
     .err_result_chain (err_result_chain),
+    .err_result_buffer (err_result_buffer),
     .err_send         (err_send),
     .err_delay        (err_delay),
     .err_phase        (err_phase),
     .meas_valid       (meas_valid),
     .meas_start       (meas_start),
     .meas_chain       (meas_chain),
+    .meas_buffer      (meas_buffer),
     .meas_delay_err   (meas_delay_err),
     .meas_phase_err   (meas_phase_err),
     .capture_busy     (capture_busy),
@@ -735,6 +743,7 @@ module txcal
     .meas_valid     (meas_valid[0]),
     .meas_start     (meas_start[0]),
     .meas_chain     (meas_chain[0]),
+    .meas_buffer    (meas_buffer[0]),
     .meas_delay_err (meas_delay_err[0]),
     .meas_phase_err (meas_phase_err[0]),
     .meas_pending   (chan_pending[0]),
@@ -769,6 +778,7 @@ module txcal
     .meas_valid     (meas_valid[1]),
     .meas_start     (meas_start[1]),
     .meas_chain     (meas_chain[1]),
+    .meas_buffer    (meas_buffer[1]),
     .meas_delay_err (meas_delay_err[1]),
     .meas_phase_err (meas_phase_err[1]),
     .meas_pending   (chan_pending[1]),
@@ -803,6 +813,7 @@ module txcal
     .meas_valid     (meas_valid[2]),
     .meas_start     (meas_start[2]),
     .meas_chain     (meas_chain[2]),
+    .meas_buffer    (meas_buffer[2]),
     .meas_delay_err (meas_delay_err[2]),
     .meas_phase_err (meas_phase_err[2]),
     .meas_pending   (chan_pending[2]),
@@ -837,6 +848,7 @@ module txcal
     .meas_valid     (meas_valid[3]),
     .meas_start     (meas_start[3]),
     .meas_chain     (meas_chain[3]),
+    .meas_buffer    (meas_buffer[3]),
     .meas_delay_err (meas_delay_err[3]),
     .meas_phase_err (meas_phase_err[3]),
     .meas_pending   (chan_pending[3]),

@@ -34,6 +34,7 @@ module txcal_chan
   input  logic                    meas_valid,
   input  logic                    meas_start,
   input  logic [4:0]              meas_chain,
+  input  logic                    meas_buffer,
   input  logic [MEAS_DELAY_W-1:0] meas_delay_err,
   input  logic [MEAS_PHASE_W-1:0] meas_phase_err,
   output logic [CHAINS_PER_CHAN-1:0] meas_pending,
@@ -67,6 +68,7 @@ module txcal_chan
   logic                                         meas_valid_q;
   logic                                         meas_start_q;
   logic [4:0]                                   meas_chain_q;
+  logic                                         meas_buffer_q;
   logic [MEAS_DELAY_W-1:0]                      meas_delay_err_q;
   logic [MEAS_PHASE_W-1:0]                      meas_phase_err_q;
 
@@ -99,8 +101,10 @@ module txcal_chan
   logic [31:0]                                  write_data;
   logic                                         start_valid;
   logic [2:0]                                   start_chain;
+  logic                                         start_buffer;
   logic                                         loop_valid;
   logic [2:0]                                   loop_chain;
+  logic                                         loop_buffer;
   logic                                         loop_delay_enable;
   logic                                         loop_phase_enable;
   logic                                         loop_freq_enable;
@@ -134,6 +138,7 @@ module txcal_chan
     cfg_wdata_q      <= cfg_wdata;
     meas_start_q     <= meas_start;
     meas_chain_q     <= meas_chain;
+    meas_buffer_q    <= meas_buffer;
     meas_delay_err_q <= meas_delay_err;
     meas_phase_err_q <= meas_phase_err;
   end
@@ -201,6 +206,7 @@ module txcal_chan
     .write_data        (write_data),
     .loop_valid        (loop_valid),
     .loop_chain        (loop_chain),
+    .loop_buffer       (loop_buffer),
     .loop_delay_enable (loop_delay_enable),
     .loop_phase_enable (loop_phase_enable),
     .loop_freq_enable  (loop_freq_enable),
@@ -209,6 +215,7 @@ module txcal_chan
     .loop_freq         (loop_freq),
     .start_valid       (start_valid),
     .start_chain       (start_chain),
+    .start_buffer      (start_buffer),
     .take_valid        (take_valid),
     .take_chain        (take_chain),
     .activate_valid    (activate_valid),
@@ -234,6 +241,7 @@ module txcal_chan
     .meas_valid        (meas_valid_q),
     .meas_start        (meas_start_q),
     .meas_chain        (meas_chain_q),
+    .meas_buffer       (meas_buffer_q),
     .meas_delay_err    (meas_delay_err_q),
     .meas_phase_err    (meas_phase_err_q),
     .set_delay         (set_delay),
@@ -244,8 +252,10 @@ module txcal_chan
     .active_freq       (active_freq),
     .start_valid       (start_valid),
     .start_chain       (start_chain),
+    .start_buffer      (start_buffer),
     .loop_valid        (loop_valid),
     .loop_chain        (loop_chain),
+    .loop_buffer       (loop_buffer),
     .loop_delay_enable (loop_delay_enable),
     .loop_phase_enable (loop_phase_enable),
     .loop_freq_enable  (loop_freq_enable),

@@ -55,7 +55,7 @@ proc pin_span { partition pattern } {
 set partition_registers {
   u_cfg_bus.cfg_valid 1 u_cfg_bus.cfg_write 1 u_cfg_bus.cfg_addr 10 u_cfg_bus.cfg_wdata 32
   u_cfg_bus.answer_valid 1 u_cfg_bus.answer_data 32
-  u_meas_seq.meas_valid 1 u_meas_seq.meas_start 1 u_meas_seq.meas_chain 5
+  u_meas_seq.meas_valid 1 u_meas_seq.meas_start 1 u_meas_seq.meas_chain 5 u_meas_seq.meas_buffer 1
   u_meas_seq.meas_delay_err 20 u_meas_seq.meas_phase_err 16 u_meas_seq.pending_back 8
 }
 set lane_registers { u_smp_in.lane_data 32 u_smp_in.lane_valid 1 u_smp_in.lane_slot 1 }

@@ -20,7 +20,7 @@ foreach lane {0 1} centre [list $west_centre $east_centre] {
 # and the clock in the middle of the edge.
 set control [concat rst_n [bus_bits chan_id 2] cfg_valid cfg_write [bus_bits cfg_addr 10] \
   [bus_bits cfg_wdata 32] [bus_bits cfg_rdata 32] cfg_rvalid]
-set measure [concat meas_valid meas_start [bus_bits meas_chain 5] [bus_bits meas_delay_err 20] \
+set measure [concat meas_valid meas_start [bus_bits meas_chain 5] meas_buffer [bus_bits meas_delay_err 20] \
   [bus_bits meas_phase_err 16] [bus_bits meas_pending 8]]
 set test [concat scan_en test_mode [bus_bits scan_in 4] [bus_bits scan_out 4]]
 set inner [concat $control $measure $test]
