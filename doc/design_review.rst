@@ -74,8 +74,9 @@ recorded until their records are in runs/.
        interleave, so in three resets of four each chain gets another chain's
        settings, and nothing ever realigns it.
      - high
-     - Chain counter aligned by the first marker run after reset, zeros until
-       then, misaligned runs realign and are counted.
+     - Chain counter set by the fourth sample of a run of four marked samples,
+       zeros until the first such run, misaligned runs of four realign and are
+       counted.
      - bench run align
      - passed
    * - R6
@@ -190,6 +191,8 @@ recorded until their records are in runs/.
        already removed.
      - medium
      - Result dropped when the chain's settings changed after its measurement
-       started. Software wins a write in the same cycle.
+       started or a software write was still waiting to go active at its
+       start, judged per capture buffer. Software wins a write in the same
+       cycle.
      - bench run contention
      - passed

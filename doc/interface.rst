@@ -91,6 +91,7 @@ port                    dir   width  function
 ``meas_valid``          in    1      measurement bus transfer
 ``meas_start``          in    1      1: a measurement of ``meas_chain`` has started; 0: a result
 ``meas_chain``          in    5      chain number 0..31
+``meas_buffer``         in    1      capture buffer of the measurement
 ``meas_delay_err``      in    20     measured delay, s8.12
 ``meas_phase_err``      in    16     measured phase, s0.16
 ``meas_pending``        out   8      pending flag of each of the partition's chains
@@ -104,33 +105,54 @@ The configuration bus carries one request per cycle. A partition takes a
 request whose address decodes to one of its chains or lanes, and answers each
 such read with ``cfg_rvalid`` exactly four cycles after ``cfg_valid`` at its
 port. Writes get no answer. The measurement bus is one-way. A partition takes a
-transfer whose ``meas_chain[4:3]`` equals ``chan_id``.
+transfer whose ``meas_chain[4:3]`` equals ``chan_id``. A start and the result of
+the same measurement carry the same ``meas_buffer``.
 
 Sample input
 ------------
 
 Each lane carries four chains interleaved in the order 0, 1, 2, 3, one sample
 per core cycle. A marker run is one or more consecutive cycles with both
-``smp<k>_valid`` and ``smp<k>_slot`` high. Its first sample is chain 0 of the
-lane. After a core reset a lane is unaligned. It sends zero samples with
-``tx<k>_slot`` low, holds ``tx<k>_clk`` low and applies no setting until the
-first marker run aligns it. A later run that does not start on chain 0
-realigns the lane and adds one to its misaligned count.
+``smp<k>_valid`` and ``smp<k>_slot`` high. A symbol start of all four chains is
+a run of four, chain 0 first.
 
-Samples that arrive before the aligning run enter the delay line as zero, and
-the first marker sent is that of the run's chain 0 sample. A slot marker on a
-valid sample of chain c marks the first sample of a symbol of chain c. A sample with valid low enters the lane as zero, and its marker is
-ignored. Markers of one chain must be at least 24 chain samples apart.
+The lane numbers its samples with a running chain count. Only the fourth sample
+of a run of four or more sets the count. That sample is chain 3, so the sample
+after it is chain 0. A shorter run, such as a symbol start with one chain sent
+with valid low, is numbered by the running count and neither aligns nor
+realigns the lane.
+
+After a core reset a lane is unaligned. It sends zero samples with
+``tx<k>_slot`` low, holds ``tx<k>_clk`` low and applies no setting. The fourth
+sample of the first run of four aligns it. That run's samples enter the delay
+line as zero and take no snapshot, so the chain 0 sample after the run is the
+first sample that the lane passes. It keeps sending zeros with the clock low
+until the first marker of its chain 0 reaches the output, which is normally
+that of the next symbol start. Markers of chains 1 to 3 that reach the output before it are not
+sent, but their snapshots go active. While one chain of a lane is sent with
+valid low at every symbol start, the lane stays unaligned after a core reset,
+and measurements of its chains are refused, until a symbol start with four
+marked valid samples.
+
+An aligned lane whose run of four does not start on chain 0 realigns at that
+run's fourth sample and adds one to its misaligned count. The run's first three
+samples keep the old numbering.
+
+On an aligned lane, a slot marker on a valid sample of chain c marks the first
+sample of a symbol of chain c, also in a shorter run. A sample with valid low
+enters the lane as zero, and its marker is ignored. Markers of one chain must
+be at least 24 chain samples apart.
 
 Lane output
 -----------
 
 ``tx<k>_data`` and ``tx<k>_slot`` change on every edge of ``tx<k>_clk``, at the
-same instant as the clock. After alignment the forwarded clock starts so that
-it rises with the outputs of chains 0 and 2 and falls with those of chains 1
-and 3. A later realignment leaves the clock running, so chain 0 may then fall
-on a falling edge. The training word below lets the converter find chain 0
-after alignment and after every realignment.
+same instant as the clock. After alignment the first word sent is the output
+that carries chain 0's first marker, and the forwarded clock starts with it on
+a rising edge. From then on the clock rises with the outputs of chains 0 and 2
+and falls with those of chains 1 and 3. A later realignment leaves the clock
+running, so chain 0 may then fall on a falling edge. The training word below
+lets the converter find chain 0 after alignment and after every realignment.
 
 In training (``LANE_CTRL.train``), chain 0's slot carries the word 0x8000_7FFF
 with ``tx<k>_slot`` high, and the other three slots carry consecutive words of
@@ -231,12 +253,21 @@ next marker, and the pending flag clears when the snapshot that carries it
 becomes active. Because each result is taken against the active copy, results
 that arrive before the marker replace one another instead of adding up.
 
-The result is dropped, and ``LOOP.dropped`` set, when the chain's settings
-changed after its measurement started: a software write to its ``DELAY``,
-``PHASE`` or ``FREQ`` register, or an activation of a snapshot that differs
-from the active copy. When software and a result write the same chain in the
-same cycle, software wins and the result is dropped. A result for a chain with
-no ``meas_start`` since the core reset is dropped too.
+A result is dropped, and ``LOOP.dropped`` set, in these cases:
+
+- the chain's settings changed after its measurement started, by a software
+  write to its ``DELAY``, ``PHASE`` or ``FREQ`` register or by an activation
+  of a snapshot that differs from the active copy
+- at the start, the chain's shadow copy held a software write that was not
+  yet active (a write in the same cycle as the start counts)
+- software writes the chain's shadow copy in the same cycle as the result
+- no ``meas_start`` for the chain since the core reset
+
+Each measurement in flight is judged on its own. The partition tells the two
+that can be in flight apart by ``meas_buffer``. A software write goes active
+with the snapshot of the chain's next marker, so while the chain's markers are
+stopped every result for it is dropped. Software therefore lets a write go
+active (``LOOP`` bit 17 clear) before it measures that chain.
 
 ``LOOP`` bit 17 is set by any write of the shadow copy, by software or by a
 result, and cleared when the snapshot that holds the write becomes active.
@@ -248,7 +279,8 @@ Software first switches the coupler to the antenna of chain c, then writes c
 to ``MEAS_START``. The sequencer refuses the request, and records the reason in
 ``MEAS_STATUS``, when the chain's pending flag is set, when its lane is not
 aligned or the chain's last sample was not valid, or when a capture is in
-progress or no capture buffer is free. Otherwise it sends ``meas_start`` for
+progress or no capture buffer is free. A buffer is free again once the error
+detector has finished with its capture. Otherwise it sends ``meas_start`` for
 the chain and starts a capture.
 
 A capture takes 1,024 consecutive samples of chain c at the top's sample input
@@ -400,13 +432,26 @@ case                                                  outcome
 APB write and loop result to one chain's shadow,      software's value is kept, the result is dropped and
 same cycle                                            ``LOOP.dropped`` set
 software write to a chain during its measurement      the result is dropped, ``LOOP.dropped`` set
+``MEAS_START`` for a chain whose shadow copy holds    accepted. The result is dropped and ``LOOP.dropped`` set
+a software write not yet active
+two measurements of one chain in flight               each result is judged by the changes after its own start
+                                                      and by a software write waiting at its own start
 ``MEAS_START`` for a chain whose pending flag is set  refused, code 3, ``COUNT_REFUSED`` advances
 ``MEAS_START`` for a chain whose lane is not aligned  refused, code 4
 or whose last sample was not valid
-``MEAS_START`` while a capture is in progress, or     refused, code 5. A start while only the correlator is busy
-with both buffers holding uncorrelated captures       is accepted and captures into the free buffer
-a marker run not on chain 0                           the lane realigns and counts it; settings in flight follow
-                                                      the new chain numbers
+``MEAS_START`` while a capture is in progress, or     refused, code 5. A start while one buffer waits for the
+with neither buffer free                              correlator, is correlated or is in the error detector and
+                                                      the other is free is accepted and captures into the free
+                                                      buffer
+a run of four marked samples not starting on chain 0  the lane realigns at the run's fourth sample and counts
+                                                      it. The first three samples keep their old chain numbers
+                                                      and take snapshots for those chains. A snapshot in flight,
+                                                      theirs included, goes active in the chain that the new
+                                                      numbering gives to its sample's place in the interleave,
+                                                      with the values of the chain that took it. It is lost if
+                                                      its sample has already passed that chain's centre tap
+a marker run of one to three samples, such as a       numbered by the running count, no realignment, no count.
+symbol start with one chain sent with valid low       Each marked valid sample takes a snapshot for its chain
 APB read of the lag store while the correlator        the correlator writes first, the read waits and returns
 writes it                                             a whole word
 APB access to a core register in core reset           completes at once with ``apb_slverr`` high, no effect
@@ -460,9 +505,10 @@ observation input drops samples, and the APB port answers as above.
 reset alone     effect
 ==============  ================================================================
 core            Lanes stop, send zeros and hold their forwarded clocks low, then wait
-                for a marker run to align. Settings, set points, counters and the
-                common offset clear. A capture or correlation in progress is
-                abandoned. APB accesses to core registers end with an error.
+                for a run of four marked samples to align. Settings, set points,
+                counters and the common offset clear. A capture or correlation in
+                progress is abandoned. APB accesses to core registers end with an
+                error.
 observation     The capture in progress is abandoned and recorded as code 13. The
                 common offset becomes invalid. Lanes and loops are not disturbed.
 APB             Lanes, loops and the sequencer keep their settings and run on. The

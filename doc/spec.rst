@@ -101,11 +101,15 @@ start their symbols on the same sample index, so a symbol start arrives as a
 run of four marked samples, chain 0 first.
 
 The release of the core reset has no fixed relation to the precoder's
-interleave. Each lane's 2-bit chain counter is therefore aligned by the first
-marker run after reset. Until then the lane sends zeros, holds its forwarded
-clock low and applies no setting. A later run that does not start on chain 0
-realigns the lane and is counted in ``LANE_STATUS``. A sample with valid low
-enters the lane as zero.
+interleave. Each lane's 2-bit chain counter is therefore set by the fourth
+sample of a run of four or more marked samples, which is chain 3. Until the
+first such run has passed, the lane sends zeros, holds its forwarded clock low
+and applies no setting. A later run of four that does not start on chain 0
+realigns the lane and is counted in ``LANE_STATUS``. A shorter run keeps the
+count, so a chain sent with valid low at its symbol starts leaves the other
+chains' numbers alone. A sample with valid low enters the lane as zero. The
+top's reference tap keeps its own copy of each lane's counter by the same
+rule.
 
 Lane units
 ~~~~~~~~~~
@@ -139,8 +143,9 @@ Each partition holds two lanes, each a column of these units.
 - ``lane_tx`` holds the output registers for 32 data bits and the slot marker,
   the divide-by-2 register that makes ``tx<k>_clk``, and the PRBS-15 training
   generator. The output registers run on ``clk``, so the data change on both
-  edges of the forwarded clock. At alignment the divider starts so that the
-  clock rises with chains 0 and 2.
+  edges of the forwarded clock. After alignment the lane starts with the
+  output that carries chain 0's first marker, and the divider with it, so
+  the clock rises with chains 0 and 2.
 
 The training word 0x8000_7FFF in chain 0's slot contains a run of 16 zeros. A
 PRBS-15 sequence has no run of zeros longer than 14, so the word cannot appear
@@ -180,9 +185,12 @@ The snapshot rule has these consequences:
   flight at a time.
 
 A result is dropped when the chain's settings changed after its measurement
-started, and software wins a write in the same cycle as a result. The exact
-update, clamp and frequency integrator are given in "TXCAL interface", section
-Tracking loop.
+started, or when a software write was still waiting to go active at its start,
+and software wins a write in the same cycle as a result. Starts and results
+carry their capture buffer on the measurement bus, and ``chan_settings`` keeps
+a drop flag per chain and buffer, so each of the two measurements in flight is
+judged on its own. The exact update, clamp and frequency integrator are given
+in "TXCAL interface", section Tracking loop.
 
 Each partition port is registered inside the partition except the lane
 outputs, which come straight from ``lane_tx``.
@@ -209,7 +217,9 @@ Top units
   result on the measurement bus. It runs once per correlation, so iterative
   datapaths are enough.
 - ``meas_seq`` runs one measurement for each software write of a chain number.
-  Software switches the coupler to that chain's antenna first.
+  Software switches the coupler to that chain's antenna first. A buffer is
+  free again only when the error detector has finished with its capture, so
+  two measurements in flight never share a buffer.
 - ``apb_regs`` is the APB3 slave in ``pclk`` with a request and acknowledge
   crossing to ``clk``. Core registers are reached through it, and partition
   registers through ``cfg_bus``. The configuration bus crosses up to 300 um of
