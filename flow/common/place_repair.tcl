@@ -10,14 +10,10 @@ if { [info exists ::env(PORT_BUFFERS_AT_PINS)] && $::env(PORT_BUFFERS_AT_PINS) }
   repair_design_helper
 }
 estimate_parasitics -placement
-if { [info exists ::env(LANE_WINDOW_TCL)] } {
-  source $::env(LANE_WINDOW_TCL)
-  lane_window_widen
-}
+source $::env(PROJECT_ROOT)/flow/common/lane_window.tcl
+lane_window_widen
 repair_timing -setup -skip_pin_swap -max_passes 10 -verbose
 source $::env(PROJECT_ROOT)/flow/common/slvt_cap.tcl
-if { [info exists ::env(LANE_WINDOW_TCL)] } {
-  lane_window_restore 0
-}
+lane_window_restore 0
 
 source $::env(PROJECT_ROOT)/flow/common/region_members.tcl

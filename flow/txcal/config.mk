@@ -47,8 +47,9 @@ export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/common/slvt_cap.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed.tcl
 
 # LANE WINDOW OUT OF REPAIR
-# Every timing repair at the top sees the lane window widened (lane_window.tcl).
-export LANE_WINDOW_TCL = $(PROJECT_ROOT)/flow/txcal/lane_window.tcl
+# Every timing repair at the top sees the lane window widened (lane_window.tcl), the repairs
+# after the clock tree included.
+export LANE_WINDOW_TCL = $(PROJECT_ROOT)/flow/common/lane_window.tcl
 
 # CLOCK TREE
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/txcal/clock.tcl
