@@ -123,11 +123,14 @@ module txcal_tb;
   // RESULT KEEPING
   int errors;
   int checks;
+  int shown;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (shown < 40) begin
+      shown++;
       $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
   endfunction
 
   function automatic void expect_equal(string what, longint got, longint expected);
@@ -184,6 +187,7 @@ module txcal_tb;
   bit   [3:0]  gen_invalid   [LANES];    // chains sent with valid low
   bit          gen_skip      [LANES];    // cut the current frame short to shift the interleave
   bit          gen_garbage   [LANES];    // random data on samples with valid low
+  int          mark_run      [LANES];    // consecutive marked valid samples
   int          smooth_i      [LANES][4];
   int          smooth_q      [LANES][4];
 
@@ -195,12 +199,17 @@ module txcal_tb;
   int          marks         [LANES][4][$];
   int          run_start     [LANES][$];
 
-  // quiet window: zero data, slot and clock from quiet_from until the output of the aligning run
+  // Quiet window: zero data, slot and clock from quiet_from until the output of the sample after the fourth
+  // sample of the first run of four marked valid samples whose chain 0 enters from quiet_after on.
   bit          quiet_on      [LANES];
   int          quiet_from    [LANES];
   int          quiet_end     [LANES];
   int          quiet_after   [LANES];
   bit          quiet_wait    [LANES];
+  int          align_input   [LANES];    // input cycle of the first sample after alignment, or -1
+  int          align_chain   [LANES];
+  int          align_frame   [LANES];
+  int          first_word_at [LANES];    // output cycle of the first word after a core reset, or -1
 
   function automatic int random_rail(int amplitude);
     return int'($urandom_range(2 * amplitude)) - amplitude;
@@ -266,12 +275,15 @@ module txcal_tb;
       xcyc[lane][chain].push_back(cyc);
       if (valid && slot)
         marks[lane][chain].push_back(frame);
-      if (valid && slot && chain == 0) begin
+      if (valid && slot && chain == 0)
         run_start[lane].push_back(cyc);
-        if (quiet_wait[lane] && cyc >= quiet_after[lane]) begin
-          quiet_end[lane] = cyc + 4;
-          quiet_wait[lane] = 1'b0;
-        end
+      mark_run[lane] = (valid && slot) ? mark_run[lane] + 1 : 0;
+      if (mark_run[lane] == 4 && quiet_wait[lane] && cyc - 3 >= quiet_after[lane]) begin
+        align_input[lane] = cyc + 1;
+        align_chain[lane] = (chain + 1) % 4;
+        align_frame[lane] = chain == 3 ? frame + 1 : frame;
+        quiet_end[lane] = cyc + (latency > 0 ? latency : 9);
+        quiet_wait[lane] = 1'b0;
       end
       gen_chain[lane] = (chain + 1) % 4;
       if (chain == 3)
@@ -292,6 +304,38 @@ module txcal_tb;
   logic [31:0] txf           [LANES][4][4096]; // lane outputs by chain and output index
   int          txf_last      [LANES][4];
 
+  // One report per lane of the quiet window and the first word, so that later faults stay in view
+  int align_reported [LANES];
+  int align_unshown;
+
+  function automatic void alignment_fault(int lane, string message);
+    if (align_reported[lane] > 0) begin
+      errors++;
+      align_unshown++;
+      return;
+    end
+    align_reported[lane]++;
+    fail(message);
+  endfunction
+
+  // A lane aligns at the fourth sample of a run of four marked valid samples. Its first word after a core
+  // reset is the output of the next sample, chain 0, with zero settings, so it equals that sample.
+  function automatic void check_first_word(int lane);
+    int expected;
+    logic [31:0] sample;
+    expected = align_input[lane] + latency;
+    sample = xs[lane][align_chain[lane]][align_frame[lane]];
+    checks++;
+    if (first_word_at[lane] != expected)
+      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (the output of the sample after the fourth marked sample of the aligning run, %0d cycles from its input)",
+                     lane, first_word_at[lane], expected, latency));
+    else if (align_chain[lane] != 0 || out_data[lane][expected] != sample || out_slot[lane][expected])
+      alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected chain 0 sample 0x%h (bench chain %0d) with slot 0",
+                     lane, out_data[lane][expected], out_slot[lane][expected], sample, align_chain[lane]));
+    first_word_at[lane] = -1;
+    align_input[lane] = -1;
+  endfunction
+
   always @(negedge clk) begin
     int index;
     int chain;
@@ -304,8 +348,8 @@ module txcal_tb;
         if (quiet_end[lane] >= 0 && cyc > quiet_end[lane]) begin
           quiet_on[lane] = 1'b0;
         end else if (tx_data[lane] != 32'h0 || tx_slot[lane] || tx_clk[lane]) begin
-          fail($sformatf("lane %0d is not quiet before alignment or in reset: data 0x%h slot %0d clock %0d",
-                         lane, tx_data[lane], tx_slot[lane], tx_clk[lane]));
+          alignment_fault(lane, $sformatf("lane %0d is not quiet before alignment or in reset: data 0x%h slot %0d clock %0d",
+                                          lane, tx_data[lane], tx_slot[lane], tx_clk[lane]));
           quiet_on[lane] = 1'b0;
         end
       end
@@ -329,6 +373,9 @@ module txcal_tb;
         txf_last[lane][chain] = rec_frame[lane][index];
       end
 
+      if (first_word_at[lane] >= 0 && align_input[lane] >= 0 && latency > 0)
+        check_first_word(lane);
+
       if (lane_latency[lane] == 0 && clk_running[lane] && tx_slot[lane] && !prev_slot[lane]) begin
         for (int k = run_start[lane].size() - 1; k >= 0; k--)
           if (run_start[lane][k] <= cyc - 9) begin
@@ -344,8 +391,9 @@ module txcal_tb;
 
   // LANE EDGE PAIRING
   // The lane window multicycle holds only while one clk edge launches each forwarded clock edge and the word
-  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with its
-  // slot marker and the first rising clock edge, and from then on each clk edge sends one word and one edge.
+  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with the
+  // first rising clock edge, and from then on each clk edge sends one word and one edge. Which word that is,
+  // and when it leaves, is checked against the aligning run.
   localparam int PAIR_HOLD = 16;          // core cycles for a core reset to reach every lane register
 
   int pair_hold     [LANES];              // cycles left before the lane is judged after a core reset
@@ -353,10 +401,15 @@ module txcal_tb;
   bit pair_reported [LANES];              // one report per lane until the next core reset
   int pair_starts;
   int pair_judged;
+  bit core_reset_pulse;                   // rst_n fell since the last falling clk edge
+
+  // a core reset may be shorter than half a clock period
+  always @(negedge rst_n)
+    core_reset_pulse = 1'b1;
 
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n) begin
+      if (!rst_n || core_reset_pulse) begin
         pair_hold[lane] <= PAIR_HOLD;
         pair_words[lane] <= 0;
         pair_reported[lane] = 1'b0;
@@ -364,10 +417,14 @@ module txcal_tb;
         pair_hold[lane] <= pair_hold[lane] - 1;
       end else if (pair_words[lane] > 0 || tx_clk[lane] || tx_slot[lane] || tx_data[lane] != 32'h0) begin
         pair_words[lane] <= pair_words[lane] + 1;
-        pair_starts += int'(pair_words[lane] == 0);
+        if (pair_words[lane] == 0) begin
+          pair_starts++;
+          first_word_at[lane] = cyc;
+        end
         pair_judged++;
       end
     end
+    core_reset_pulse = 1'b0;
   end
 
   function automatic void pairing_fault(int lane, int words);
@@ -378,8 +435,6 @@ module txcal_tb;
     if (words > 0)
       found = $sformatf("forwarded clock %0d on word %0d after alignment (chain %0d counted from it), expected %0d",
                         tx_clk[lane], words, words % 4, words % 2 == 0);
-    else if (tx_clk[lane])
-      found = "forwarded clock rose without the first word and its slot marker";
     else
       found = $sformatf("first word after alignment (slot %0d, data 0x%h) left with the forwarded clock low",
                         tx_slot[lane], tx_data[lane]);
@@ -389,7 +444,7 @@ module txcal_tb;
   // Sampled at the falling core edge, where each value is the one that the last rising edge launched
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pairing
     wire quiet      = !tx_clk[lane] && !tx_slot[lane] && tx_data[lane] == 32'h0;
-    wire first_word = tx_clk[lane] && tx_slot[lane];
+    wire first_word = tx_clk[lane];
 
     lane_edge_pairing: assert property (@(negedge clk)
       rst_n && pair_hold[lane] == 0 |->
@@ -626,6 +681,8 @@ module txcal_tb;
       quiet_from[lane]  = from;
       quiet_end[lane]   = -1;
       quiet_wait[lane]  = 1'b0;
+      align_input[lane] = -1;
+      first_word_at[lane] = -1;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
     end
@@ -649,6 +706,10 @@ module txcal_tb;
 
   task automatic assert_core_reset();
     #(0.13);
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     rst_n = 1'b0;
     epoch++;
     offset_valid = 1'b0;
@@ -1734,7 +1795,7 @@ module txcal_tb;
     end
     wait_cycles(SYMBOL * 4 * 2);
 
-    // shift lane 3's interleave by two chains, so that its next marker run starts on its chain 2
+    // shift lane 3's interleave by two chains, so that the fourth sample of its next marker run is its chain 1
     close_segment(3);
     clk_phase_on[3] = 1'b0;
     do
@@ -2014,8 +2075,8 @@ module txcal_tb;
     string what [6];
     open_offset(1);
 
-    // Put the whole lane in its receive period. A marker with chain 0 alone invalid would start a run on chain 1.
-    // The offset capture is still running, so the request is also refused as busy, which comes later in order.
+    // Put the whole lane in its receive period. The offset capture is still running, so the request is also
+    // refused as busy, which comes later in order.
     gen_invalid[1] = 4'hF;
     wait_cycles(40);
     start_measurement(5, m);
@@ -2424,12 +2485,15 @@ module txcal_tb;
     int phase;
     errors = 0;
     checks = 0;
+    shown = 0;
     cyc = -1;
     obs_count = 0;
     epoch = 0;
     latency = 0;
     pair_starts = 0;
     pair_judged = 0;
+    core_reset_pulse = 1'b0;
+    align_unshown = 0;
     offset_valid = 1'b0;
     offset_reference = 0;
     ref_energy_min = 32'h0000_1000;
@@ -2469,6 +2533,12 @@ module txcal_tb;
       gen_invalid[lane] = 4'h0;
       gen_skip[lane] = 1'b0;
       gen_garbage[lane] = 1'b0;
+      mark_run[lane] = 0;
+      align_input[lane] = -1;
+      align_chain[lane] = 0;
+      align_frame[lane] = 0;
+      first_word_at[lane] = -1;
+      align_reported[lane] = 0;
       lane_latency[lane] = 0;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
@@ -2549,6 +2619,8 @@ module txcal_tb;
     end
 
     $display("lane edge pairing: %0d alignments, %0d lane words judged", pair_starts, pair_judged);
+    if (align_unshown > 0)
+      $display("%0d later faults of the quiet window or the first word after alignment not shown", align_unshown);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
