@@ -187,6 +187,14 @@ module txcal_tb;
   bit   [3:0]  gen_invalid   [LANES];    // chains sent with valid low
   bit          gen_skip      [LANES];    // cut the current frame short to shift the interleave
   bit          gen_garbage   [LANES];    // random data on samples with valid low
+  bit          gen_slot_low  [LANES];    // slot low on samples with valid low
+  int          gen_symbol    [LANES];    // chain samples between slot markers
+  int          gen_offset    [LANES];    // frame of a marker, modulo gen_symbol
+  bit          gen_jitter    [LANES];    // markers at the shared frames of jitter_frames instead
+  bit          jitter_frames [int];
+  int          jitter_last;
+  int          jitter_min;
+  int          jitter_max;
   int          mark_run      [LANES];    // consecutive marked valid samples
   int          smooth_i      [LANES][4];
   int          smooth_q      [LANES][4];
@@ -242,6 +250,12 @@ module txcal_tb;
     endcase
   endfunction
 
+  function automatic bit marker_frame(int lane, int frame);
+    if (gen_jitter[lane])
+      return jitter_frames.exists(frame);
+    return frame % gen_symbol[lane] == gen_offset[lane];
+  endfunction
+
   always @(posedge clk) begin
     int chain;
     int frame;
@@ -264,7 +278,11 @@ module txcal_tb;
       frame = gen_frame[lane];
       value = next_sample(lane, chain, frame);
       valid = !gen_invalid[lane][chain];
-      slot  = gen_markers[lane] && (frame % SYMBOL == 0);
+      while (gen_jitter[lane] && jitter_last < frame + 64) begin
+        jitter_last += int'($urandom_range(jitter_max, jitter_min));
+        jitter_frames[jitter_last] = 1'b1;
+      end
+      slot  = gen_markers[lane] && marker_frame(lane, frame) && (valid || !gen_slot_low[lane]);
       smp_data[lane]  <= (valid || gen_garbage[lane]) ? value : 32'h0;
       smp_valid[lane] <= valid;
       smp_slot[lane]  <= slot;
@@ -2479,6 +2497,433 @@ module txcal_tb;
     expect_reg(lane_addr(2, R_LANE_STATUS), 32'h0000_FF01, 32'h1, "LANE_STATUS of lane 2 after a receive period");
   endtask
 
+  // MARKER SCHEDULES
+  // Symbols of a given length on one lane. The first long symbol starts at the lane's next marker of the
+  // ordinary schedule, so the spacing never drops below the shorter of the two.
+  task automatic long_symbols(input int lane, input int length);
+    int next;
+    next = (gen_frame[lane] / gen_symbol[lane] + 1) * gen_symbol[lane] + gen_offset[lane];
+    gen_offset[lane] = next % length;
+    gen_symbol[lane] = length;
+  endtask
+
+  // Symbol starts from min to max chain samples apart, shared by every lane, from the next ordinary marker on
+  task automatic start_jitter(input int min, input int max);
+    int frame;
+    frame = gen_frame[0];
+    jitter_min = min;
+    jitter_max = max;
+    if (frame % SYMBOL == 0)
+      jitter_frames[frame] = 1'b1;
+    jitter_last = (frame / SYMBOL + 1) * SYMBOL;
+    jitter_frames[jitter_last] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      gen_jitter[lane] = 1'b1;
+  endtask
+
+  // wait until lane 0 is at least four chain samples from every symbol start of the shared schedule
+  task automatic wait_clear_of_markers();
+    bit clear;
+    do begin
+      @(negedge clk);
+      clear = 1'b1;
+      for (int step = -4; step <= 4; step++)
+        if (marker_frame(0, gen_frame[0] + step))
+          clear = 1'b0;
+    end while (!clear);
+  endtask
+
+  // RESET AND RESULT WAITS
+  task automatic wait_core_up();
+    logic [31:0] data;
+    bit error;
+    int waited, polls;
+    polls = 0;
+    do begin
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+      polls++;
+    end while (!data[0] && polls < 100);
+    if (!data[0])
+      fail("BLOCK_STATUS bit 0 stayed low: the core did not come out of reset");
+  endtask
+
+  // first result of a chain whose number MEAS_STATUS did not hold at the request
+  task automatic wait_result(input int chain, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      #(100.0);
+      reg_read(A_MEAS_STATUS, status);
+      polls++;
+    end while (!(int'(status[20:16]) == chain && status[11:8] != 4'h0) && polls < 400);
+    if (!(int'(status[20:16]) == chain && status[11:8] != 4'h0))
+      fail($sformatf("no result for chain %0d", chain));
+  endtask
+
+  task automatic wait_idle(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      #(100.0);
+      reg_read(A_MEAS_STATUS, status);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < 400);
+    if (status[1:0] != 2'b00)
+      fail("the sequencer did not become idle");
+  endtask
+
+  // LOOP flags and count after a result that must have been dropped
+  task automatic expect_dropped(input int chain, input logic [31:0] loop_before, input bit unapplied, input string what);
+    logic [31:0] word;
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP.dropped of chain %0d %s", chain, what), word[18], 1);
+    expect_equal($sformatf("update count of chain %0d %s", chain, what), word[31:24], loop_before[31:24]);
+    expect_equal($sformatf("LOOP pending flag of chain %0d %s", chain, what), word[16], 0);
+    expect_equal($sformatf("LOOP bit 17 (shadow not yet active) of chain %0d %s", chain, what), word[17], unapplied);
+    result_dropped[chain] = 1'b1;
+  endtask
+
+  // Two measurements of one chain in flight, DELAY written between their starts. The first result is dropped.
+  // The second is applied when the write went active before its start (markers running), and dropped when
+  // the write was still in the shadow copy (markers stopped).
+  task automatic drop_round(input int chain, input logic [15:0] written, input bit markers);
+    measurement_t first;
+    measurement_t second;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, refused, sent_before, status;
+    string what;
+    what = markers ? "with markers running" : "with markers stopped";
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    reg_read(A_COUNT_SENT, sent_before);
+
+    start_when_free(chain, first);
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    expect_equal($sformatf("correlator busy after the first capture of chain %0d", chain), status[1], 1);
+    write_setting(chain, R_DELAY, {16'h0, written});
+    if (markers) begin
+      wait_marker_out(chain);
+      expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, written},
+                 $sformatf("active delay of chain %0d at its marker after the write", chain));
+    end
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+
+    start_measurement(chain, second);
+    reg_read(A_MEAS_STATUS, status);
+    expect_equal($sformatf("capture busy after a second MEAS_START of chain %0d during its correlation", chain), status[0], 1);
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused, $sformatf("COUNT_REFUSED after the second MEAS_START of chain %0d", chain));
+    checks++;
+    if (status[1] == 1'b0)
+      fail($sformatf("the first measurement of chain %0d ended before the second MEAS_START", chain));
+
+    wait_result(chain, status);
+    expect_equal($sformatf("code of the first of two measurements of chain %0d", chain), status[11:8], C_SENT);
+    expect_dropped(chain, loop_before, !markers,
+                   $sformatf("after the first of two results in flight, DELAY written after its start, %s", what));
+    expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF_FFFF, {16'h0, written},
+               $sformatf("DELAY of chain %0d after the first result (software value kept), %s", chain, what));
+
+    wait_idle(status);
+    expect_equal($sformatf("code of the second of two measurements of chain %0d", chain), status[11:8], C_SENT);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, $sformatf("COUNT_SENT after two measurements of chain %0d", chain));
+    if (markers) begin
+      reg_read(A_MEAS_DELAY, second.delay);
+      reg_read(A_MEAS_PHASE, second.phase);
+      expected = loop_update(chain, active, shadow[chain], second.delay[19:0], second.phase[15:0]);
+      reg_read(chain_addr(chain, R_LOOP), word);
+      expect_equal($sformatf("LOOP.dropped of chain %0d after the second result, started with the write active", chain),
+                   word[18], 0);
+      expect_equal($sformatf("update count of chain %0d after the second result, started with the write active", chain),
+                   word[31:24], 8'(loop_before[31:24] + 1));
+      keep_result(chain);
+      read_shadow(chain, second.start_cycle);
+      expect_equal($sformatf("shadow of chain %0d after the second result (update from the written delay)", chain),
+                   shadow[chain], expected);
+      wait_marker_out(chain);
+      expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, expected.delay},
+                 $sformatf("active delay of chain %0d at the marker after the second result", chain));
+    end else begin
+      expect_dropped(chain, loop_before, 1'b1,
+                     "after the second result, started while the written DELAY was not yet active (markers stopped)");
+      expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF_FFFF, {16'h0, written},
+                 $sformatf("DELAY of chain %0d after the second result (software value kept)", chain));
+    end
+  endtask
+
+  task automatic test_drop_inflight();
+    setting_t value;
+    logic [31:0] word;
+    value = '0;
+    value.delay = 16'h4000;
+    write_all(5, value);
+    value.delay = 16'h3000;
+    write_all(10, value);
+    write_set_points(5, 20'h0B000, 16'h0);
+    write_set_points(10, 20'h0A000, 16'h0);
+    write_loop(5, 0, 0, 0, 1, 0, 0);
+    write_loop(10, 0, 0, 0, 1, 0, 0);
+    set_offset(1);
+    move_coupler(1);
+
+    drop_round(5, 16'h6000, 1'b1);
+
+    wait_frame(2, 20);
+    gen_markers[2] = 1'b0;
+    wait_cycles(SYMBOL * 4 + 100);
+    drop_round(10, 16'h5800, 1'b0);
+    wait_frame(2, 20);
+    gen_markers[2] = 1'b1;
+    wait_marker_out(10);
+    expect_reg(chain_addr(10, R_ACTIVE), 32'hFFFF, 32'h5800, "active delay of chain 10 at the first marker after markers restart");
+    reg_read(chain_addr(10, R_LOOP), word);
+    expect_equal("LOOP bit 17 of chain 10 once the written DELAY is active", word[17], 0);
+  endtask
+
+  // A DELAY written just after a marker, then a measurement whose result arrives before the next marker. The
+  // result is dropped and the written value goes active at that marker.
+  task automatic test_drop_unapplied();
+    setting_t value;
+    measurement_t m;
+    logic [31:0] word, loop_before, sent_before, status;
+    int marks_before;
+    value = '0;
+    value.delay = 16'h3000;
+    value.phase = 16'h1234;
+    write_all(13, value);
+    set_offset(1);
+    move_coupler(1);
+
+    // set point at the measured delay
+    coupler_chain = 13;
+    measure(13, 0, m);
+    expect_code(m, C_SENT, "measurement of chain 13 for its set point");
+    read_shadow(13, m.start_cycle);
+    write_set_points(13, m.delay[19:0], m.phase[15:0]);
+    write_loop(13, 0, 0, 0, 1, 0, 0);
+    wait_marker_out(13);
+
+    // symbols of 5,000 chain samples, a marker every 20,000 cycles
+    long_symbols(3, 5000);
+    marks_before = marks[3][1].size();
+    while (marks[3][1].size() == marks_before)
+      @(posedge clk);
+    marks_before = marks[3][1].size();
+    wait_cycles(latency + 40);
+    reg_read(chain_addr(13, R_LOOP), loop_before);
+    expect_equal("pending flag of chain 13 after its marker", loop_before[16], 0);
+    write_setting(13, R_DELAY, 32'h0000_8000);
+    reg_read(A_COUNT_SENT, sent_before);
+    start_measurement(13, m);
+    reg_read(A_MEAS_STATUS, status);
+    expect_equal("capture busy after MEAS_START of chain 13 with an unapplied DELAY (accepted)", status[0], 1);
+    wait_idle(status);
+    checks++;
+    if (marks[3][1].size() != marks_before)
+      fail("the result of chain 13 came after its next marker; the run needs longer symbols");
+    expect_equal("code of the measurement of chain 13 started with an unapplied DELAY", status[11:8], C_SENT);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 1, "COUNT_SENT after the measurement of chain 13");
+    expect_dropped(13, loop_before, 1'b1, "after a result started while its written DELAY was not yet active");
+    expect_reg(chain_addr(13, R_DELAY), 32'hFFFF_FFFF, 32'h8000, "DELAY of chain 13 after the result (software value kept)");
+
+    while (marks[3][1].size() == marks_before)
+      @(posedge clk);
+    wait_cycles(latency + 80);
+    expect_reg(chain_addr(13, R_ACTIVE), 32'hFFFF, 32'h8000, "active delay of chain 13 at the marker after the result");
+    reg_read(chain_addr(13, R_LOOP), word);
+    expect_equal("LOOP bit 17 of chain 13 once the written DELAY is active", word[17], 0);
+  endtask
+
+  // Completed writes followed by an APB reset 0 to 20 ns after the completing pclk edge: every one is applied.
+  task automatic test_apb_reset_commit();
+    logic [12:0] addr;
+    logic [31:0] value, data;
+    real after;
+    int chain, hold, lost;
+    string name;
+    lost = 0;
+    for (int write = 0; write < 96; write++) begin
+      chain = (write * 7 + 3) % CHAINS;
+      case (write % 3)
+        0: begin
+          addr = chain_addr(chain, R_SET_DELAY);
+          value = {12'h0, 20'(32'h3_1A2B * (write + 1))};
+          if (value[19:0] == set_delay[chain])
+            value[0] = ~value[0];
+          name = $sformatf("SET_DELAY of chain %0d", chain);
+        end
+        1: begin
+          addr = chain_addr(chain, R_SET_PHASE);
+          value = {16'h0, 16'(32'h9E37 * (write + 1))};
+          if (value[15:0] == set_phase[chain])
+            value[0] = ~value[0];
+          name = $sformatf("SET_PHASE of chain %0d", chain);
+        end
+        default: begin
+          addr = A_OBS_OFFSET;
+          value = {16'h0, 16'(32'h7F4A * (write + 1))};
+          name = "OBS_OFFSET";
+        end
+      endcase
+      after = write < 64 ? 0.001 + 0.031 * real'(write) : 2.0 + 0.58 * real'(write - 64);
+      hold = 10 + (write * 13) % 21;
+
+      // reg_write returns at the pclk edge that completes the transfer
+      reg_write(addr, value);
+      #(after);
+      presetn = 1'b0;
+      repeat (hold) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      case (write % 3)
+        0: set_delay[chain] = value[19:0];
+        1: set_phase[chain] = value[15:0];
+        default: ;
+      endcase
+      wait_core_up();
+      reg_read(addr, data);
+      checks++;
+      if (data != value) begin
+        lost++;
+        fail($sformatf("%s reads 0x%h after an APB reset %0.3f ns after the completing pclk edge of its write of 0x%h: the completed write was lost",
+                       name, data, after, value));
+      end
+    end
+    $display("completed writes lost to an APB reset after completion: %0d of 96", lost);
+    check_set_points("after the writes followed by APB resets");
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+  endtask
+
+  // A crossing write, then a core reset of 0.6 to 2.7 ns within 8 ns after it completes. Nothing of the write
+  // may be applied after the reset.
+  task automatic test_core_reset_short();
+    real after, width;
+    int chain, position;
+    string what;
+    for (int round = 0; round < 40; round++) begin
+      // core and APB resets together for 60 core cycles, released clear of the marker runs
+      wait_frame(0, 4);
+      core_reset_now();
+      presetn = 1'b0;
+      wait_cycles(60);
+      presetn = 1'b1;
+      release_now();
+      wait_core_up();
+      wait_aligned();
+
+      wait_frame(0, 8);
+      chain = (round * 5 + 2) % CHAINS;
+      after = 8.0 * real'((round * 7) % 40) / 39.0;
+      width = 0.6 + 2.1 * real'((round * 17) % 40) / 39.0;
+      if (round % 2 == 0) begin
+        reg_write(A_OBS_OFFSET, 32'h55);
+        what = $sformatf("OBS_OFFSET = 0x55 and a %0.2f ns core reset %0.2f ns after it completed", width, after);
+      end else begin
+        reg_write(A_MEAS_START, chain);
+        what = $sformatf("MEAS_START = %0d and a %0.2f ns core reset %0.2f ns after it completed", chain, width, after);
+      end
+      #(after);
+      position = gen_frame[0] % SYMBOL;
+      checks++;
+      if (position < 4 || position > SYMBOL - 5)
+        fail($sformatf("round %0d: the short core reset came %0d chain samples into a symbol, too close to a marker run for the bench's alignment point", round, position));
+      core_reset_now();
+      #(width);
+      release_now();
+      #(100.0);
+      wait_core_up();
+      expect_reg(A_OBS_OFFSET, 32'hFFFF_FFFF, 32'h0, $sformatf("OBS_OFFSET after %s", what));
+      expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, $sformatf("MEAS_STATUS after %s", what));
+      expect_reg(A_COUNT_REFUSED, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_REFUSED after %s", what));
+      expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_SENT after %s", what));
+      expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_FAILED after %s", what));
+    end
+
+    // captures cut by the resets may still end in the observation domain; none of them may be recorded
+    wait_aligned();
+    wait_cycles(5000);
+    expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, "MEAS_STATUS 5,000 cycles after the last short core reset");
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, 32'h0, "COUNT_SENT 5,000 cycles after the last short core reset");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, "COUNT_FAILED 5,000 cycles after the last short core reset");
+  endtask
+
+  // a delay and phase of its own on every chain, so that a chain numbered wrongly is seen at the pins
+  task automatic write_distinct_settings(input int salt);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      write_setting(chain, R_DELAY, 32'((chain % 4) * 32'h1400 + (chain / 4) * 32'h0111 + salt * 32'h0200));
+      write_setting(chain, R_PHASE, 32'(((chain % 4) * 32'h4000 + chain * 32'h0321 + salt * 32'h0A00) & 32'hFFFF));
+    end
+  endtask
+
+  // One chain of each lane sent with valid low, its symbol starts included, while the other chains keep their
+  // numbers and settings. Each lane mutes each of its chains in turn, with the slot marker kept on the muted
+  // samples on half of the lanes and dropped on the others.
+  task automatic test_muted_chain();
+    logic [31:0] status [LANES];
+    logic [31:0] data;
+    write_distinct_settings(1);
+    start_jitter(24, 48);
+    for (int lane = 0; lane < LANES; lane++)
+      gen_garbage[lane] = 1'b1;
+    wait_cycles(SYMBOL * 4 * 2);
+
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        reg_read(lane_addr(lane, R_LANE_STATUS), status[lane]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        gen_invalid[lane] = 4'(1 << ((lane + turn) % 4));
+        gen_slot_low[lane] = (lane / 4 + turn) % 2 == 1;
+      end
+      wait_cycles(3000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(lane_addr(lane, R_LANE_STATUS), data);
+        expect_equal($sformatf("misaligned runs counted on lane %0d in 3,000 cycles with its chain %0d muted, slot %s on its symbol starts",
+                               lane, (lane + turn) % 4, gen_slot_low[lane] ? "low" : "high"),
+                     data[15:8] - status[lane][15:8], 0);
+        expect_equal($sformatf("LANE_STATUS of lane %0d after 3,000 cycles with its chain %0d muted", lane, (lane + turn) % 4),
+                     data, 32'h1);
+        expect_equal($sformatf("forwarded clock of lane %0d rising with chain 0 while its chain %0d is muted", lane, (lane + turn) % 4),
+                     clk_phase_on[lane], 1);
+      end
+    end
+    wait_clear_of_markers();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_invalid[lane] = 4'h0;
+    wait_cycles(600);
+
+    // a core reset with one chain of each lane muted: no lane aligns until all four chains start a symbol
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_invalid[lane] = 4'(1 << (lane % 4));
+      gen_slot_low[lane] = lane >= 4;
+    end
+    wait_clear_of_markers();
+    assert_core_reset();
+    wait_cycles(60);
+    wait_clear_of_markers();
+    release_now();
+    wait_core_up();
+    wait_cycles(2000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h0,
+                 $sformatf("LANE_STATUS of lane %0d after a core reset with its chain %0d muted at every symbol start",
+                           lane, lane % 4));
+      expect_equal($sformatf("forwarded clock of lane %0d running with its chain %0d muted since the core reset", lane, lane % 4),
+                   clk_running[lane], 0);
+    end
+    wait_clear_of_markers();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_invalid[lane] = 4'h0;
+    wait_aligned();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_STATUS of lane %0d once all four chains start a symbol", lane));
+    write_distinct_settings(2);
+    wait_cycles(1500);
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -2494,6 +2939,9 @@ module txcal_tb;
     pair_judged = 0;
     core_reset_pulse = 1'b0;
     align_unshown = 0;
+    jitter_last = 0;
+    jitter_min = 24;
+    jitter_max = 48;
     offset_valid = 1'b0;
     offset_reference = 0;
     ref_energy_min = 32'h0000_1000;
@@ -2533,6 +2981,10 @@ module txcal_tb;
       gen_invalid[lane] = 4'h0;
       gen_skip[lane] = 1'b0;
       gen_garbage[lane] = 1'b0;
+      gen_slot_low[lane] = 1'b0;
+      gen_symbol[lane] = SYMBOL;
+      gen_offset[lane] = 0;
+      gen_jitter[lane] = 1'b0;
       mark_run[lane] = 0;
       align_input[lane] = -1;
       align_chain[lane] = 0;
@@ -2603,6 +3055,11 @@ module txcal_tb;
       "loop":        test_loop();
       "contention":  test_contention();
       "arith":       test_arith();
+      "drop_inflight":    test_drop_inflight();
+      "drop_unapplied":   test_drop_unapplied();
+      "apb_reset_commit": test_apb_reset_commit();
+      "core_reset_short": test_core_reset_short();
+      "muted_chain":      test_muted_chain();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     check_lanes();
