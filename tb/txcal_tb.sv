@@ -179,6 +179,9 @@ module txcal_tb;
     end
   end
 
+  typedef int          queue_t      [$];
+  typedef logic [31:0] word_queue_t [$];
+
   // SAMPLE GENERATORS AND INPUT RECORD
   int          gen_chain     [LANES];
   int          gen_frame     [LANES];
@@ -207,16 +210,18 @@ module txcal_tb;
   int          marks         [LANES][4][$];
   int          run_start     [LANES][$];
 
-  // Quiet window: zero data, slot and clock from quiet_from until the output of the sample after the fourth
-  // sample of the first run of four marked valid samples whose chain 0 enters from quiet_after on.
+  // Quiet window: zero data, slot and clock from quiet_from until the first marker of the lane's chain 0 that
+  // enters after the fourth sample of the first run of four marked valid samples starting from quiet_after on.
+  // Markers of the other chains in between stay quiet too.
   bit          quiet_on      [LANES];
   int          quiet_from    [LANES];
   int          quiet_end     [LANES];
   int          quiet_after   [LANES];
   bit          quiet_wait    [LANES];
-  int          align_input   [LANES];    // input cycle of the first sample after alignment, or -1
-  int          align_chain   [LANES];
-  int          align_frame   [LANES];
+  int          align_chain   [LANES];    // bench chain that the lane numbers chain 0 after alignment
+  bit          first_wait    [LANES];    // aligned, waiting for the first marker of chain 0
+  int          first_input   [LANES];    // input cycle of that marker, or -1
+  int          first_frame   [LANES];
   int          first_word_at [LANES];    // output cycle of the first word after a core reset, or -1
 
   function automatic int random_rail(int amplitude);
@@ -295,12 +300,16 @@ module txcal_tb;
         marks[lane][chain].push_back(frame);
       if (valid && slot && chain == 0)
         run_start[lane].push_back(cyc);
+      if (first_wait[lane] && valid && slot && chain == align_chain[lane]) begin
+        first_input[lane] = cyc;
+        first_frame[lane] = frame;
+        quiet_end[lane] = cyc + (latency > 0 ? latency : 9) - 1;
+        first_wait[lane] = 1'b0;
+      end
       mark_run[lane] = (valid && slot) ? mark_run[lane] + 1 : 0;
       if (mark_run[lane] == 4 && quiet_wait[lane] && cyc - 3 >= quiet_after[lane]) begin
-        align_input[lane] = cyc + 1;
         align_chain[lane] = (chain + 1) % 4;
-        align_frame[lane] = chain == 3 ? frame + 1 : frame;
-        quiet_end[lane] = cyc + (latency > 0 ? latency : 9);
+        first_wait[lane] = 1'b1;
         quiet_wait[lane] = 1'b0;
       end
       gen_chain[lane] = (chain + 1) % 4;
@@ -325,6 +334,7 @@ module txcal_tb;
   // One report per lane of the quiet window and the first word, so that later faults stay in view
   int align_reported [LANES];
   int align_unshown;
+  int first_checked;
 
   function automatic void alignment_fault(int lane, string message);
     if (align_reported[lane] > 0) begin
@@ -336,22 +346,34 @@ module txcal_tb;
     fail(message);
   endfunction
 
-  // A lane aligns at the fourth sample of a run of four marked valid samples. Its first word after a core
-  // reset is the output of the next sample, chain 0, with zero settings, so it equals that sample.
+  // The first word after a core reset is the output that carries the first marker of the lane's chain 0 after
+  // alignment. It goes out with the marker's snapshot, which the lane reference picks as at any marker, and a
+  // zero phase accumulator.
   function automatic void check_first_word(int lane);
     int expected;
-    logic [31:0] sample;
-    expected = align_input[lane] + latency;
-    sample = xs[lane][align_chain[lane]][align_frame[lane]];
+    word_queue_t words;
+    bit matched;
+    string allowed;
+    expected = first_input[lane] + latency;
     checks++;
-    if (first_word_at[lane] != expected)
-      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (the output of the sample after the fourth marked sample of the aligning run, %0d cycles from its input)",
-                     lane, first_word_at[lane], expected, latency));
-    else if (align_chain[lane] != 0 || out_data[lane][expected] != sample || out_slot[lane][expected])
-      alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected chain 0 sample 0x%h (bench chain %0d) with slot 0",
-                     lane, out_data[lane][expected], out_slot[lane][expected], sample, align_chain[lane]));
+    first_checked++;
+    if (first_word_at[lane] != expected) begin
+      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (the output of the first chain 0 marker after the aligning run, %0d cycles from its input)",
+                      lane, first_word_at[lane], expected, latency));
+    end else begin
+      words = first_marker_outputs(lane, align_chain[lane], first_frame[lane], first_input[lane]);
+      matched = 1'b0;
+      allowed = "";
+      foreach (words[w]) begin
+        matched |= out_data[lane][expected] == words[w];
+        allowed = {allowed, $sformatf(" 0x%h", words[w])};
+      end
+      if (align_chain[lane] != 0 || !matched || !out_slot[lane][expected])
+        alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected the chain 0 marker output%s with slot 1 (bench chain %0d)",
+                        lane, out_data[lane][expected], out_slot[lane][expected], allowed, align_chain[lane]));
+    end
     first_word_at[lane] = -1;
-    align_input[lane] = -1;
+    first_input[lane] = -1;
   endfunction
 
   always @(negedge clk) begin
@@ -391,7 +413,7 @@ module txcal_tb;
         txf_last[lane][chain] = rec_frame[lane][index];
       end
 
-      if (first_word_at[lane] >= 0 && align_input[lane] >= 0 && latency > 0)
+      if (first_word_at[lane] >= 0 && first_input[lane] >= 0 && latency > 0 && cyc >= first_input[lane] + latency)
         check_first_word(lane);
 
       if (lane_latency[lane] == 0 && clk_running[lane] && tx_slot[lane] && !prev_slot[lane]) begin
@@ -409,9 +431,9 @@ module txcal_tb;
 
   // LANE EDGE PAIRING
   // The lane window multicycle holds only while one clk edge launches each forwarded clock edge and the word
-  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with the
-  // first rising clock edge, and from then on each clk edge sends one word and one edge. Which word that is,
-  // and when it leaves, is checked against the aligning run.
+  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with its
+  // slot marker and the first rising clock edge, and from then on each clk edge sends one word and one edge.
+  // Which word that is, and when it leaves, is checked against the first chain 0 marker after alignment.
   localparam int PAIR_HOLD = 16;          // core cycles for a core reset to reach every lane register
 
   int pair_hold     [LANES];              // cycles left before the lane is judged after a core reset
@@ -453,6 +475,8 @@ module txcal_tb;
     if (words > 0)
       found = $sformatf("forwarded clock %0d on word %0d after alignment (chain %0d counted from it), expected %0d",
                         tx_clk[lane], words, words % 4, words % 2 == 0);
+    else if (tx_clk[lane])
+      found = $sformatf("forwarded clock rose with a first word (data 0x%h) that carries no slot marker", tx_data[lane]);
     else
       found = $sformatf("first word after alignment (slot %0d, data 0x%h) left with the forwarded clock low",
                         tx_slot[lane], tx_data[lane]);
@@ -462,7 +486,7 @@ module txcal_tb;
   // Sampled at the falling core edge, where each value is the one that the last rising edge launched
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pairing
     wire quiet      = !tx_clk[lane] && !tx_slot[lane] && tx_data[lane] == 32'h0;
-    wire first_word = tx_clk[lane];
+    wire first_word = tx_clk[lane] && tx_slot[lane];
 
     lane_edge_pairing: assert property (@(negedge clk)
       rst_n && pair_hold[lane] == 0 |->
@@ -699,7 +723,8 @@ module txcal_tb;
       quiet_from[lane]  = from;
       quiet_end[lane]   = -1;
       quiet_wait[lane]  = 1'b0;
-      align_input[lane] = -1;
+      first_wait[lane]  = 1'b0;
+      first_input[lane] = -1;
       first_word_at[lane] = -1;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
@@ -873,6 +898,37 @@ module txcal_tb;
   int window_to;
   int lane_errors;
 
+  // Shadow values that a marker entering at mark_cycle may have taken, newest first, as history indices. The
+  // newest value that had certainly landed, or a newer one, and -1 for the active copy when nothing newer than
+  // the adopted value had certainly landed.
+  function automatic queue_t marker_candidates(int chain, int mark_cycle, int segment_epoch, int adopted);
+    queue_t candidates;
+    int required;
+    required = -1;
+    for (int h = 0; h < history[chain].size(); h++)
+      if (history[chain][h].epoch == segment_epoch && history[chain][h].latest < mark_cycle - POSTED)
+        required = h;
+    for (int h = history[chain].size() - 1; h >= 0 && h >= required && h >= adopted; h--)
+      if (history[chain][h].epoch == segment_epoch && history[chain][h].earliest <= mark_cycle + 8)
+        candidates.push_back(h);
+    if (required <= adopted)
+      candidates.push_back(-1);
+    return candidates;
+  endfunction
+
+  // Outputs that the first marker of a chain after a core reset may carry, one per candidate snapshot
+  function automatic word_queue_t first_marker_outputs(int lane, int chain, int frame, int mark_cycle);
+    word_queue_t words;
+    queue_t candidates;
+    setting_t value;
+    candidates = marker_candidates(lane * 4 + chain, mark_cycle, epoch, -1);
+    foreach (candidates[c]) begin
+      value = candidates[c] < 0 ? setting_t'(0) : history[lane * 4 + chain][candidates[c]].value;
+      words.push_back(expected_output(lane, chain, frame + 2, value, 32'h0));
+    end
+    return words;
+  endfunction
+
   // Walk one chain through a segment symbol by symbol. At each marker the new active setting is the newest
   // shadow value that could have been taken, or an older one back to the newest that certainly had landed.
   // The whole symbol must match that one setting, and the marker must appear where the old delay puts it.
@@ -884,7 +940,6 @@ module txcal_tb;
     setting_t part;
     logic [31:0] accumulator;
     int adopted;
-    int required;
     int first_mark;
     int mark, next_mark, mark_cycle;
     int position, stop_index, cycle;
@@ -905,16 +960,7 @@ module txcal_tb;
         break;
       next_mark = (m + 1 < marks[lane][chain].size()) ? marks[lane][chain][m + 1] : -1;
 
-      required = -1;
-      for (int h = 0; h < history[lane * 4 + chain].size(); h++)
-        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].latest < mark_cycle - POSTED)
-          required = h;
-      candidates.delete();
-      for (int h = history[lane * 4 + chain].size() - 1; h >= 0 && h >= required && h >= adopted; h--)
-        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].earliest <= mark_cycle + 8)
-          candidates.push_back(h);
-      if (required <= adopted)
-        candidates.push_back(-1);
+      candidates = marker_candidates(lane * 4 + chain, mark_cycle, segment_epoch, adopted);
 
       found = 0;
       chosen = active;
@@ -2654,6 +2700,126 @@ module txcal_tb;
     end
   endtask
 
+  // Two measurements of one chain in flight and no software write. The first result is applied and goes
+  // active at the next marker, after the second start, so the second result is dropped. From the end of the
+  // second capture until the first result neither buffer is free, and a request then is refused with code 5.
+  task automatic buffer_round(input int chain, input int other);
+    measurement_t first;
+    measurement_t second;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, loop_first, refused, sent_before, sent, status, delay, phase;
+    int polls;
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    reg_read(A_COUNT_SENT, sent_before);
+
+    // Neither buffer is free for only about 600 cycles, so the second start and the request each follow the
+    // end of a capture by one status read.
+    start_when_free(chain, first);
+    checks++;
+    if (int'(first.status_before[20:16]) == chain)
+      fail($sformatf("MEAS_STATUS names chain %0d before its first measurement; the run cannot tell its result", chain));
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    start_now(chain, status, second);
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    checks++;
+    if (status[1] == 1'b0 || (int'(status[20:16]) == chain && status[11:8] != 4'h0)) begin
+      fail($sformatf("the first result of chain %0d came before its second capture ended, so no request met two busy buffers",
+                     chain));
+    end else begin
+      reg_write(A_MEAS_START, other);
+      reg_read(A_MEAS_STATUS, status);
+      $display("MEAS_START = %0d with both buffers busy at cycle %0d, MEAS_STATUS then 0x%h", other, cyc, status);
+      if (int'(status[20:16]) == other)
+        expect_equal($sformatf("code of MEAS_START = %0d while one buffer was in the error detector and the other waited for the correlator",
+                               other), status[11:8], C_REFUSED_BUSY);
+      polls = 0;
+      while (!(int'(status[20:16]) == chain && status[11:8] != 4'h0) && polls < 100) begin
+        reg_read(A_MEAS_STATUS, status);
+        polls++;
+      end
+      $display("first result of chain %0d seen at cycle %0d", chain, cyc);
+      reg_read(A_COUNT_SENT, sent);
+      checks++;
+      if (sent[15:0] != 16'(sent_before + 1))
+        fail($sformatf("the first result of chain %0d was not the next result after MEAS_START = %0d (COUNT_SENT 0x%h, 0x%h before both), so that request did not meet two busy buffers",
+                       chain, other, sent[15:0], sent_before[15:0]));
+      expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused + 1,
+                 $sformatf("COUNT_REFUSED after MEAS_START = %0d while neither buffer was free (the second start of chain %0d accepted)",
+                           other, chain));
+    end
+
+    // the first result, taken with nothing changed since its start
+    expect_equal($sformatf("code of the first of two measurements of chain %0d without a write", chain), status[11:8], C_SENT);
+    reg_read(A_MEAS_DELAY, delay);
+    reg_read(A_MEAS_PHASE, phase);
+    expected = loop_update(chain, active, shadow[chain], delay[19:0], phase[15:0]);
+    reg_read(chain_addr(chain, R_LOOP), loop_first);
+    expect_equal($sformatf("LOOP.dropped of chain %0d after the first of two results, nothing changed since its start", chain),
+                 loop_first[18], 0);
+    expect_equal($sformatf("update count of chain %0d after the first of two results, nothing changed since its start", chain),
+                 loop_first[31:24], 8'(loop_before[31:24] + 1));
+    keep_result(chain);
+    read_shadow(chain, first.start_cycle);
+    expect_equal($sformatf("shadow of chain %0d after the first of two results", chain), shadow[chain], expected);
+    checks++;
+    if (expected.delay == active.delay)
+      fail($sformatf("the first update of chain %0d leaves its delay as it was, so its activation is no change", chain));
+
+    // the second result, started before that update went active
+    wait_idle(status);
+    expect_equal($sformatf("code of the second of two measurements of chain %0d without a write", chain), status[11:8], C_SENT);
+    expect_equal($sformatf("chain of the last result after two measurements of chain %0d", chain), status[20:16], chain);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, $sformatf("COUNT_SENT after two measurements of chain %0d", chain));
+    expect_dropped(chain, loop_first, 1'b0,
+                   "after the second of two results, the first result's update gone active after its start");
+    expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF, {16'h0, expected.delay},
+               $sformatf("DELAY of chain %0d after the dropped second result (first update kept)", chain));
+    expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, expected.delay},
+               $sformatf("active delay of chain %0d after the dropped second result", chain));
+  endtask
+
+  // A measurement that ends without a result, with a software write during its capture, leaves nothing behind
+  // for the next measurement in its buffer.
+  task automatic failed_round(input int chain, input logic [15:0] written);
+    measurement_t m;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, status;
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    coupler_mute = 1'b1;
+    start_when_free(chain, m);
+    write_setting(chain, R_DELAY, {16'h0, written});
+    wait_idle(status);
+    coupler_mute = 1'b0;
+    expect_equal($sformatf("code of a measurement of chain %0d with the coupler silent", chain), status[11:8], C_PEAK);
+    wait_marker_out(chain);
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP of chain %0d after a measurement without a result", chain), word[31:16], loop_before[31:16]);
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+    expect_equal($sformatf("active delay of chain %0d at the marker after the write", chain), active.delay, written);
+
+    measure(chain, 0, m);
+    expect_code(m, C_SENT, $sformatf("measurement of chain %0d after one without a result", chain));
+    expected = loop_update(chain, active, shadow[chain], m.delay[19:0], m.phase[15:0]);
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP.dropped of chain %0d after a clean measurement that followed one without a result", chain),
+                 word[18], 0);
+    expect_equal($sformatf("update count of chain %0d after a clean measurement that followed one without a result", chain),
+                 word[31:24], 8'(loop_before[31:24] + 1));
+    read_shadow(chain, m.start_cycle);
+    expect_equal($sformatf("shadow of chain %0d after a clean measurement that followed one without a result", chain),
+                 shadow[chain], expected);
+  endtask
+
   task automatic test_drop_inflight();
     setting_t value;
     logic [31:0] word;
@@ -2664,12 +2830,19 @@ module txcal_tb;
     write_all(10, value);
     write_set_points(5, 20'h0B000, 16'h0);
     write_set_points(10, 20'h0A000, 16'h0);
+    write_set_points(6, 20'h0B000, 16'h0);
+    write_set_points(7, 20'h0A000, 16'h0);
     write_loop(5, 0, 0, 0, 1, 0, 0);
     write_loop(10, 0, 0, 0, 1, 0, 0);
+    write_loop(6, 0, 0, 0, 1, 0, 0);
+    write_loop(7, 0, 0, 0, 1, 0, 0);
     set_offset(1);
     move_coupler(1);
 
     drop_round(5, 16'h6000, 1'b1);
+    buffer_round(6, 9);
+    wait_marker_out(6);
+    failed_round(7, 16'h2000);
 
     wait_frame(2, 20);
     gen_markers[2] = 1'b0;
@@ -2864,6 +3037,7 @@ module txcal_tb;
   task automatic test_muted_chain();
     logic [31:0] status [LANES];
     logic [31:0] data;
+    int waited;
     write_distinct_settings(1);
     start_jitter(24, 48);
     for (int lane = 0; lane < LANES; lane++)
@@ -2916,6 +3090,35 @@ module txcal_tb;
     wait_clear_of_markers();
     for (int lane = 0; lane < LANES; lane++)
       gen_invalid[lane] = 4'h0;
+
+    // Lanes 0 and 4 mute chain 0 again right after the aligning run. Until chain 0's next marker they stay
+    // quiet, while the markers of chains 1 to 3 reach the output unsent and their snapshots go active.
+    waited = 0;
+    while (!(first_wait[0] && first_wait[4]) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    gen_invalid[0] = 4'h1;
+    gen_invalid[4] = 4'h1;
+    checks++;
+    if (waited >= 2000)
+      fail("lanes 0 and 4 did not align once all four chains started a symbol");
+    for (int chain = 1; chain < 4; chain++) begin
+      write_setting(chain, R_PHASE, 32'(chain * 32'h2F00));
+      write_setting(16 + chain, R_PHASE, 32'(chain * 32'h3A00));
+    end
+    wait_cycles(3 * 48 * 4 + latency + POSTED);
+    for (int lane = 0; lane < LANES; lane += 4) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_STATUS of lane %0d, aligned with its chain 0 muted since", lane));
+      expect_equal($sformatf("forwarded clock of lane %0d running before a marker of its chain 0", lane), clk_running[lane], 0);
+      for (int chain = 1; chain < 4; chain++)
+        expect_reg(chain_addr(lane * 4 + chain, R_ACTIVE), 32'hFFFF_FFFF, {shadow[lane * 4 + chain].phase, 16'h0},
+                   $sformatf("ACTIVE of chain %0d after its unsent markers", lane * 4 + chain));
+    end
+    wait_clear_of_markers();
+    gen_invalid[0] = 4'h0;
+    gen_invalid[4] = 4'h0;
     wait_aligned();
     for (int lane = 0; lane < LANES; lane++)
       expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
@@ -2939,6 +3142,7 @@ module txcal_tb;
     pair_judged = 0;
     core_reset_pulse = 1'b0;
     align_unshown = 0;
+    first_checked = 0;
     jitter_last = 0;
     jitter_min = 24;
     jitter_max = 48;
@@ -2986,9 +3190,10 @@ module txcal_tb;
       gen_offset[lane] = 0;
       gen_jitter[lane] = 1'b0;
       mark_run[lane] = 0;
-      align_input[lane] = -1;
       align_chain[lane] = 0;
-      align_frame[lane] = 0;
+      first_wait[lane] = 1'b0;
+      first_input[lane] = -1;
+      first_frame[lane] = 0;
       first_word_at[lane] = -1;
       align_reported[lane] = 0;
       lane_latency[lane] = 0;
@@ -3075,7 +3280,11 @@ module txcal_tb;
       $display("FIGURE corr_cycles %0d", corr_cycles);
     end
 
-    $display("lane edge pairing: %0d alignments, %0d lane words judged", pair_starts, pair_judged);
+    $display("lane edge pairing: %0d alignments, %0d lane words judged, %0d first words checked", pair_starts,
+             pair_judged, first_checked);
+    checks++;
+    if (first_checked == 0)
+      fail("no first word after a core reset was checked");
     if (align_unshown > 0)
       $display("%0d later faults of the quiet window or the first word after alignment not shown", align_unshown);
     $display("%0d checks, %0d errors", checks, errors);
