@@ -55,7 +55,10 @@
       "+test=obs_phase",
       "+test=loop",
       "+test=contention",
-      "+test=arith"
+      "+test=arith",
+      "+test=drop_inflight",
+      "+test=drop_unapplied",
+      "+test=muted_chain"
     ]
   },
   "spec": "doc/spec.rst",
