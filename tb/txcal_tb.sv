@@ -123,11 +123,14 @@ module txcal_tb;
   // RESULT KEEPING
   int errors;
   int checks;
+  int shown;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
+    if (shown < 40) begin
+      shown++;
       $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
   endfunction
 
   function automatic void expect_equal(string what, longint got, longint expected);
@@ -176,6 +179,9 @@ module txcal_tb;
     end
   end
 
+  typedef int          queue_t      [$];
+  typedef logic [31:0] word_queue_t [$];
+
   // SAMPLE GENERATORS AND INPUT RECORD
   int          gen_chain     [LANES];
   int          gen_frame     [LANES];
@@ -184,6 +190,15 @@ module txcal_tb;
   bit   [3:0]  gen_invalid   [LANES];    // chains sent with valid low
   bit          gen_skip      [LANES];    // cut the current frame short to shift the interleave
   bit          gen_garbage   [LANES];    // random data on samples with valid low
+  bit          gen_slot_low  [LANES];    // slot low on samples with valid low
+  int          gen_symbol    [LANES];    // chain samples between slot markers
+  int          gen_offset    [LANES];    // frame of a marker, modulo gen_symbol
+  bit          gen_jitter    [LANES];    // markers at the shared frames of jitter_frames instead
+  bit          jitter_frames [int];
+  int          jitter_last;
+  int          jitter_min;
+  int          jitter_max;
+  int          mark_run      [LANES];    // consecutive marked valid samples
   int          smooth_i      [LANES][4];
   int          smooth_q      [LANES][4];
 
@@ -195,12 +210,19 @@ module txcal_tb;
   int          marks         [LANES][4][$];
   int          run_start     [LANES][$];
 
-  // quiet window: zero data, slot and clock from quiet_from until the output of the aligning run
+  // Quiet window: zero data, slot and clock from quiet_from until the first marker of the lane's chain 0 that
+  // enters after the fourth sample of the first run of four marked valid samples starting from quiet_after on.
+  // Markers of the other chains in between stay quiet too.
   bit          quiet_on      [LANES];
   int          quiet_from    [LANES];
   int          quiet_end     [LANES];
   int          quiet_after   [LANES];
   bit          quiet_wait    [LANES];
+  int          align_chain   [LANES];    // bench chain that the lane numbers chain 0 after alignment
+  bit          first_wait    [LANES];    // aligned, waiting for the first marker of chain 0
+  int          first_input   [LANES];    // input cycle of that marker, or -1
+  int          first_frame   [LANES];
+  int          first_word_at [LANES];    // output cycle of the first word after a core reset, or -1
 
   function automatic int random_rail(int amplitude);
     return int'($urandom_range(2 * amplitude)) - amplitude;
@@ -233,6 +255,12 @@ module txcal_tb;
     endcase
   endfunction
 
+  function automatic bit marker_frame(int lane, int frame);
+    if (gen_jitter[lane])
+      return jitter_frames.exists(frame);
+    return frame % gen_symbol[lane] == gen_offset[lane];
+  endfunction
+
   always @(posedge clk) begin
     int chain;
     int frame;
@@ -255,7 +283,11 @@ module txcal_tb;
       frame = gen_frame[lane];
       value = next_sample(lane, chain, frame);
       valid = !gen_invalid[lane][chain];
-      slot  = gen_markers[lane] && (frame % SYMBOL == 0);
+      while (gen_jitter[lane] && jitter_last < frame + 64) begin
+        jitter_last += int'($urandom_range(jitter_max, jitter_min));
+        jitter_frames[jitter_last] = 1'b1;
+      end
+      slot  = gen_markers[lane] && marker_frame(lane, frame) && (valid || !gen_slot_low[lane]);
       smp_data[lane]  <= (valid || gen_garbage[lane]) ? value : 32'h0;
       smp_valid[lane] <= valid;
       smp_slot[lane]  <= slot;
@@ -266,12 +298,19 @@ module txcal_tb;
       xcyc[lane][chain].push_back(cyc);
       if (valid && slot)
         marks[lane][chain].push_back(frame);
-      if (valid && slot && chain == 0) begin
+      if (valid && slot && chain == 0)
         run_start[lane].push_back(cyc);
-        if (quiet_wait[lane] && cyc >= quiet_after[lane]) begin
-          quiet_end[lane] = cyc + 4;
-          quiet_wait[lane] = 1'b0;
-        end
+      if (first_wait[lane] && valid && slot && chain == align_chain[lane]) begin
+        first_input[lane] = cyc;
+        first_frame[lane] = frame;
+        quiet_end[lane] = cyc + (latency > 0 ? latency : 9) - 1;
+        first_wait[lane] = 1'b0;
+      end
+      mark_run[lane] = (valid && slot) ? mark_run[lane] + 1 : 0;
+      if (mark_run[lane] == 4 && quiet_wait[lane] && cyc - 3 >= quiet_after[lane]) begin
+        align_chain[lane] = (chain + 1) % 4;
+        first_wait[lane] = 1'b1;
+        quiet_wait[lane] = 1'b0;
       end
       gen_chain[lane] = (chain + 1) % 4;
       if (chain == 3)
@@ -292,6 +331,51 @@ module txcal_tb;
   logic [31:0] txf           [LANES][4][4096]; // lane outputs by chain and output index
   int          txf_last      [LANES][4];
 
+  // One report per lane of the quiet window and the first word, so that later faults stay in view
+  int align_reported [LANES];
+  int align_unshown;
+  int first_checked;
+
+  function automatic void alignment_fault(int lane, string message);
+    if (align_reported[lane] > 0) begin
+      errors++;
+      align_unshown++;
+      return;
+    end
+    align_reported[lane]++;
+    fail(message);
+  endfunction
+
+  // The first word after a core reset is the output that carries the first marker of the lane's chain 0 after
+  // alignment. It goes out with the marker's snapshot, which the lane reference picks as at any marker, and a
+  // zero phase accumulator.
+  function automatic void check_first_word(int lane);
+    int expected;
+    word_queue_t words;
+    bit matched;
+    string allowed;
+    expected = first_input[lane] + latency;
+    checks++;
+    first_checked++;
+    if (first_word_at[lane] != expected) begin
+      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (the output of the first chain 0 marker after the aligning run, %0d cycles from its input)",
+                      lane, first_word_at[lane], expected, latency));
+    end else begin
+      words = first_marker_outputs(lane, align_chain[lane], first_frame[lane], first_input[lane]);
+      matched = 1'b0;
+      allowed = "";
+      foreach (words[w]) begin
+        matched |= out_data[lane][expected] == words[w];
+        allowed = {allowed, $sformatf(" 0x%h", words[w])};
+      end
+      if (align_chain[lane] != 0 || !matched || !out_slot[lane][expected])
+        alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected the chain 0 marker output%s with slot 1 (bench chain %0d)",
+                        lane, out_data[lane][expected], out_slot[lane][expected], allowed, align_chain[lane]));
+    end
+    first_word_at[lane] = -1;
+    first_input[lane] = -1;
+  endfunction
+
   always @(negedge clk) begin
     int index;
     int chain;
@@ -304,8 +388,8 @@ module txcal_tb;
         if (quiet_end[lane] >= 0 && cyc > quiet_end[lane]) begin
           quiet_on[lane] = 1'b0;
         end else if (tx_data[lane] != 32'h0 || tx_slot[lane] || tx_clk[lane]) begin
-          fail($sformatf("lane %0d is not quiet before alignment or in reset: data 0x%h slot %0d clock %0d",
-                         lane, tx_data[lane], tx_slot[lane], tx_clk[lane]));
+          alignment_fault(lane, $sformatf("lane %0d is not quiet before alignment or in reset: data 0x%h slot %0d clock %0d",
+                                          lane, tx_data[lane], tx_slot[lane], tx_clk[lane]));
           quiet_on[lane] = 1'b0;
         end
       end
@@ -329,6 +413,9 @@ module txcal_tb;
         txf_last[lane][chain] = rec_frame[lane][index];
       end
 
+      if (first_word_at[lane] >= 0 && first_input[lane] >= 0 && latency > 0 && cyc >= first_input[lane] + latency)
+        check_first_word(lane);
+
       if (lane_latency[lane] == 0 && clk_running[lane] && tx_slot[lane] && !prev_slot[lane]) begin
         for (int k = run_start[lane].size() - 1; k >= 0; k--)
           if (run_start[lane][k] <= cyc - 9) begin
@@ -346,6 +433,7 @@ module txcal_tb;
   // The lane window multicycle holds only while one clk edge launches each forwarded clock edge and the word
   // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with its
   // slot marker and the first rising clock edge, and from then on each clk edge sends one word and one edge.
+  // Which word that is, and when it leaves, is checked against the first chain 0 marker after alignment.
   localparam int PAIR_HOLD = 16;          // core cycles for a core reset to reach every lane register
 
   int pair_hold     [LANES];              // cycles left before the lane is judged after a core reset
@@ -353,10 +441,15 @@ module txcal_tb;
   bit pair_reported [LANES];              // one report per lane until the next core reset
   int pair_starts;
   int pair_judged;
+  bit core_reset_pulse;                   // rst_n fell since the last falling clk edge
+
+  // a core reset may be shorter than half a clock period
+  always @(negedge rst_n)
+    core_reset_pulse = 1'b1;
 
   always @(negedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      if (!rst_n) begin
+      if (!rst_n || core_reset_pulse) begin
         pair_hold[lane] <= PAIR_HOLD;
         pair_words[lane] <= 0;
         pair_reported[lane] = 1'b0;
@@ -364,10 +457,14 @@ module txcal_tb;
         pair_hold[lane] <= pair_hold[lane] - 1;
       end else if (pair_words[lane] > 0 || tx_clk[lane] || tx_slot[lane] || tx_data[lane] != 32'h0) begin
         pair_words[lane] <= pair_words[lane] + 1;
-        pair_starts += int'(pair_words[lane] == 0);
+        if (pair_words[lane] == 0) begin
+          pair_starts++;
+          first_word_at[lane] = cyc;
+        end
         pair_judged++;
       end
     end
+    core_reset_pulse = 1'b0;
   end
 
   function automatic void pairing_fault(int lane, int words);
@@ -379,7 +476,7 @@ module txcal_tb;
       found = $sformatf("forwarded clock %0d on word %0d after alignment (chain %0d counted from it), expected %0d",
                         tx_clk[lane], words, words % 4, words % 2 == 0);
     else if (tx_clk[lane])
-      found = "forwarded clock rose without the first word and its slot marker";
+      found = $sformatf("forwarded clock rose with a first word (data 0x%h) that carries no slot marker", tx_data[lane]);
     else
       found = $sformatf("first word after alignment (slot %0d, data 0x%h) left with the forwarded clock low",
                         tx_slot[lane], tx_data[lane]);
@@ -626,6 +723,9 @@ module txcal_tb;
       quiet_from[lane]  = from;
       quiet_end[lane]   = -1;
       quiet_wait[lane]  = 1'b0;
+      first_wait[lane]  = 1'b0;
+      first_input[lane] = -1;
+      first_word_at[lane] = -1;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
     end
@@ -649,6 +749,10 @@ module txcal_tb;
 
   task automatic assert_core_reset();
     #(0.13);
+    core_reset_now();
+  endtask
+
+  task automatic core_reset_now();
     rst_n = 1'b0;
     epoch++;
     offset_valid = 1'b0;
@@ -794,6 +898,37 @@ module txcal_tb;
   int window_to;
   int lane_errors;
 
+  // Shadow values that a marker entering at mark_cycle may have taken, newest first, as history indices. The
+  // newest value that had certainly landed, or a newer one, and -1 for the active copy when nothing newer than
+  // the adopted value had certainly landed.
+  function automatic queue_t marker_candidates(int chain, int mark_cycle, int segment_epoch, int adopted);
+    queue_t candidates;
+    int required;
+    required = -1;
+    for (int h = 0; h < history[chain].size(); h++)
+      if (history[chain][h].epoch == segment_epoch && history[chain][h].latest < mark_cycle - POSTED)
+        required = h;
+    for (int h = history[chain].size() - 1; h >= 0 && h >= required && h >= adopted; h--)
+      if (history[chain][h].epoch == segment_epoch && history[chain][h].earliest <= mark_cycle + 8)
+        candidates.push_back(h);
+    if (required <= adopted)
+      candidates.push_back(-1);
+    return candidates;
+  endfunction
+
+  // Outputs that the first marker of a chain after a core reset may carry, one per candidate snapshot
+  function automatic word_queue_t first_marker_outputs(int lane, int chain, int frame, int mark_cycle);
+    word_queue_t words;
+    queue_t candidates;
+    setting_t value;
+    candidates = marker_candidates(lane * 4 + chain, mark_cycle, epoch, -1);
+    foreach (candidates[c]) begin
+      value = candidates[c] < 0 ? setting_t'(0) : history[lane * 4 + chain][candidates[c]].value;
+      words.push_back(expected_output(lane, chain, frame + 2, value, 32'h0));
+    end
+    return words;
+  endfunction
+
   // Walk one chain through a segment symbol by symbol. At each marker the new active setting is the newest
   // shadow value that could have been taken, or an older one back to the newest that certainly had landed.
   // The whole symbol must match that one setting, and the marker must appear where the old delay puts it.
@@ -805,7 +940,6 @@ module txcal_tb;
     setting_t part;
     logic [31:0] accumulator;
     int adopted;
-    int required;
     int first_mark;
     int mark, next_mark, mark_cycle;
     int position, stop_index, cycle;
@@ -826,16 +960,7 @@ module txcal_tb;
         break;
       next_mark = (m + 1 < marks[lane][chain].size()) ? marks[lane][chain][m + 1] : -1;
 
-      required = -1;
-      for (int h = 0; h < history[lane * 4 + chain].size(); h++)
-        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].latest < mark_cycle - POSTED)
-          required = h;
-      candidates.delete();
-      for (int h = history[lane * 4 + chain].size() - 1; h >= 0 && h >= required && h >= adopted; h--)
-        if (history[lane * 4 + chain][h].epoch == segment_epoch && history[lane * 4 + chain][h].earliest <= mark_cycle + 8)
-          candidates.push_back(h);
-      if (required <= adopted)
-        candidates.push_back(-1);
+      candidates = marker_candidates(lane * 4 + chain, mark_cycle, segment_epoch, adopted);
 
       found = 0;
       chosen = active;
@@ -1734,7 +1859,7 @@ module txcal_tb;
     end
     wait_cycles(SYMBOL * 4 * 2);
 
-    // shift lane 3's interleave by two chains, so that its next marker run starts on its chain 2
+    // shift lane 3's interleave by two chains, so that the fourth sample of its next marker run is its chain 1
     close_segment(3);
     clk_phase_on[3] = 1'b0;
     do
@@ -2014,8 +2139,8 @@ module txcal_tb;
     string what [6];
     open_offset(1);
 
-    // Put the whole lane in its receive period. A marker with chain 0 alone invalid would start a run on chain 1.
-    // The offset capture is still running, so the request is also refused as busy, which comes later in order.
+    // Put the whole lane in its receive period. The offset capture is still running, so the request is also
+    // refused as busy, which comes later in order.
     gen_invalid[1] = 4'hF;
     wait_cycles(40);
     start_measurement(5, m);
@@ -2418,18 +2543,609 @@ module txcal_tb;
     expect_reg(lane_addr(2, R_LANE_STATUS), 32'h0000_FF01, 32'h1, "LANE_STATUS of lane 2 after a receive period");
   endtask
 
+  // MARKER SCHEDULES
+  // Symbols of a given length on one lane. The first long symbol starts at the lane's next marker of the
+  // ordinary schedule, so the spacing never drops below the shorter of the two.
+  task automatic long_symbols(input int lane, input int length);
+    int next;
+    next = (gen_frame[lane] / gen_symbol[lane] + 1) * gen_symbol[lane] + gen_offset[lane];
+    gen_offset[lane] = next % length;
+    gen_symbol[lane] = length;
+  endtask
+
+  // Symbol starts from min to max chain samples apart, shared by every lane, from the next ordinary marker on
+  task automatic start_jitter(input int min, input int max);
+    int frame;
+    frame = gen_frame[0];
+    jitter_min = min;
+    jitter_max = max;
+    if (frame % SYMBOL == 0)
+      jitter_frames[frame] = 1'b1;
+    jitter_last = (frame / SYMBOL + 1) * SYMBOL;
+    jitter_frames[jitter_last] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      gen_jitter[lane] = 1'b1;
+  endtask
+
+  // wait until lane 0 is at least four chain samples from every symbol start of the shared schedule
+  task automatic wait_clear_of_markers();
+    bit clear;
+    do begin
+      @(negedge clk);
+      clear = 1'b1;
+      for (int step = -4; step <= 4; step++)
+        if (marker_frame(0, gen_frame[0] + step))
+          clear = 1'b0;
+    end while (!clear);
+  endtask
+
+  // RESET AND RESULT WAITS
+  task automatic wait_core_up();
+    logic [31:0] data;
+    bit error;
+    int waited, polls;
+    polls = 0;
+    do begin
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+      polls++;
+    end while (!data[0] && polls < 100);
+    if (!data[0])
+      fail("BLOCK_STATUS bit 0 stayed low: the core did not come out of reset");
+  endtask
+
+  // first result of a chain whose number MEAS_STATUS did not hold at the request
+  task automatic wait_result(input int chain, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      #(100.0);
+      reg_read(A_MEAS_STATUS, status);
+      polls++;
+    end while (!(int'(status[20:16]) == chain && status[11:8] != 4'h0) && polls < 400);
+    if (!(int'(status[20:16]) == chain && status[11:8] != 4'h0))
+      fail($sformatf("no result for chain %0d", chain));
+  endtask
+
+  task automatic wait_idle(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      #(100.0);
+      reg_read(A_MEAS_STATUS, status);
+      polls++;
+    end while (status[1:0] != 2'b00 && polls < 400);
+    if (status[1:0] != 2'b00)
+      fail("the sequencer did not become idle");
+  endtask
+
+  // LOOP flags and count after a result that must have been dropped
+  task automatic expect_dropped(input int chain, input logic [31:0] loop_before, input bit unapplied, input string what);
+    logic [31:0] word;
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP.dropped of chain %0d %s", chain, what), word[18], 1);
+    expect_equal($sformatf("update count of chain %0d %s", chain, what), word[31:24], loop_before[31:24]);
+    expect_equal($sformatf("LOOP pending flag of chain %0d %s", chain, what), word[16], 0);
+    expect_equal($sformatf("LOOP bit 17 (shadow not yet active) of chain %0d %s", chain, what), word[17], unapplied);
+    result_dropped[chain] = 1'b1;
+  endtask
+
+  // Two measurements of one chain in flight, DELAY written between their starts. The first result is dropped.
+  // The second is applied when the write went active before its start (markers running), and dropped when
+  // the write was still in the shadow copy (markers stopped).
+  task automatic drop_round(input int chain, input logic [15:0] written, input bit markers);
+    measurement_t first;
+    measurement_t second;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, refused, sent_before, status;
+    string what;
+    what = markers ? "with markers running" : "with markers stopped";
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    reg_read(A_COUNT_SENT, sent_before);
+
+    start_when_free(chain, first);
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    expect_equal($sformatf("correlator busy after the first capture of chain %0d", chain), status[1], 1);
+    write_setting(chain, R_DELAY, {16'h0, written});
+    if (markers) begin
+      wait_marker_out(chain);
+      expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, written},
+                 $sformatf("active delay of chain %0d at its marker after the write", chain));
+    end
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+
+    start_measurement(chain, second);
+    reg_read(A_MEAS_STATUS, status);
+    expect_equal($sformatf("capture busy after a second MEAS_START of chain %0d during its correlation", chain), status[0], 1);
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused, $sformatf("COUNT_REFUSED after the second MEAS_START of chain %0d", chain));
+    checks++;
+    if (status[1] == 1'b0)
+      fail($sformatf("the first measurement of chain %0d ended before the second MEAS_START", chain));
+
+    wait_result(chain, status);
+    expect_equal($sformatf("code of the first of two measurements of chain %0d", chain), status[11:8], C_SENT);
+    expect_dropped(chain, loop_before, !markers,
+                   $sformatf("after the first of two results in flight, DELAY written after its start, %s", what));
+    expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF_FFFF, {16'h0, written},
+               $sformatf("DELAY of chain %0d after the first result (software value kept), %s", chain, what));
+
+    wait_idle(status);
+    expect_equal($sformatf("code of the second of two measurements of chain %0d", chain), status[11:8], C_SENT);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, $sformatf("COUNT_SENT after two measurements of chain %0d", chain));
+    if (markers) begin
+      reg_read(A_MEAS_DELAY, second.delay);
+      reg_read(A_MEAS_PHASE, second.phase);
+      expected = loop_update(chain, active, shadow[chain], second.delay[19:0], second.phase[15:0]);
+      reg_read(chain_addr(chain, R_LOOP), word);
+      expect_equal($sformatf("LOOP.dropped of chain %0d after the second result, started with the write active", chain),
+                   word[18], 0);
+      expect_equal($sformatf("update count of chain %0d after the second result, started with the write active", chain),
+                   word[31:24], 8'(loop_before[31:24] + 1));
+      keep_result(chain);
+      read_shadow(chain, second.start_cycle);
+      expect_equal($sformatf("shadow of chain %0d after the second result (update from the written delay)", chain),
+                   shadow[chain], expected);
+      wait_marker_out(chain);
+      expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, expected.delay},
+                 $sformatf("active delay of chain %0d at the marker after the second result", chain));
+    end else begin
+      expect_dropped(chain, loop_before, 1'b1,
+                     "after the second result, started while the written DELAY was not yet active (markers stopped)");
+      expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF_FFFF, {16'h0, written},
+                 $sformatf("DELAY of chain %0d after the second result (software value kept)", chain));
+    end
+  endtask
+
+  // Two measurements of one chain in flight and no software write. The first result is applied and goes
+  // active at the next marker, after the second start, so the second result is dropped. From the end of the
+  // second capture until the first result neither buffer is free, and a request then is refused with code 5.
+  task automatic buffer_round(input int chain, input int other);
+    measurement_t first;
+    measurement_t second;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, loop_first, refused, sent_before, sent, status, delay, phase;
+    int polls;
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    reg_read(A_COUNT_SENT, sent_before);
+
+    // Neither buffer is free for only about 600 cycles, so the second start and the request each follow the
+    // end of a capture by one status read.
+    start_when_free(chain, first);
+    checks++;
+    if (int'(first.status_before[20:16]) == chain)
+      fail($sformatf("MEAS_STATUS names chain %0d before its first measurement; the run cannot tell its result", chain));
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    start_now(chain, status, second);
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    checks++;
+    if (status[1] == 1'b0 || (int'(status[20:16]) == chain && status[11:8] != 4'h0)) begin
+      fail($sformatf("the first result of chain %0d came before its second capture ended, so no request met two busy buffers",
+                     chain));
+    end else begin
+      reg_write(A_MEAS_START, other);
+      reg_read(A_MEAS_STATUS, status);
+      $display("MEAS_START = %0d with both buffers busy at cycle %0d, MEAS_STATUS then 0x%h", other, cyc, status);
+      if (int'(status[20:16]) == other)
+        expect_equal($sformatf("code of MEAS_START = %0d while one buffer was in the error detector and the other waited for the correlator",
+                               other), status[11:8], C_REFUSED_BUSY);
+      polls = 0;
+      while (!(int'(status[20:16]) == chain && status[11:8] != 4'h0) && polls < 100) begin
+        reg_read(A_MEAS_STATUS, status);
+        polls++;
+      end
+      $display("first result of chain %0d seen at cycle %0d", chain, cyc);
+      reg_read(A_COUNT_SENT, sent);
+      checks++;
+      if (sent[15:0] != 16'(sent_before + 1))
+        fail($sformatf("the first result of chain %0d was not the next result after MEAS_START = %0d (COUNT_SENT 0x%h, 0x%h before both), so that request did not meet two busy buffers",
+                       chain, other, sent[15:0], sent_before[15:0]));
+      expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused + 1,
+                 $sformatf("COUNT_REFUSED after MEAS_START = %0d while neither buffer was free (the second start of chain %0d accepted)",
+                           other, chain));
+    end
+
+    // the first result, taken with nothing changed since its start
+    expect_equal($sformatf("code of the first of two measurements of chain %0d without a write", chain), status[11:8], C_SENT);
+    reg_read(A_MEAS_DELAY, delay);
+    reg_read(A_MEAS_PHASE, phase);
+    expected = loop_update(chain, active, shadow[chain], delay[19:0], phase[15:0]);
+    reg_read(chain_addr(chain, R_LOOP), loop_first);
+    expect_equal($sformatf("LOOP.dropped of chain %0d after the first of two results, nothing changed since its start", chain),
+                 loop_first[18], 0);
+    expect_equal($sformatf("update count of chain %0d after the first of two results, nothing changed since its start", chain),
+                 loop_first[31:24], 8'(loop_before[31:24] + 1));
+    keep_result(chain);
+    read_shadow(chain, first.start_cycle);
+    expect_equal($sformatf("shadow of chain %0d after the first of two results", chain), shadow[chain], expected);
+    checks++;
+    if (expected.delay == active.delay)
+      fail($sformatf("the first update of chain %0d leaves its delay as it was, so its activation is no change", chain));
+
+    // the second result, started before that update went active
+    wait_idle(status);
+    expect_equal($sformatf("code of the second of two measurements of chain %0d without a write", chain), status[11:8], C_SENT);
+    expect_equal($sformatf("chain of the last result after two measurements of chain %0d", chain), status[20:16], chain);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 2, $sformatf("COUNT_SENT after two measurements of chain %0d", chain));
+    expect_dropped(chain, loop_first, 1'b0,
+                   "after the second of two results, the first result's update gone active after its start");
+    expect_reg(chain_addr(chain, R_DELAY), 32'hFFFF, {16'h0, expected.delay},
+               $sformatf("DELAY of chain %0d after the dropped second result (first update kept)", chain));
+    expect_reg(chain_addr(chain, R_ACTIVE), 32'hFFFF, {16'h0, expected.delay},
+               $sformatf("active delay of chain %0d after the dropped second result", chain));
+  endtask
+
+  // A measurement that ends without a result, with a software write during its capture, leaves nothing behind
+  // for the next measurement in its buffer.
+  task automatic failed_round(input int chain, input logic [15:0] written);
+    measurement_t m;
+    setting_t active, expected;
+    logic [31:0] word, freq, loop_before, status;
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    coupler_mute = 1'b1;
+    start_when_free(chain, m);
+    write_setting(chain, R_DELAY, {16'h0, written});
+    wait_idle(status);
+    coupler_mute = 1'b0;
+    expect_equal($sformatf("code of a measurement of chain %0d with the coupler silent", chain), status[11:8], C_PEAK);
+    wait_marker_out(chain);
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP of chain %0d after a measurement without a result", chain), word[31:16], loop_before[31:16]);
+    reg_read(chain_addr(chain, R_ACTIVE), word);
+    reg_read(chain_addr(chain, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+    expect_equal($sformatf("active delay of chain %0d at the marker after the write", chain), active.delay, written);
+
+    measure(chain, 0, m);
+    expect_code(m, C_SENT, $sformatf("measurement of chain %0d after one without a result", chain));
+    expected = loop_update(chain, active, shadow[chain], m.delay[19:0], m.phase[15:0]);
+    reg_read(chain_addr(chain, R_LOOP), word);
+    expect_equal($sformatf("LOOP.dropped of chain %0d after a clean measurement that followed one without a result", chain),
+                 word[18], 0);
+    expect_equal($sformatf("update count of chain %0d after a clean measurement that followed one without a result", chain),
+                 word[31:24], 8'(loop_before[31:24] + 1));
+    read_shadow(chain, m.start_cycle);
+    expect_equal($sformatf("shadow of chain %0d after a clean measurement that followed one without a result", chain),
+                 shadow[chain], expected);
+  endtask
+
+  task automatic test_drop_inflight();
+    setting_t value;
+    logic [31:0] word;
+    value = '0;
+    value.delay = 16'h4000;
+    write_all(5, value);
+    value.delay = 16'h3000;
+    write_all(10, value);
+    write_set_points(5, 20'h0B000, 16'h0);
+    write_set_points(10, 20'h0A000, 16'h0);
+    write_set_points(6, 20'h0B000, 16'h0);
+    write_set_points(7, 20'h0A000, 16'h0);
+    write_loop(5, 0, 0, 0, 1, 0, 0);
+    write_loop(10, 0, 0, 0, 1, 0, 0);
+    write_loop(6, 0, 0, 0, 1, 0, 0);
+    write_loop(7, 0, 0, 0, 1, 0, 0);
+    set_offset(1);
+    move_coupler(1);
+
+    drop_round(5, 16'h6000, 1'b1);
+    buffer_round(6, 9);
+    wait_marker_out(6);
+    failed_round(7, 16'h2000);
+
+    wait_frame(2, 20);
+    gen_markers[2] = 1'b0;
+    wait_cycles(SYMBOL * 4 + 100);
+    drop_round(10, 16'h5800, 1'b0);
+    wait_frame(2, 20);
+    gen_markers[2] = 1'b1;
+    wait_marker_out(10);
+    expect_reg(chain_addr(10, R_ACTIVE), 32'hFFFF, 32'h5800, "active delay of chain 10 at the first marker after markers restart");
+    reg_read(chain_addr(10, R_LOOP), word);
+    expect_equal("LOOP bit 17 of chain 10 once the written DELAY is active", word[17], 0);
+  endtask
+
+  // A DELAY written just after a marker, then a measurement whose result arrives before the next marker. The
+  // result is dropped and the written value goes active at that marker.
+  task automatic test_drop_unapplied();
+    setting_t value;
+    measurement_t m;
+    logic [31:0] word, loop_before, sent_before, status;
+    int marks_before;
+    value = '0;
+    value.delay = 16'h3000;
+    value.phase = 16'h1234;
+    write_all(13, value);
+    set_offset(1);
+    move_coupler(1);
+
+    // set point at the measured delay
+    coupler_chain = 13;
+    measure(13, 0, m);
+    expect_code(m, C_SENT, "measurement of chain 13 for its set point");
+    read_shadow(13, m.start_cycle);
+    write_set_points(13, m.delay[19:0], m.phase[15:0]);
+    write_loop(13, 0, 0, 0, 1, 0, 0);
+    wait_marker_out(13);
+
+    // symbols of 5,000 chain samples, a marker every 20,000 cycles
+    long_symbols(3, 5000);
+    marks_before = marks[3][1].size();
+    while (marks[3][1].size() == marks_before)
+      @(posedge clk);
+    marks_before = marks[3][1].size();
+    wait_cycles(latency + 40);
+    reg_read(chain_addr(13, R_LOOP), loop_before);
+    expect_equal("pending flag of chain 13 after its marker", loop_before[16], 0);
+    write_setting(13, R_DELAY, 32'h0000_8000);
+    reg_read(A_COUNT_SENT, sent_before);
+    start_measurement(13, m);
+    reg_read(A_MEAS_STATUS, status);
+    expect_equal("capture busy after MEAS_START of chain 13 with an unapplied DELAY (accepted)", status[0], 1);
+    wait_idle(status);
+    checks++;
+    if (marks[3][1].size() != marks_before)
+      fail("the result of chain 13 came after its next marker; the run needs longer symbols");
+    expect_equal("code of the measurement of chain 13 started with an unapplied DELAY", status[11:8], C_SENT);
+    expect_reg(A_COUNT_SENT, 32'hFFFF, sent_before + 1, "COUNT_SENT after the measurement of chain 13");
+    expect_dropped(13, loop_before, 1'b1, "after a result started while its written DELAY was not yet active");
+    expect_reg(chain_addr(13, R_DELAY), 32'hFFFF_FFFF, 32'h8000, "DELAY of chain 13 after the result (software value kept)");
+
+    while (marks[3][1].size() == marks_before)
+      @(posedge clk);
+    wait_cycles(latency + 80);
+    expect_reg(chain_addr(13, R_ACTIVE), 32'hFFFF, 32'h8000, "active delay of chain 13 at the marker after the result");
+    reg_read(chain_addr(13, R_LOOP), word);
+    expect_equal("LOOP bit 17 of chain 13 once the written DELAY is active", word[17], 0);
+  endtask
+
+  // Completed writes followed by an APB reset 0 to 20 ns after the completing pclk edge: every one is applied.
+  task automatic test_apb_reset_commit();
+    logic [12:0] addr;
+    logic [31:0] value, data;
+    real after;
+    int chain, hold, lost;
+    string name;
+    lost = 0;
+    for (int write = 0; write < 96; write++) begin
+      chain = (write * 7 + 3) % CHAINS;
+      case (write % 3)
+        0: begin
+          addr = chain_addr(chain, R_SET_DELAY);
+          value = {12'h0, 20'(32'h3_1A2B * (write + 1))};
+          if (value[19:0] == set_delay[chain])
+            value[0] = ~value[0];
+          name = $sformatf("SET_DELAY of chain %0d", chain);
+        end
+        1: begin
+          addr = chain_addr(chain, R_SET_PHASE);
+          value = {16'h0, 16'(32'h9E37 * (write + 1))};
+          if (value[15:0] == set_phase[chain])
+            value[0] = ~value[0];
+          name = $sformatf("SET_PHASE of chain %0d", chain);
+        end
+        default: begin
+          addr = A_OBS_OFFSET;
+          value = {16'h0, 16'(32'h7F4A * (write + 1))};
+          name = "OBS_OFFSET";
+        end
+      endcase
+      after = write < 64 ? 0.001 + 0.031 * real'(write) : 2.0 + 0.58 * real'(write - 64);
+      hold = 10 + (write * 13) % 21;
+
+      // reg_write returns at the pclk edge that completes the transfer
+      reg_write(addr, value);
+      #(after);
+      presetn = 1'b0;
+      repeat (hold) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      case (write % 3)
+        0: set_delay[chain] = value[19:0];
+        1: set_phase[chain] = value[15:0];
+        default: ;
+      endcase
+      wait_core_up();
+      reg_read(addr, data);
+      checks++;
+      if (data != value) begin
+        lost++;
+        fail($sformatf("%s reads 0x%h after an APB reset %0.3f ns after the completing pclk edge of its write of 0x%h: the completed write was lost",
+                       name, data, after, value));
+      end
+    end
+    $display("completed writes lost to an APB reset after completion: %0d of 96", lost);
+    check_set_points("after the writes followed by APB resets");
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+  endtask
+
+  // A crossing write, then a core reset of 0.6 to 2.7 ns within 8 ns after it completes. Nothing of the write
+  // may be applied after the reset.
+  task automatic test_core_reset_short();
+    real after, width;
+    int chain, position;
+    string what;
+    for (int round = 0; round < 40; round++) begin
+      // core and APB resets together for 60 core cycles, released clear of the marker runs
+      wait_frame(0, 4);
+      core_reset_now();
+      presetn = 1'b0;
+      wait_cycles(60);
+      presetn = 1'b1;
+      release_now();
+      wait_core_up();
+      wait_aligned();
+
+      wait_frame(0, 8);
+      chain = (round * 5 + 2) % CHAINS;
+      after = 8.0 * real'((round * 7) % 40) / 39.0;
+      width = 0.6 + 2.1 * real'((round * 17) % 40) / 39.0;
+      if (round % 2 == 0) begin
+        reg_write(A_OBS_OFFSET, 32'h55);
+        what = $sformatf("OBS_OFFSET = 0x55 and a %0.2f ns core reset %0.2f ns after it completed", width, after);
+      end else begin
+        reg_write(A_MEAS_START, chain);
+        what = $sformatf("MEAS_START = %0d and a %0.2f ns core reset %0.2f ns after it completed", chain, width, after);
+      end
+      #(after);
+      position = gen_frame[0] % SYMBOL;
+      checks++;
+      if (position < 4 || position > SYMBOL - 5)
+        fail($sformatf("round %0d: the short core reset came %0d chain samples into a symbol, too close to a marker run for the bench's alignment point", round, position));
+      core_reset_now();
+      #(width);
+      release_now();
+      #(100.0);
+      wait_core_up();
+      expect_reg(A_OBS_OFFSET, 32'hFFFF_FFFF, 32'h0, $sformatf("OBS_OFFSET after %s", what));
+      expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, $sformatf("MEAS_STATUS after %s", what));
+      expect_reg(A_COUNT_REFUSED, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_REFUSED after %s", what));
+      expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_SENT after %s", what));
+      expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_FAILED after %s", what));
+    end
+
+    // captures cut by the resets may still end in the observation domain; none of them may be recorded
+    wait_aligned();
+    wait_cycles(5000);
+    expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, "MEAS_STATUS 5,000 cycles after the last short core reset");
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, 32'h0, "COUNT_SENT 5,000 cycles after the last short core reset");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, "COUNT_FAILED 5,000 cycles after the last short core reset");
+  endtask
+
+  // a delay and phase of its own on every chain, so that a chain numbered wrongly is seen at the pins
+  task automatic write_distinct_settings(input int salt);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      write_setting(chain, R_DELAY, 32'((chain % 4) * 32'h1400 + (chain / 4) * 32'h0111 + salt * 32'h0200));
+      write_setting(chain, R_PHASE, 32'(((chain % 4) * 32'h4000 + chain * 32'h0321 + salt * 32'h0A00) & 32'hFFFF));
+    end
+  endtask
+
+  // One chain of each lane sent with valid low, its symbol starts included, while the other chains keep their
+  // numbers and settings. Each lane mutes each of its chains in turn, with the slot marker kept on the muted
+  // samples on half of the lanes and dropped on the others.
+  task automatic test_muted_chain();
+    logic [31:0] status [LANES];
+    logic [31:0] data;
+    int waited;
+    write_distinct_settings(1);
+    start_jitter(24, 48);
+    for (int lane = 0; lane < LANES; lane++)
+      gen_garbage[lane] = 1'b1;
+    wait_cycles(SYMBOL * 4 * 2);
+
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        reg_read(lane_addr(lane, R_LANE_STATUS), status[lane]);
+      for (int lane = 0; lane < LANES; lane++) begin
+        gen_invalid[lane] = 4'(1 << ((lane + turn) % 4));
+        gen_slot_low[lane] = (lane / 4 + turn) % 2 == 1;
+      end
+      wait_cycles(3000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        reg_read(lane_addr(lane, R_LANE_STATUS), data);
+        expect_equal($sformatf("misaligned runs counted on lane %0d in 3,000 cycles with its chain %0d muted, slot %s on its symbol starts",
+                               lane, (lane + turn) % 4, gen_slot_low[lane] ? "low" : "high"),
+                     data[15:8] - status[lane][15:8], 0);
+        expect_equal($sformatf("LANE_STATUS of lane %0d after 3,000 cycles with its chain %0d muted", lane, (lane + turn) % 4),
+                     data, 32'h1);
+        expect_equal($sformatf("forwarded clock of lane %0d rising with chain 0 while its chain %0d is muted", lane, (lane + turn) % 4),
+                     clk_phase_on[lane], 1);
+      end
+    end
+    wait_clear_of_markers();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_invalid[lane] = 4'h0;
+    wait_cycles(600);
+
+    // a core reset with one chain of each lane muted: no lane aligns until all four chains start a symbol
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_invalid[lane] = 4'(1 << (lane % 4));
+      gen_slot_low[lane] = lane >= 4;
+    end
+    wait_clear_of_markers();
+    assert_core_reset();
+    wait_cycles(60);
+    wait_clear_of_markers();
+    release_now();
+    wait_core_up();
+    wait_cycles(2000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h0,
+                 $sformatf("LANE_STATUS of lane %0d after a core reset with its chain %0d muted at every symbol start",
+                           lane, lane % 4));
+      expect_equal($sformatf("forwarded clock of lane %0d running with its chain %0d muted since the core reset", lane, lane % 4),
+                   clk_running[lane], 0);
+    end
+    wait_clear_of_markers();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_invalid[lane] = 4'h0;
+
+    // Lanes 0 and 4 mute chain 0 again right after the aligning run. Until chain 0's next marker they stay
+    // quiet, while the markers of chains 1 to 3 reach the output unsent and their snapshots go active.
+    waited = 0;
+    while (!(first_wait[0] && first_wait[4]) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    gen_invalid[0] = 4'h1;
+    gen_invalid[4] = 4'h1;
+    checks++;
+    if (waited >= 2000)
+      fail("lanes 0 and 4 did not align once all four chains started a symbol");
+    for (int chain = 1; chain < 4; chain++) begin
+      write_setting(chain, R_PHASE, 32'(chain * 32'h2F00));
+      write_setting(16 + chain, R_PHASE, 32'(chain * 32'h3A00));
+    end
+    wait_cycles(3 * 48 * 4 + latency + POSTED);
+    for (int lane = 0; lane < LANES; lane += 4) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_STATUS of lane %0d, aligned with its chain 0 muted since", lane));
+      expect_equal($sformatf("forwarded clock of lane %0d running before a marker of its chain 0", lane), clk_running[lane], 0);
+      for (int chain = 1; chain < 4; chain++)
+        expect_reg(chain_addr(lane * 4 + chain, R_ACTIVE), 32'hFFFF_FFFF, {shadow[lane * 4 + chain].phase, 16'h0},
+                   $sformatf("ACTIVE of chain %0d after its unsent markers", lane * 4 + chain));
+    end
+    wait_clear_of_markers();
+    gen_invalid[0] = 4'h0;
+    gen_invalid[4] = 4'h0;
+    wait_aligned();
+    for (int lane = 0; lane < LANES; lane++)
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_STATUS of lane %0d once all four chains start a symbol", lane));
+    write_distinct_settings(2);
+    wait_cycles(1500);
+  endtask
+
   // MAIN
   initial begin
     string test;
     int phase;
     errors = 0;
     checks = 0;
+    shown = 0;
     cyc = -1;
     obs_count = 0;
     epoch = 0;
     latency = 0;
     pair_starts = 0;
     pair_judged = 0;
+    core_reset_pulse = 1'b0;
+    align_unshown = 0;
+    first_checked = 0;
+    jitter_last = 0;
+    jitter_min = 24;
+    jitter_max = 48;
     offset_valid = 1'b0;
     offset_reference = 0;
     ref_energy_min = 32'h0000_1000;
@@ -2469,6 +3185,17 @@ module txcal_tb;
       gen_invalid[lane] = 4'h0;
       gen_skip[lane] = 1'b0;
       gen_garbage[lane] = 1'b0;
+      gen_slot_low[lane] = 1'b0;
+      gen_symbol[lane] = SYMBOL;
+      gen_offset[lane] = 0;
+      gen_jitter[lane] = 1'b0;
+      mark_run[lane] = 0;
+      align_chain[lane] = 0;
+      first_wait[lane] = 1'b0;
+      first_input[lane] = -1;
+      first_frame[lane] = 0;
+      first_word_at[lane] = -1;
+      align_reported[lane] = 0;
       lane_latency[lane] = 0;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
@@ -2533,6 +3260,11 @@ module txcal_tb;
       "loop":        test_loop();
       "contention":  test_contention();
       "arith":       test_arith();
+      "drop_inflight":    test_drop_inflight();
+      "drop_unapplied":   test_drop_unapplied();
+      "apb_reset_commit": test_apb_reset_commit();
+      "core_reset_short": test_core_reset_short();
+      "muted_chain":      test_muted_chain();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     check_lanes();
@@ -2548,7 +3280,13 @@ module txcal_tb;
       $display("FIGURE corr_cycles %0d", corr_cycles);
     end
 
-    $display("lane edge pairing: %0d alignments, %0d lane words judged", pair_starts, pair_judged);
+    $display("lane edge pairing: %0d alignments, %0d lane words judged, %0d first words checked", pair_starts,
+             pair_judged, first_checked);
+    checks++;
+    if (first_checked == 0)
+      fail("no first word after a core reset was checked");
+    if (align_unshown > 0)
+      $display("%0d later faults of the quiet window or the first word after alignment not shown", align_unshown);
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0)
       $display("BENCH PASS");
