@@ -84,12 +84,7 @@
       "+test=obs_phase",
       "+test=loop",
       "+test=contention",
-      "+test=arith",
-      "+test=drop_inflight",
-      "+test=drop_unapplied",
-      "+test=apb_reset_commit",
-      "+test=core_reset_short",
-      "+test=muted_chain"
+      "+test=arith"
     ]
   },
   "spec": "doc/spec.rst",

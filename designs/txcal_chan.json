@@ -55,10 +55,7 @@
       "+test=obs_phase",
       "+test=loop",
       "+test=contention",
-      "+test=arith",
-      "+test=drop_inflight",
-      "+test=drop_unapplied",
-      "+test=muted_chain"
+      "+test=arith"
     ]
   },
   "spec": "doc/spec.rst",

@@ -116,3 +116,9 @@ reason = "every address that reaches the partitions decodes to a chain or lane b
 [[goal]]
 figure = "power_mw"
 max = 386
+
+# Runs of the repaired drop rule, register crossing resets and marker runs, beside the design's twelve
+[[extra_bench]]
+top = "txcal_tb"
+files = ["tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
+plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain"]

@@ -58,3 +58,9 @@ reason = "the layout replaces the flip-flops by scan flip-flops and stitches the
 [[goal]]
 figure = "power_mw"
 max = 77
+
+# Runs of the repaired drop rule and marker runs, beside the design's twelve
+[[extra_bench]]
+top = "txcal_tb"
+files = ["tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
+plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=muted_chain"]
