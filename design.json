@@ -5,6 +5,7 @@
     "rtl/clk_gate.sv",
     "rtl/cdc_sync.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_link.sv",
     "rtl/lane_delay.sv",
     "rtl/lane_farrow.sv",
     "rtl/lane_sine_rom.sv",

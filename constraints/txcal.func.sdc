@@ -147,8 +147,9 @@ set_false_path -hold -from [get_ports {rst_n obs_rst_n presetn}]
 # APB AND CORE CROSSING
 # The APB side reaches the core by request, acknowledge and commit toggles, each through a two-stage
 # synchronizer, with address, write data and read answer held in registers until the toggle is seen.
-# Each side's reset state crosses through a synchronizer too. Bounded by the core period so that the
-# held data settle before the toggle is seen, with no hold check because they are taken only then.
+# The request and acknowledge of each side's reset handshake cross through synchronizers too.
+# Bounded by the core period so that the held data settle before the toggle is seen, with no hold
+# check because they are taken only then.
 set_max_delay -ignore_clock_latency $period -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
@@ -156,9 +157,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # OBSERVATION AND CORE CROSSING
 # Capture start and done pass by toggle synchronizers, with the buffer tag and offset, and the time
-# stamp and clip flag of the done, held in registers until the toggle is seen. Each side's reset
-# state crosses through a synchronizer too, and the samples pass through the two-clock register
-# files, which the timer does not time across. Bounded and unchecked for hold as above.
+# stamp and clip flag of the done, held in registers until the toggle is seen. The reset handshake
+# crosses through synchronizers too, and the samples pass through the two-clock register files,
+# which the timer does not time across. Bounded and unchecked for hold as above.
 set_max_delay -ignore_clock_latency $period -from [get_clocks obs_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $period -from [get_clocks clk] -to [get_clocks obs_clk]
 set_false_path -hold -from [get_clocks obs_clk] -to [get_clocks clk]

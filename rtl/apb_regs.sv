@@ -5,7 +5,9 @@ module apb_regs
   // APB DOMAIN
   input  logic        pclk,
   input  logic        apb_rst_n,           // APB reset, synchronized
-  input  logic        apb_link_rst_n,      // register crossing reset, APB side
+  input  logic        apb_link_clear,      // register crossing, APB side cleared
+  input  logic        apb_link_run,        // register crossing, APB side running
+  input  logic        core_reset_apb,      // core side's reset request, seen in pclk
   input  logic        core_up_apb,         // core out of reset, seen in pclk
   input  logic        obs_up_apb,          // observation domain out of reset, seen in pclk
   input  logic        apb_sel,
@@ -20,7 +22,8 @@ module apb_regs
   // CORE DOMAIN
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_link_rst_n,     // register crossing reset, core side
+  input  logic        core_link_clear,     // register crossing, core side cleared
+  input  logic        core_link_run,       // register crossing, core side running
 
   // TOP REGISTERS
   output logic [15:0] obs_offset,
@@ -65,7 +68,9 @@ module apb_regs
   // REQUEST, ACKNOWLEDGE AND COMMIT TOGGLES
   // A write to the core domain is acknowledged at once and applied only when
   // its commit toggle arrives, which is sent as the transfer completes. A
-  // write cut by an APB reset is never committed and so has no effect.
+  // write cut by an APB reset is never committed and so has no effect. The
+  // APB reset freezes the toggles and only the reset handshake clears them,
+  // so a commit sent just before the reset is still taken by the core.
   logic        ack_toggle;
   logic [31:0] ack_rdata;
   logic        ack_sync;
@@ -81,46 +86,47 @@ module apb_regs
 
   cdc_sync u_ack_sync (
     .clk      (pclk),
-    .rst_n    (apb_link_rst_n),
+    .rst_n    (!apb_link_clear),
     .async_in (ack_toggle),
     .sync_out (ack_sync)
   );
 
-  assign ack_event = ack_level != ack_seen;
+  assign ack_event = apb_link_run & (ack_level != ack_seen);
 
   // TRANSFER
   logic setup;
   logic block_status;
+  logic core_ready;
   logic busy;
+  logic pending;
+  logic send;
   logic complete;
 
   // A transfer starts at its setup phase, or at its access phase when the
   // setup phase fell in the last cycle of an APB reset
   assign setup        = apb_sel & ~busy;
   assign block_status = apb_addr[12:2] == 11'd0;
+  assign core_ready   = core_up_apb & ~core_reset_apb;
   assign complete     = busy & apb_ready & apb_sel & apb_enable;
 
+  // An access that finds the crossing restarting after an APB reset is sent once it runs
+  assign send = apb_link_run & ((setup & ~block_status & core_ready) | pending);
+
   always_ff @(posedge pclk) begin
-    if (!apb_link_rst_n) begin
+    if (apb_link_clear) begin
       req_toggle    <= 1'b0;
-      req_addr      <= '0;
-      req_write     <= 1'b0;
-      req_wdata     <= '0;
       ack_level     <= 1'b0;
       ack_seen      <= 1'b0;
       commit_toggle <= 1'b0;
       commit_due    <= 1'b0;
-    end else begin
+    end else if (apb_link_run) begin
       ack_level <= ack_sync;
       if (ack_event) begin
         ack_seen   <= ack_level;
         commit_due <= req_write;
       end
-      if (setup && !block_status) begin
+      if (send) begin
         req_toggle <= ~req_toggle;
-        req_addr   <= apb_addr[12:2];
-        req_write  <= apb_write;
-        req_wdata  <= apb_wdata;
       end
       if (complete && commit_due) begin
         commit_toggle <= ~commit_toggle;
@@ -129,10 +135,20 @@ module apb_regs
     end
   end
 
+  // Held from the setup phase until the next one, while the core may read them
+  always_ff @(posedge pclk) begin
+    if (apb_rst_n && setup && !block_status) begin
+      req_addr  <= apb_addr[12:2];
+      req_write <= apb_write;
+      req_wdata <= apb_wdata;
+    end
+  end
+
   // An access while the core is down, or cut by a core reset, ends with an error
   always_ff @(posedge pclk) begin
     if (!apb_rst_n) begin
       busy       <= 1'b0;
+      pending    <= 1'b0;
       apb_ready  <= 1'b0;
       apb_slverr <= 1'b0;
       apb_rdata  <= '0;
@@ -143,20 +159,25 @@ module apb_regs
           apb_ready  <= 1'b1;
           apb_slverr <= 1'b0;
           apb_rdata  <= {30'd0, obs_up_apb, core_up_apb};
-        end else if (!core_up_apb) begin
+        end else if (!core_ready) begin
           apb_ready  <= 1'b1;
           apb_slverr <= 1'b1;
           apb_rdata  <= '0;
+        end else begin
+          pending <= !apb_link_run;
         end
       end else if (busy && !apb_ready) begin
-        if (!apb_link_rst_n) begin
+        if (core_reset_apb) begin
           apb_ready  <= 1'b1;
           apb_slverr <= 1'b1;
           apb_rdata  <= '0;
+          pending    <= 1'b0;
         end else if (ack_event) begin
           apb_ready  <= 1'b1;
           apb_slverr <= 1'b0;
           apb_rdata  <= ack_rdata;
+        end else if (apb_link_run) begin
+          pending <= 1'b0;
         end
       end else if (complete) begin
         busy       <= 1'b0;
@@ -181,14 +202,14 @@ module apb_regs
 
   cdc_sync u_req_sync (
     .clk      (clk),
-    .rst_n    (core_link_rst_n),
+    .rst_n    (!core_link_clear),
     .async_in (req_toggle),
     .sync_out (req_sync)
   );
 
   cdc_sync u_commit_sync (
     .clk      (clk),
-    .rst_n    (core_link_rst_n),
+    .rst_n    (!core_link_clear),
     .async_in (commit_toggle),
     .sync_out (commit_sync)
   );
@@ -248,8 +269,10 @@ module apb_regs
     endcase
   end
 
+  // Frozen, with nothing sent to the partitions, while the core's own reset
+  // request waits for the APB side
   always_ff @(posedge clk) begin
-    if (!core_link_rst_n) begin
+    if (core_link_clear) begin
       req_level    <= 1'b0;
       req_seen     <= 1'b0;
       commit_level <= 1'b0;
@@ -262,7 +285,7 @@ module apb_regs
       ack_rdata    <= '0;
       cfg_request  <= 1'b0;
       lag_read     <= 1'b0;
-    end else begin
+    end else if (core_link_run) begin
       req_level    <= req_sync;
       commit_level <= commit_sync;
       cfg_request  <= 1'b0;
@@ -318,6 +341,9 @@ module apb_regs
         ack_toggle <= ~ack_toggle;
         ack_rdata  <= response;
       end
+    end else begin
+      cfg_request <= 1'b0;
+      lag_read    <= 1'b0;
     end
   end
 
@@ -329,7 +355,7 @@ module apb_regs
   // TOP REGISTERS
   logic top_write;
 
-  assign top_write = (state == APPLY) & top_block;
+  assign top_write = (state == APPLY) & top_block & core_link_run;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,8 +4,8 @@ module meas_seq
 (
   input  logic                        clk,
   input  logic                        rst_n,
-  input  logic                        link_rst_n,      // capture crossing reset, core side
-  input  logic                        obs_up,          // observation domain out of reset
+  input  logic                        link_clear,      // capture crossing, core side cleared
+  input  logic                        link_run,        // capture crossing, core side running
 
   // REQUESTS
   input  logic                        start_write,
@@ -156,7 +156,7 @@ module meas_seq
       refuse_code = CODE_REFUSED_PENDING;
     end else if (request_invalid) begin
       refuse_code = CODE_REFUSED_INVALID;
-    end else if (capturing || !any_free || !link_rst_n) begin
+    end else if (capturing || !any_free || !link_run) begin
       refuse_code = CODE_REFUSED_BUSY;
     end else begin
       refuse = 1'b0;
@@ -165,12 +165,9 @@ module meas_seq
 
   assign accept    = request & ~refuse;
   assign in_flight = capturing | any_full | correlating | err_busy;
-  assign abandon   = ~obs_up & in_flight;
+  assign abandon   = ~link_run & in_flight;
 
   // DONE TOGGLE
-  // As on the other side, the synchronized toggle passes one more register
-  // than the observation domain's reset state, so a done cleared by an
-  // observation reset is never taken for a capture.
   logic done_sync;
   logic done_level;
   logic done_seen;
@@ -179,24 +176,24 @@ module meas_seq
 
   cdc_sync u_done_sync (
     .clk      (clk),
-    .rst_n    (link_rst_n),
+    .rst_n    (!link_clear),
     .async_in (done_toggle),
     .sync_out (done_sync)
   );
 
-  assign done_event = done_level != done_seen;
+  assign done_event = link_run & (done_level != done_seen);
   assign done_match = capturing & ~obs_finished & (done_tag == {capture_buffer, capture_number});
 
   // START TOGGLE AND DONE CAPTURE, REGISTERS OF THE CROSSING
   always_ff @(posedge clk) begin
-    if (!link_rst_n) begin
+    if (link_clear) begin
       start_toggle   <= 1'b0;
       start_tag      <= '0;
       start_offset   <= '0;
       capture_number <= '0;
       done_level     <= 1'b0;
       done_seen      <= 1'b0;
-    end else begin
+    end else if (link_run) begin
       done_level <= done_sync;
       if (done_event) begin
         done_seen <= done_level;

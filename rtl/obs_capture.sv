@@ -5,7 +5,8 @@ module obs_capture
   // OBSERVATION DOMAIN
   input  logic        obs_clk,
   input  logic        obs_rst_n,       // observation reset, synchronized
-  input  logic        link_rst_n,      // held low while either side of the crossing is in reset
+  input  logic        link_clear,      // capture crossing, observation side cleared
+  input  logic        link_run,        // capture crossing, observation side running
   input  logic        test_enable,
   input  logic [31:0] obs_data,
   input  logic        obs_valid,
@@ -56,9 +57,6 @@ module obs_capture
   end
 
   // START TOGGLE
-  // The synchronized toggle passes one more register, so a start that is
-  // cleared by a core reset arrives no earlier than the core's own reset
-  // state, which holds this side of the crossing in reset.
   logic start_sync;
   logic start_level;
   logic start_seen;
@@ -66,12 +64,12 @@ module obs_capture
 
   cdc_sync u_start_sync (
     .clk      (obs_clk),
-    .rst_n    (link_rst_n),
+    .rst_n    (!link_clear),
     .async_in (start_toggle),
     .sync_out (start_sync)
   );
 
-  assign start_event = start_level != start_seen;
+  assign start_event = link_run & (start_level != start_seen);
 
   // SEQUENCE
   typedef enum logic [1:0] {
@@ -89,11 +87,13 @@ module obs_capture
   logic        clip;
   logic [15:0] first_stamp;
 
-  assign take      = (state == RUN) | ((state == WAIT) & (wait_count == 16'd0));
+  assign take      = link_run & ((state == RUN) | ((state == WAIT) & (wait_count == 16'd0)));
   assign take_last = take & (index == 10'(CAPTURE_LEN - 1));
 
+  // Frozen, with no sample written, while the observation side's own reset
+  // request waits for the core side
   always_ff @(posedge obs_clk) begin
-    if (!link_rst_n) begin
+    if (link_clear) begin
       start_level <= 1'b0;
       start_seen  <= 1'b0;
       state       <= IDLE;
@@ -106,7 +106,7 @@ module obs_capture
       done_tag    <= '0;
       done_stamp  <= '0;
       done_clip   <= 1'b0;
-    end else begin
+    end else if (link_run) begin
       start_level <= start_sync;
       if (start_event) begin
         start_seen <= start_level;
@@ -167,7 +167,7 @@ module obs_capture
   end
 
   always_ff @(posedge obs_clk) begin
-    if (!link_rst_n) begin
+    if (!link_run) begin
       pin_wen <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin

@@ -142,69 +142,100 @@ module txcal
     .sync_rst_n  (apb_rst_n)
   );
 
-  // DOMAINS UP
-  // A domain is reported up a fixed number of its own cycles after its reset
-  // ends. The delay makes the shortest core reset last at least two pclk
-  // periods as seen by the other domains (32 core cycles), and the shortest
-  // observation reset likewise (8 observation cycles).
-  logic       core_up;
-  logic [4:0] core_up_count;
-  logic       obs_up;
-  logic [2:0] obs_up_count;
+  // REGISTER CROSSING RESET HANDSHAKE
+  // The core side acts on the APB side's request four core cycles after its
+  // synchronizer, so that a commit sent at a pclk edge before presetn fell is
+  // applied first. The request leaves at a later pclk edge than the commit and
+  // both pass two-stage synchronizers, so the request comes out at most one
+  // core cycle before the commit. The commit then takes three more cycles to
+  // be applied (commit level, APPLY, the write and cfg_request), so four
+  // stages cover it whatever the ratio of the two clocks.
+  logic apb_register_request;
+  logic apb_register_acknowledge;
+  logic core_register_request;
+  logic core_register_acknowledge;
+  logic register_clear_apb;
+  logic register_run_apb;
+  logic core_reset_apb;
+  logic register_clear_core;
+  logic register_run_core;
+  logic core_up;
+  logic register_link_core_n;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      core_up       <= 1'b0;
-      core_up_count <= '0;
-    end else begin
-      core_up_count <= core_up_count + 5'(!core_up);
-      if (core_up_count == 5'd31) begin
-        core_up <= 1'b1;
-      end
-    end
-  end
+  reset_link #(
+    .STAGES (4)
+  ) u_register_link_core (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .peer_request_in     (apb_register_request),
+    .peer_acknowledge_in (apb_register_acknowledge),
+    .request             (core_register_request),
+    .acknowledge         (core_register_acknowledge),
+    .peer_reset          (),
+    .clear               (register_clear_core),
+    .run                 (register_run_core),
+    .up                  (core_up)
+  );
 
-  always_ff @(posedge obs_clk) begin
-    if (!obs_rst_sync_n) begin
-      obs_up       <= 1'b0;
-      obs_up_count <= '0;
-    end else begin
-      obs_up_count <= obs_up_count + 3'(!obs_up);
-      if (obs_up_count == 3'd7) begin
-        obs_up <= 1'b1;
-      end
-    end
-  end
+  reset_link u_register_link_apb (
+    .clk                 (pclk),
+    .rst_n               (apb_rst_n),
+    .peer_request_in     (core_register_request),
+    .peer_acknowledge_in (core_register_acknowledge),
+    .request             (apb_register_request),
+    .acknowledge         (apb_register_acknowledge),
+    .peer_reset          (core_reset_apb),
+    .clear               (register_clear_apb),
+    .run                 (register_run_apb),
+    .up                  ()
+  );
 
-  // EACH DOMAIN'S STATE SEEN IN THE OTHERS
-  // The two into pclk have no reset, so the first access after an APB reset
-  // already sees the core and the observation domain as they are.
-  logic obs_up_core;
-  logic apb_up_core;
-  logic core_up_obs;
+  // Completion registers of the configuration bus and the lag store
+  assign register_link_core_n = core_rst_n & ~register_clear_core;
+
+  // CAPTURE CROSSING RESET HANDSHAKE
+  logic obs_capture_request;
+  logic obs_capture_acknowledge;
+  logic core_capture_request;
+  logic core_capture_acknowledge;
+  logic capture_clear_core;
+  logic capture_run_core;
+  logic obs_reset_core;
+  logic capture_clear_obs;
+  logic capture_run_obs;
+  logic obs_up;
+
+  reset_link u_capture_link_core (
+    .clk                 (clk),
+    .rst_n               (core_rst_n),
+    .peer_request_in     (obs_capture_request),
+    .peer_acknowledge_in (obs_capture_acknowledge),
+    .request             (core_capture_request),
+    .acknowledge         (core_capture_acknowledge),
+    .peer_reset          (obs_reset_core),
+    .clear               (capture_clear_core),
+    .run                 (capture_run_core),
+    .up                  ()
+  );
+
+  reset_link u_capture_link_obs (
+    .clk                 (obs_clk),
+    .rst_n               (obs_rst_sync_n),
+    .peer_request_in     (core_capture_request),
+    .peer_acknowledge_in (core_capture_acknowledge),
+    .request             (obs_capture_request),
+    .acknowledge         (obs_capture_acknowledge),
+    .peer_reset          (),
+    .clear               (capture_clear_obs),
+    .run                 (capture_run_obs),
+    .up                  (obs_up)
+  );
+
+  // DOMAINS UP, SEEN IN PCLK
+  // Without reset, so the first access after an APB reset already sees the
+  // core and the observation domain as they are.
   logic core_up_apb;
   logic obs_up_apb;
-
-  cdc_sync u_obs_up_core (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .async_in (obs_up),
-    .sync_out (obs_up_core)
-  );
-
-  cdc_sync u_apb_up_core (
-    .clk      (clk),
-    .rst_n    (core_rst_n),
-    .async_in (apb_rst_n),
-    .sync_out (apb_up_core)
-  );
-
-  cdc_sync u_core_up_obs (
-    .clk      (obs_clk),
-    .rst_n    (obs_rst_sync_n),
-    .async_in (core_up),
-    .sync_out (core_up_obs)
-  );
 
   cdc_sync u_core_up_apb (
     .clk      (pclk),
@@ -219,19 +250,6 @@ module txcal
     .async_in (obs_up),
     .sync_out (obs_up_apb)
   );
-
-  // CROSSING RESETS
-  // Every register of a crossing is held in reset while either of its two
-  // domains is down, on both sides.
-  logic capture_link_core_n;
-  logic capture_link_obs_n;
-  logic register_link_core_n;
-  logic register_link_apb_n;
-
-  assign capture_link_core_n  = core_rst_n & core_up & obs_up_core;
-  assign capture_link_obs_n   = obs_rst_sync_n & obs_up & core_up_obs;
-  assign register_link_core_n = core_rst_n & core_up & apb_up_core;
-  assign register_link_apb_n  = apb_rst_n & core_up_apb;
 
   // SAMPLE INPUT
   logic [LANES-1:0][31:0] smp_data;
@@ -349,7 +367,8 @@ module txcal
   obs_capture u_obs_capture (
     .obs_clk      (obs_clk),
     .obs_rst_n    (obs_rst_sync_n),
-    .link_rst_n   (capture_link_obs_n),
+    .link_clear   (capture_clear_obs),
+    .link_run     (capture_run_obs),
     .test_enable  (test_enable),
     .obs_data     (obs_data),
     .obs_valid    (obs_valid),
@@ -476,7 +495,7 @@ module txcal
     .ref_energy_min (ref_energy_min),
     .peak_min       (peak_min),
     .offset_clear   (offset_clear),
-    .obs_down       (!obs_up_core),
+    .obs_down       (obs_reset_core),
     .result         (err_result),
     .result_code    (err_code),
     .result_chain   (err_result_chain),
@@ -511,8 +530,8 @@ module txcal
   meas_seq u_meas_seq (
     .clk              (clk),
     .rst_n            (seq_rst_n),
-    .link_rst_n       (capture_link_core_n),
-    .obs_up           (obs_up_core),
+    .link_clear       (capture_clear_core),
+    .link_run         (capture_run_core),
     .start_write      (meas_start_write),
     .start_chain      (meas_start_chain),
     .obs_offset       (obs_offset),
@@ -633,7 +652,9 @@ module txcal
   apb_regs u_apb_regs (
     .pclk             (pclk),
     .apb_rst_n        (apb_rst_n),
-    .apb_link_rst_n   (register_link_apb_n),
+    .apb_link_clear   (register_clear_apb),
+    .apb_link_run     (register_run_apb),
+    .core_reset_apb   (core_reset_apb),
     .core_up_apb      (core_up_apb),
     .obs_up_apb       (obs_up_apb),
     .apb_sel          (apb_sel),
@@ -646,7 +667,8 @@ module txcal
     .apb_slverr       (apb_slverr),
     .clk              (clk),
     .rst_n            (core_rst_n),
-    .core_link_rst_n  (register_link_core_n),
+    .core_link_clear  (register_clear_core),
+    .core_link_run    (register_run_core),
     .obs_offset       (port_obs_offset),
     .ref_energy_min   (port_ref_energy_min),
     .peak_min         (port_peak_min),

@@ -61,21 +61,21 @@ reason = "each reset is asserted at once and released through a two-stage reset 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up", "obs_up", "u_apb_reset_sync.held"]
+from = ["u_register_link_core.request", "u_register_link_core.acknowledge", "u_register_link_apb.request", "u_register_link_apb.acknowledge", "u_capture_link_core.request", "u_capture_link_core.acknowledge", "u_capture_link_obs.request", "u_capture_link_obs.acknowledge", "u_register_link_core.up", "u_capture_link_obs.up"]
 gated_by = ["core_rst_n"]
-reason = "each domain's out-of-reset level, seen in the other domains through two-stage synchronizers that the core reset pipeline clears"
+reason = "request and acknowledge of each crossing's reset handshake, and the core and observation domains' out-of-reset state seen in pclk, through two-stage synchronizers. Each request's synchronizer is cleared by the reset of the domain that receives it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_regs.req_toggle", "u_apb_regs.commit_toggle", "u_apb_regs.ack_toggle"]
-gated_by = ["core_rst_n", "core_up", "u_apb_up_core.sync_out", "u_core_up_apb.sync_out"]
-reason = "request, commit and acknowledge toggles of the register crossing, whose synchronizers are held in reset while either domain is down"
+gated_by = ["u_register_link_core.request_line", "u_register_link_core.u_acknowledge_sync.sync_out", "u_register_link_apb.request_line", "u_register_link_apb.u_acknowledge_sync.sync_out"]
+reason = "request, commit and acknowledge toggles of the register crossing, whose synchronizers each side clears only while its reset handshake holds the other side"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_meas_seq.start_toggle", "u_obs_capture.done_toggle"]
-gated_by = ["core_rst_n", "core_up", "obs_up", "u_obs_up_core.sync_out", "u_core_up_obs.sync_out"]
-reason = "capture start and done toggles, whose synchronizers are held in reset while either domain is down"
+gated_by = ["u_capture_link_core.request_line", "u_capture_link_core.u_acknowledge_sync.sync_out", "u_capture_link_obs.request_line", "u_capture_link_obs.u_acknowledge_sync.sync_out"]
+reason = "capture start and done toggles, whose synchronizers each side clears only while its reset handshake holds the other side"
 
 [[crossing]]
 scheme = "qualified"

@@ -40,7 +40,7 @@ UNITS = {
         (r"^u_meas_seq\.", "measurement sequencer"),
         (r"^(u_apb_regs|u_cfg_bus)\.", "APB and configuration bus"),
         (r"^txport_buf", "lane port buffers"),
-        (r"reset_sync|_up_|rst_n|_up\b|up_count", "resets and crossings"),
+        (r"reset_sync|_link_|_up_|rst_n|_up\b", "resets and crossings"),
         (r"^u_chan", "partition pins"),
         (r"^[a-z]", "status and measurement registers"),
     ],
