@@ -64,9 +64,9 @@ recorded until their records are in runs/.
        pointers of the two sides disagree from then on. A core reset alone
        starts a capture nobody asked for.
      - high
-     - Each reset synchronized into the other domain, crossing registers held
-       while either side is in reset, start and done tagged with buffer index
-       and capture number, a mismatched done dropped.
+     - A reset handshake on each crossing holds each side's crossing
+       registers until the other side has seen its reset, start and done
+       tagged with buffer index and capture number, a mismatched done dropped.
      - bench runs core_reset and obs_reset
      - passed
    * - R5

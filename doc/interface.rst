@@ -387,9 +387,12 @@ APB transfers
 
 The APB port is an APB3 slave. An access to any register but ``BLOCK_STATUS``
 crosses to the core clock and back, so ``apb_ready`` stays low for several
-``pclk`` cycles. While the core is in reset such an access completes in its
-first access cycle with ``apb_slverr`` high, and a write has no effect.
-``apb_slverr`` is low in every other case.
+``pclk`` cycles. While the core is in reset (``BLOCK_STATUS`` bit 0 low) such
+an access completes in its first access cycle with ``apb_slverr`` high, and a
+write has no effect. An access that a core reset cuts also ends with
+``apb_slverr`` high. An access that starts while the register crossing
+restarts after an APB reset alone waits with ``apb_ready`` low and is then
+served normally. ``apb_slverr`` is low in every other case.
 
 Requests that meet
 ------------------
@@ -418,20 +421,24 @@ Further rules
 
 These follow from the implementation and are visible at the ports.
 
-- A domain counts as out of reset 32 core cycles (core) or 8 observation
-  cycles (observation) after its synchronized reset is released, so a short
-  reset is seen by every other domain. ``BLOCK_STATUS`` shows both.
-- A core-domain write is applied when its APB transfer completes. A write cut
-  by an APB reset has no effect, and reads have no side effects. A completed
-  write reaches a chain's shadow copy within 64 core cycles, and a marker that
-  enters the lane before then takes the older value.
+- A domain counts as out of reset, and ``BLOCK_STATUS`` shows it, once both
+  sides of its crossing have seen its reset end. That is the register crossing
+  for the core and the capture crossing for the observation domain. A reset of
+  any length is seen by the other side, and a crossing restarts only once both
+  of its domains are out of reset.
+- A core-domain write is applied when its APB transfer completes, also when
+  ``presetn`` falls right after the completion. A write cut by an APB reset
+  has no effect, and reads have no side effects. A completed write reaches a
+  chain's shadow copy within 64 core cycles, and a marker that enters the lane
+  before then takes the older value.
 - Only 0x0400 to 0x07FF and 0x0800 to 0x08FF reach the partitions. A read there
   that no partition answers completes with zero after 12 core cycles. Writes to
   the lag store are ignored.
-- ``MEAS_START`` while the observation domain is in reset is refused with
-  code 5. An observation reset abandons every unfinished measurement and
-  records one code 13, with the chain of the last accepted request, and
-  advances no counter.
+- ``MEAS_START`` while the observation domain is in reset, or while the
+  capture crossing restarts after a reset, is refused with code 5. An
+  observation reset abandons every unfinished measurement and records one
+  code 13, with the chain of the last accepted request, and advances no
+  counter.
 - An accepted start does not change the last code or chain in
   ``MEAS_STATUS``. Bit 1 of ``MEAS_STATUS`` is set while a capture waits for
   the correlator, a correlation runs or the error detector works. A start
@@ -461,13 +468,15 @@ reset alone     effect
 ==============  ================================================================
 core            Lanes stop, send zeros and hold their forwarded clocks low, then wait
                 for a marker run to align. Settings, set points, counters and the
-                common offset clear. A capture or correlation in progress is
+                common offset clear, and no access made before the reset takes
+                effect after it. A capture or correlation in progress is
                 abandoned. APB accesses to core registers end with an error.
 observation     The capture in progress is abandoned and recorded as code 13. The
                 common offset becomes invalid. Lanes and loops are not disturbed.
-APB             Lanes, loops and the sequencer keep their settings and run on. The
-                register crossing returns to idle on both sides, and an access cut
-                by the reset has no effect.
+APB             Lanes, loops and the sequencer keep their settings and run on. A
+                write whose transfer completed before ``presetn`` fell is applied,
+                and an access cut by the reset has no effect. The register
+                crossing returns to idle on both sides.
 ==============  ================================================================
 
 The first access after any reset ends is served normally.

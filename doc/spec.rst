@@ -76,12 +76,31 @@ and the top's own units through pipeline registers of equal depth, one copy
 for each unit so that no single register drives the whole die. All lanes leave
 reset in the same cycle, and a partition's ``rst_n`` is synchronous to ``clk``.
 
-Where two domains share a handshake (capture start and done, the register
-crossing), each side's reset is also synchronized into the other domain. The
-crossing registers on both sides are held in reset while either domain is in
-reset, so a reset of one side cannot leave a stray toggle for the other. What
-each reset does alone at the ports is given in "TXCAL interface", section
-Resets.
+Where two domains share a handshake (the register crossing, capture start and
+done), each side also runs a reset handshake with the other, so that each
+side's reset of the crossing lasts until the other side has seen it:
+
+- A side whose domain is in reset raises a request. The other side
+  acknowledges it at the edge at which it clears its own crossing registers.
+- A side clears its crossing registers only while it sees the other side's
+  request or the acknowledge of its own, so the other side is held and cannot
+  take the clearing for a transfer.
+- While its own request waits for the acknowledge, a side freezes its crossing
+  registers. It sends no toggle and takes none.
+- A side releases its request once its domain is out of reset and the
+  acknowledge has come, and runs again once the acknowledge has fallen. A
+  request is raised only while no acknowledge is seen.
+- A domain in reset does not see the other side's request, so a crossing
+  restarts only once both of its domains are out of reset.
+
+The core side of the register crossing acts on the APB side's request four
+core cycles after its synchronizer. The request leaves the APB side at a later
+``pclk`` edge than the commit of a write that completed before ``presetn``
+fell, and both pass two-stage synchronizers, so the core sees the request at
+most one cycle before the commit and has applied the commit within the next
+three. The handshakes need no relation between the three clocks, only that the
+clocks of both sides of a crossing run while a reset is handled. What each
+reset does alone at the ports is given in "TXCAL interface", section Resets.
 
 Modes
 ~~~~~
@@ -403,9 +422,9 @@ Crossings
 - ``obs_clk`` to ``clk`` and back: toggle synchronizers for capture start and
   done with their buffer index and capture number. The observation SRAM
   carries the data and is read only after done.
-- Resets: through their synchronizers. This includes each reset synchronized
-  into the other side of its handshakes, and the core and observation reset
-  states that ``BLOCK_STATUS`` shows in ``pclk``.
+- Resets: through their synchronizers. The request and acknowledge of each
+  crossing's reset handshake, and the core and observation states that
+  ``BLOCK_STATUS`` shows in ``pclk``, each pass a two-stage synchronizer.
 
 Each crossing has ``set_max_delay -ignore_clock_latency`` of the smaller
 period of its two clocks and ``set_false_path -hold``.
