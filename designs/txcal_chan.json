@@ -26,6 +26,7 @@
     "instance": "dut.u_chan0",
     "files": [
       "rtl/reset_sync.sv",
+      "rtl/reset_link.sv",
       "rtl/sram_256x64.sv",
       "rtl/regfile_128x64.sv",
       "rtl/smp_in.sv",
