@@ -474,8 +474,8 @@ and lane 1 the east half, each a column from its input registers at the south
 edge to ``lane_tx`` at the north edge. Settings and the loop filter sit between
 the two columns. The clock pin is in the middle of the south edge.
 
-The 68 lane outputs are on the north edge above their lane. The other 210 pins
-(68 lane inputs and 142 for clock, reset, ``chan_id``, configuration,
+The 68 lane outputs are on the north edge above their lane. The other 211 pins
+(68 lane inputs and 143 for clock, reset, ``chan_id``, configuration,
 measurement and scan) face the top's logic on the south edge, about one per
 0.36 um against an M5 track pitch of 0.048 um.
 

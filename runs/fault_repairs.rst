@@ -1,0 +1,107 @@
+Fault repairs of release 1.1.3
+==============================
+
+Release 1.1.2 (design files of commit 83ffda5) lost or misapplied settings in five cases, each
+legal at the ports by the interface note, and its top flow relaxed the hold of the core-clock scan
+outputs that it meant to tighten. This record gives the testbench run that shows each case, what
+it printed on the RTL of commit 83ffda5 and on the repaired RTL of commit 9433525, the cause and
+the fix. The sign-off bench holds twelve runs at most, so the five runs are an extra bench of each
+level's sign-off configuration (``[[extra_bench]]``), the partition's with the three that exercise
+its logic. ``tests/bench.sh BUILD RUN ...`` runs any of them alone.
+
+Runs
+----
+
+Both columns are ``tests/bench.sh`` with the testbench of commit 9433525. The runs on commit
+83ffda5's RTL were built from that commit's ``rtl/`` and file list.
+
+=====================  ==============================================  ================  ================
+case                   run                                             83ffda5           9433525
+=====================  ==============================================  ================  ================
+two measurements of    ``drop_inflight``                               FAIL, 35 errors   PASS, 3.5 s
+one chain in flight
+write not yet active   ``drop_unapplied``                              FAIL, 22 errors   PASS, 2.1 s
+at the start
+APB reset right after  ``apb_reset_commit``                            FAIL, 104 errors  PASS, 2.6 s
+a completed write
+short core reset       ``core_reset_short``                            FAIL, 980 errors  PASS, 2.8 s
+after a write
+chain muted with       ``muted_chain``                                 FAIL, 134 errors  PASS, 1.6 s
+valid low
+=====================  ==============================================  ================  ================
+
+On commit 83ffda5 every run, the twelve of the design's list included, also fails the lane
+monitor's quiet window, because the first word after alignment now comes one symbol start later.
+The messages that show each fault:
+
+::
+
+  drop_inflight     ERROR at 17618.100 ns: LOOP.dropped of chain 5 after the first of two results in
+                    flight, DELAY written after its start, with markers running is 0x0, expected 0x1
+  drop_unapplied    ERROR at 24268.100 ns: LOOP.dropped of chain 13 after a result started while its
+                    written DELAY was not yet active is 0x0, expected 0x1
+  apb_reset_commit  ERROR at 578.100 ns: SET_DELAY of chain 3 reads 0x00000000 after an APB reset
+                    0.001 ns after the completing pclk edge of its write of 0x00031a2b: the
+                    completed write was lost (33 such messages in 96 writes)
+  core_reset_short  ERROR at 808.100 ns: OBS_OFFSET after OBS_OFFSET = 0x55 and a 0.60 ns core reset
+                    0.00 ns after it completed is 0x55, expected 0x0
+                    ERROR at 1748.100 ns: MEAS_STATUS after MEAS_START = 7 and a 1.52 ns core reset
+                    1.44 ns after it completed is 0x70400, expected 0x0
+  muted_chain       ERROR at 7858.100 ns: misaligned runs counted on lane 0 in 3,000 cycles with its
+                    chain 0 muted, slot high on its symbol starts is 0x1, expected 0x0
+
+Causes and fixes
+----------------
+
+Drop rule. ``chan_settings`` kept one flag per chain, set by a software write or a differing
+activation and cleared by any start, so a second start of the chain cleared what a write between
+the two starts had set, and a write made before a start and not yet active was never judged. The
+measurement bus now carries the capture buffer (partition input ``meas_buffer``) with each start
+and result, the partition keeps one flag per chain and buffer, and a start sets its flag when the
+shadow copy holds a software write that is not yet active. The sequencer used to free a buffer
+when its correlation ended, while the error detector still worked on it, so a third start could
+take the buffer of a result still to come. A buffer is now free only when the error detector has
+finished with it, and a start in that window with the other buffer busy is refused with code 5.
+
+Register crossing resets. The core side followed the asynchronously asserted APB reset within two
+core cycles and cleared a commit sent at the completing ``pclk`` edge before taking it. After a
+short core reset the core side left reset after a fixed 32 cycles while the APB side still held
+the last write's toggles, and took them as a new request and commit. Each crossing (register,
+capture) now runs a four-phase reset handshake, one ``reset_link`` on each side: a side clears its
+crossing registers only while it sees the other side's request or acknowledge, freezes them while
+its own request waits, and the core acts on the APB side's request four cycles after its
+synchronizer, so a commit sent before ``presetn`` fell is applied whatever the clock ratio.
+
+Marker runs. A sample with valid low split a symbol start into two runs, and the second realigned
+the lane. The chain count is now set only by the fourth sample of a run of four or more marked
+samples, which is chain 3, so a shorter run leaves the numbering alone. The top's reference tap
+counts the same way.
+
+Scan-output hold in the top's flow
+----------------------------------
+
+``flow/txcal/port_hold.sdc`` set a minimum output delay of +45 ps at the core-clock scan outputs
+to ask the flow's hold repair for margin there, but an output's hold check adds the minimum
+output delay to the arrival, so it gave the repair 45 ps more slack. It is now -45 ps. Commit
+9a80269 (release 1.1.2's design with this change alone) was routed at the top: the flat hold at
+FF read +4.18 ps in both modes, on the partitions' own delay-line scan path, against +3.4 ps in
+release 1.1.2, and the top's SLVT share rose from 17.29% to 20.52%.
+
+Placement repair of the partition
+---------------------------------
+
+With the new pin the partition's placement repair stopped with the core clock at -70.6 ps after
+placement (``g_lane[1].u_lane.u_farrow.g_rail[0].p2_top_f4[29]``, 806 failing endpoints before
+repair against 201 on release 1.1.2's netlist): it took the lane ports, whose -83 ps is only the
+missing forwarded clock latency, for its worst endpoints and gave up on the rest. The placement
+repair now sees the lane window widened at both levels, as the top's repairs already did, and
+the core clock read +12.8 ps after placement and +11.9 ps in the routed final report (hold
++2.7 ps), on commit 3dfed8b.
+
+Not run
+-------
+
+The five runs were not run on netlists by our own scripts; sign-off's ``gatesim`` check runs the
+design's twelve runs only. The handshake's back-to-back case (a second reset of one side within
+a few cycles of releasing its request) is handled by the request logic but no run times a reset
+into that window.
