@@ -120,5 +120,5 @@ max = 386
 # Runs of the repaired drop rule, register crossing resets and marker runs, beside the design's twelve
 [[extra_bench]]
 top = "txcal_tb"
-files = ["tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
+files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
 plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain"]

@@ -62,5 +62,5 @@ max = 77
 # Runs of the repaired drop rule and marker runs, beside the design's twelve
 [[extra_bench]]
 top = "txcal_tb"
-files = ["tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
+files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
 plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=muted_chain"]
