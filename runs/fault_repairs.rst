@@ -98,10 +98,22 @@ repair now sees the lane window widened at both levels, as the top's repairs alr
 the core clock read +12.8 ps after placement and +11.9 ps in the routed final report (hold
 +2.7 ps), on commit 3dfed8b.
 
-Not run
--------
+Detailed placement of the top
+-----------------------------
 
-The five runs were not run on netlists by our own scripts; sign-off's ``gatesim`` check runs the
-design's twelve runs only. The handshake's back-to-back case (a second reset of one side within
-a few cycles of releasing its request) is handled by the request logic but no run times a reset
+The first clean run of the repaired design (commit 9433525) stopped in the top's detailed
+placement (DPL-0036): the placement repair had put a 2.05 um inverter (CKINVDCx20) into the 3.8 um
+column of a reference capture macro's pin registers, where the legalizer found no gap. A cell
+wider than half its fenced column now stays out of the column's group (commit 21fe8a5), and the
+top then placed and routed with 0 router markers.
+
+Not run and open
+----------------
+
+Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the five runs were
+not run on netlists. At a release only the design's own runs count for mutants, and at the top
+they catch 25 of 30 drawn mutants (limit 26) and 11 of 20 in control logic (limit 14) on the
+repaired RTL; the survivors are listed in ``signoff/pending`` and need better tests in those
+runs. The handshake's back-to-back case (a second reset of one side within a few cycles of
+releasing its request) is handled by the request logic (``again``), but no run times a reset
 into that window.

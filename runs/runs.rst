@@ -67,4 +67,8 @@ trial AD  txcal       routed, GDS    +44.3     --        -18.1     +3.4  1,241  
 trial AE  txcal       routed, ECO    +44.3     --        -18.1     +3.4  1,241     0      --             lane_margin.rst; routed-layout ECO at the top, 160 cells, SLVT 17.29%
 83ffda5   txcal_chan  sign-off       +13.4     0         +3.3      +4.2  26        0      12,612         signoff_runs.rst; release 1.1.2, SIGNOFF PASS, 73.6 mW
 83ffda5   txcal       sign-off       +44.3     0         -17.9     +3.4  1,241     0      7,326 (top)    signoff_runs.rst; release 1.1.2, SIGNOFF OPEN (tool: row), 374.1 mW, SLVT 17.29%
+9a80269   txcal       routed, ECO    +43.5     --        -18.1     +6.3  1,247     0      --             fault_repairs.rst; scan-output hold margin with its sign, flat hold FF +4.18 ps, SLVT 20.52%
+9433525   txcal       placement      --        --        --        --    --        --     --             fault_repairs.rst; repaired RTL, DPL-0036 in a reference capture column
+e7d4c95   txcal_chan  sign-off       +16.1     0         +3.7      +0.9  --        0      12,577         signoff_runs.rst; repaired RTL, placement repair with the lane window widened, SIGNOFF PASS, 73.5 mW
+21fe8a5   txcal       sign-off       +17.1     0         -15.1     +7.3  --        0      7,244 (top)    signoff_runs.rst; repaired RTL, SIGNOFF FAIL (mutants 25/30, 11/20), 373.0 mW, SLVT 5.78%
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

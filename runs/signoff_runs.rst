@@ -9,6 +9,53 @@ and whose ``runs/signoff.csv`` was written with ``--record`` on whole runs of bo
 clean runs of the releases come first, then the closing runs of release 1.0 and those of the
 first full pass, for the record of what they found.
 
+Repaired design, clean ``make signoff`` of commits 21fe8a5 and e7d4c95 (not released)
+----------------------------------------------------------------------------------------
+
+Commits 21fe8a5 and e7d4c95 hold the fault repairs of ``runs/fault_repairs.rst``; e7d4c95 adds
+only the macro models to the extra bench's file list. Each was run with ``make signoff
+SIGNOFF_FLAGS=--record`` and sign-off 1.6d from a clean clone with an empty build folder, the
+second beside the first; both gave the same layouts (equal DEF files). The first run's partition
+failed ``coverage`` and ``mutants`` because its extra bench did not build without the register
+file's model, and the top then failed ``levels`` as well. The second run's partition passed. The
+top's whole run below is the first; its layout is the second's too. Neither run's
+``runs/signoff.csv`` was committed, since no release was made.
+
+Partition (commit e7d4c95)::
+
+  SIGNOFF PASS txcal_chan: 27 passed
+  PASS  power        total: 73.53 mW on the run test=workload, mode func, corner TT
+  PASS  slack        30 of 30 items passed; setup/func/SS +16.1 ps, output_setup/func/SS +3.747 ps,
+                     output_hold/func/SS +2.932 ps, hold/func/FF +0.913 ps (smp1_data[31] to sample_data[63])
+  PASS  ir           drop/VDD: 0.698 %, drop/VSS: 0.51643 % (at most 0.8)
+  PASS  clocks       port_skew/func/SS/clk: 15.8 ps; slew/func/TT: 51.786 ps
+
+Top (commit 21fe8a5)::
+
+  SIGNOFF FAIL txcal (not signed off): 26 passed; failed: mutants, levels; open: slack
+  OPEN  slack        37 of 42 items passed
+          fail output_setup/func/SS: -0.015115 ns, u_chan3/tx1_slot to tx7_slot      [open: tool: ...]
+          fail output_hold/func/SS:  -0.016306 ns, u_chan1/tx1_data[0] to tx3_data[0] [open: tool: ...]
+          fail output_setup/func/TT: -0.005265 ns; output_hold/func/TT: -0.003916 ns [open: tool: ...]
+          fail output_setup/func/FF: -0.000057 ns                                    [open: tool: ...]
+          pass setup/func/SS: +17.078 ps; hold/func/SS: +27.034 ps; hold/func/FF: +7.266 ps
+  FAIL  mutants      all: 25 of 30 caught (at least 26); control: 11 of 20 caught (at least 14)
+  FAIL  levels       txcal_chan: its report says FAIL (the first run's partition, above)
+  PASS  power        total: 373 mW on the run test=workload, mode func, corner TT
+  PASS  ir           drop/VDD: 0.64457 %, drop/VSS: 0.61 % (at most 1.2)
+  PASS  clocks       port_skew/func/SS/clk: 21.215 ps, port_skew/func/FF/clk: 22.452 ps; slew/func/TT: 35.172 ps
+  PASS  coverage     lines 99.897 %, branches 99.924 %
+  figures: synth_cells=39908 cell_area_um2=7244.4 wire_length_um=5.084e+05 power_mw=373.02
+
+Own checks of the same layouts (run in the development build, whose DEF files equal the clean
+runs'): ``flat_timing.tcl`` setup +1.24 ps, hold +0.57 ps at SS, +5.73 ps at FF, shift hold
++5.73 ps at FF; ``clock_tree.tcl`` core insertion 564.4 ps, forwarded 650.0 to 658.3 ps, block
+skew 59.0 ps, partition skew 48.7 ps; ``lane_skew.tcl`` every lane bit within the window
+(-31.4 / +18.8 ps at SS, -19.2 / +10.0 ps at FF at the top); ``slvt_share.sh`` 4.69% partition,
+5.78% top. The survivors at the top are listed in ``signoff/pending`` (row ``txcal:mutants``);
+at a release only the design's own twelve runs count for mutants, so the extra bench does not
+help there.
+
 Release 1.1.2, clean ``make signoff`` of commit 83ffda5
 -------------------------------------------------------
 

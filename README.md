@@ -14,15 +14,18 @@ band.
 
 ![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. One `make signoff` from a clean checkout of commit 83ffda5, with
-an empty build folder, built both levels to GDS and views and read **SIGNOFF PASS** for the
-partition and **SIGNOFF OPEN** for the top. The top's one open item is the lane window as timed
-through the partition's Liberty views, which can carry no common clock path between a lane bit and
-its clock (a fault of the view format, listed with `tool:` in `signoff/pending`). The project's
-flat timing of both levels stands in for it, and every lane bit is within its 40 ps window at the
-top's pins at SS and FF. Every own check of that run passed. `runs/signoff_runs.rst` holds the
-run's excerpts, and `runs/closure.rst` and `runs/power_recovery.rst` the causes and fixes of each
-miss.
+The design is **not signed off**. `main` holds release 1.1.2 with five functional repairs (the
+tracking loop's drop rule, the register crossing's resets, lane alignment with a muted chain), the
+sign of the top flow's scan-output hold margin and the narrowed open rows of the top's timing
+(`runs/fault_repairs.rst`). Its layouts (commit e7d4c95) were built twice from clean checkouts with
+`make signoff`; the second run read **SIGNOFF PASS** for the partition. The top's run of the same
+layout (commit 21fe8a5, whose design files differ only in the extra bench's file list) failed on
+`mutants` alone besides its `tool:` row: the new RTL brought a new draw, and the top's benches
+catch 25 of 30 mutants (limit 26) and 11 of 20 in control logic (limit 14). That miss stands in
+`signoff/pending` with its survivors, and no release 1.1.3 was made. The lane window through the
+partition's Liberty views stays open (`tool:`), and the flat timing of both levels stands in for
+it, with every lane bit within its 40 ps window at the top's pins at SS and FF. Every own check of
+the new layouts passed. `runs/signoff_runs.rst` holds the runs' excerpts.
 
 Releases are named by their commit; the repository holds no tag.
 
@@ -34,7 +37,7 @@ Releases are named by their commit; the repository holds no tag.
 | 1.1.1 | a706991 | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and a minimum output delay of +45 ps at the core-clock scan outputs in the flow's SDC, which gave the flow's hold repair 45 ps more slack there, not less (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
 | 1.1.2 | 3a97fb3 | release 1.1.1 with the lane window kept out of the top's timing repairs, 10 ps more hold asked of the flow at the sample inputs and the routed-layout ECO at the top (`runs/lane_margin.rst`); top SLVT share 17.29% against 22.94%, block power 374.1 mW; the design files of commit 83ffda5, whose clean `make signoff` wrote `runs/signoff.csv` |
 
-`main` builds the design of release 1.1.2. Release 1.0.1 stays buildable from its commit. `make
+Release 1.1.2 stays buildable from commit 83ffda5, and release 1.0.1 from its commit; `runs/signoff.csv` is still release 1.1.2's record. `make
 views` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
 `doc/integration.rst` says what each is good for.
 
@@ -43,52 +46,48 @@ reason from the power breakdown of release 1.0). The outline and the partition's
 utilization stay as frozen at RTL freeze (die 423.792 x 264.060 um, 111,907 um2, 1.605:1). An RTL
 change needs a reason from a report, a review or a failing test, written in its commit.
 
-Release 1.1.2 meets every limit that release 1.0 met, with at least its lane window margins (flat
-setup +0.52 ps against +0.48 ps, hold +0.71 ps against +0.07 ps at SS). The top's flow no longer
-lets its timing repairs chase the lane window miss that only the partition's views show (the
-`tool:` row): in release 1.1.1 the repair after the clock tree sized the whole top for it and
-raised the top's SLVT share to the 25% cap. The share is now 17.29%, above release 1.1's 8.14%,
-because the global route repair sizes the whole top for the core paths that miss there. Some
-figures moved the wrong way within their limits (`runs/lane_margin.rst`): the partition's hold at
-FF is +3.73 ps against +4.90 ps in release 1.0; the top's hold at FF is +2.3 ps against +5.6 ps
-in release 1.1.1 and the flat hold at FF +3.4 ps against +4.18 ps; the block skew is 60.3 ps
-against 52.3 ps; and the block takes 374.1 mW against release 1.1's 372.7 mW. Through the
-partition's views the lane window misses at FF too (-1.1 ps of setup), on the same `tool:` row,
-which a clean run of release 1.1.1's design with sign-off 1.6d confirmed with the same figures.
-The partition takes 73.6 mW, above the 62 mW that four delay-line banks were expected to give:
+The layouts of `main` meet every limit that release 1.1.2 met. Against release 1.1.2 the flat
+setup on the lane window is +1.24 ps (+0.52), the flat hold at FF +5.73 ps (+3.4), the top's SLVT
+share 5.78% (17.29%), since the placement repair of both levels now sees the lane window widened,
+and the block takes 373.0 mW (374.1). Some figures moved the wrong way within their limits: the
+partition's hold at FF is +0.91 ps (+3.73, an input hold from `smp1_data[31]`), the flat hold at
+SS +0.57 ps (+0.71), the core insertion 564.4 ps (549.7), the forwarded insertion up to 658.3 ps
+(644.2), the partition's skew 48.7 ps (45.7) and its VDD drop 0.698% (0.535%).
+The partition takes 73.5 mW, above the 62 mW that four delay-line banks were expected to give:
 four banks need 70.03% of the frozen partition's core at the start, and two banks fit
 (`runs/power_recovery.rst`).
 
 ## Targets
 
-Measured figures come from the clean `make signoff` of commit 83ffda5 (release 1.1.2), routed and
+Measured figures are those of the layouts of commit e7d4c95 (`main`, not released), routed and
 extracted, with 5% derates and one corner per session: the own checks `tests/flat_timing.tcl`,
 `tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
-`flow/txcal_chan/outline.tcl`, the whole sign-off runs recorded in `runs/signoff_runs.rst`, and
-the testbench's `workload` run.
+`flow/txcal_chan/outline.tcl`, the partition's sign-off run of commit e7d4c95 and the top's of
+commit 21fe8a5 (the same layout), recorded in `runs/signoff_runs.rst`, and the testbench's
+`workload` run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, partition | 678 ps | met: setup +3.25 ps at SS; hold +3.05 ps at SS, +3.73 ps at FF; shift hold +3.73 ps at FF | partition sign-off |
-| core clock, block, flat | 678 ps | met: setup +0.52 ps at SS; hold +0.71 ps at SS, +3.4 ps at FF; shift mode hold +22.84 ps at SS, +3.4 ps at FF | `flat_timing.tcl` |
+| core clock, partition | 678 ps | met: setup +3.75 ps at SS (lane outputs; core registers +16.1 ps); hold +2.93 ps at SS, +0.91 ps at FF; shift hold +0.91 ps at FF | partition sign-off |
+| core clock, block, flat | 678 ps | met: setup +1.24 ps at SS; hold +0.57 ps at SS, +5.73 ps at FF; shift mode hold +24.3 ps at SS, +5.73 ps at FF | `flat_timing.tcl` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
-| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.3 / +19.5 ps at SS, -18.9 / +10.3 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
-| lane bit to clock at the partition's pins | +-40 ps | -28.9 / +17.0 ps at SS, -17.3 / +8.7 ps at FF | `lane_skew.tcl`, partition sign-off |
-| lane window through the partition's views | +-40 ps | setup -17.9 ps, hold -18.0 ps at SS; -6.8 / -4.6 ps at TT; setup -1.1 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
-| core insertion delay | 650 ps | 549.7 ps | `clock_tree.tcl` |
-| forwarded insertion delay | 765 ps | 639.2 to 644.2 ps | `clock_tree.tcl` |
-| skew in a partition | 60 ps (plan 50 ps) | 45.7 ps | `clock_tree.tcl` |
-| skew across the block | 120 ps | 60.3 ps | `clock_tree.tcl` |
-| port registers from their mean | 33.9 ps (5% of the period) | 22.5 ps at SS, 23.5 ps at FF top; 14.2 ps partition | sign-off `clocks` |
-| clock slew at registers | 60 ps at TT | 56.8 ps partition, 34.6 ps top | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 4.53% partition, 17.29% top | `slvt_share.sh` |
-| partition starting utilization | 68% | 68.66% of the fixed core | `outline.tcl` |
+| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.4 / +18.8 ps at SS, -19.2 / +10.0 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
+| lane bit to clock at the partition's pins | +-40 ps | -29.0 / +16.5 ps at SS, -17.6 / +8.5 ps at FF | `lane_skew.tcl`, partition sign-off |
+| lane window through the partition's views | +-40 ps | setup -15.1 ps, hold -16.3 ps at SS; -5.3 / -3.9 ps at TT; setup -0.06 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
+| core insertion delay | 650 ps | 564.4 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 650.0 to 658.3 ps | `clock_tree.tcl` |
+| skew in a partition | 60 ps (plan 50 ps) | 48.7 ps | `clock_tree.tcl` |
+| skew across the block | 120 ps | 59.0 ps | `clock_tree.tcl` |
+| port registers from their mean | 33.9 ps (5% of the period) | 21.2 ps at SS, 22.5 ps at FF top; 15.8 ps partition | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 51.8 ps partition, 35.2 ps top | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.69% partition, 5.78% top | `slvt_share.sh` |
+| partition starting utilization | 68% | 68.89% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
-| synthesized cells | 62,000 partition, 35,000 top | 69,224 partition, 39,942 top | sign-off `size` |
-| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.535% VDD, 0.589% VSS partition; 0.63% VDD, 0.64% VSS top | sign-off `ir` |
-| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.6 mW a partition, 374.1 mW the block with the four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1: 73.6 and 372.7 mW) | sign-off `power` |
+| synthesized cells | 62,000 partition, 35,000 top | 69,471 partition, 39,908 top | sign-off `size` |
+| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.698% VDD, 0.516% VSS partition; 0.645% VDD, 0.610% VSS top | sign-off `ir` |
+| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.5 mW a partition, 373.0 mW the block with the four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1.2: 73.6 and 374.1 mW) | sign-off `power` |
 | routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
 | coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
 
