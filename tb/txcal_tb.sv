@@ -2125,6 +2125,42 @@ module txcal_tb;
     reg_write(lag_addr(2, 5, 1), ~data);
     expect_reg(lag_addr(2, 5, 1), 32'hFFFF_FFFF, data, "lag store word after a write");
     wait_cycles(SYMBOL * 8);
+
+    short_apb_resets();
+  endtask
+
+  // APB resets from 0.3 ns to two pclk periods, each followed at once by a write and its read back. After a
+  // pulse with no pclk edge inside, the port leaves reset before the core has answered the crossing's reset
+  // request, so the write starts while the crossing restarts and has to wait for it.
+  task automatic short_apb_resets();
+    logic [31:0] data, value;
+    real after [5];
+    real width [5];
+    bit error;
+    int waited, chain;
+    string what;
+    after = '{0.7, 4.1, 7.6, 6.0, 6.0};
+    width = '{0.3, 1.9, 2.0, 10.0, 20.0};
+    foreach (after[k]) begin
+      chain = 24 + k;
+      value = 32'(16'h5A00 + 16'h0111 * k);
+      what = $sformatf("an APB reset of %0.1f ns from %0.1f ns after a pclk edge", width[k], after[k]);
+      @(posedge pclk);
+      #(after[k]);
+      presetn = 1'b0;
+      #(width[k]);
+      presetn = 1'b1;
+      apb_access(1'b1, chain_addr(chain, R_SET_PHASE), value, data, error, waited);
+      expect_equal($sformatf("slverr of a write of SET_PHASE of chain %0d at the first pclk edge after %s", chain, what),
+                   error, 0);
+      // a lost access leaves the port busy, so the later rounds would only repeat the fault
+      if (error)
+        return;
+      set_phase[chain] = value[15:0];
+      apb_access(1'b0, chain_addr(chain, R_SET_PHASE), 32'h0, data, error, waited);
+      expect_equal($sformatf("slverr of the read back of SET_PHASE of chain %0d after %s", chain, what), error, 0);
+      expect_equal($sformatf("SET_PHASE of chain %0d written at the first pclk edge after %s", chain, what), data, value);
+    end
   endtask
 
   // Captures that must not update a chain.
