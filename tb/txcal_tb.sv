@@ -2127,6 +2127,7 @@ module txcal_tb;
     wait_cycles(SYMBOL * 8);
 
     short_apb_resets();
+    slow_core_writes();
   endtask
 
   // APB resets from 0.3 ns to two pclk periods, each followed at once by a write and its read back. After a
@@ -2161,6 +2162,30 @@ module txcal_tb;
       expect_equal($sformatf("slverr of the read back of SET_PHASE of chain %0d after %s", chain, what), error, 0);
       expect_equal($sformatf("SET_PHASE of chain %0d written at the first pclk edge after %s", chain, what), data, value);
     end
+  endtask
+
+  // Writes back to back with the core clock at 25 MHz, slower than pclk. A write's commit and the next
+  // access's request then reach the core within one of its cycles, and both must be taken in APB order.
+  task automatic slow_core_writes();
+    real nominal;
+    nominal = period_ns;
+    period_ns = 40.0;
+    wait_cycles(2);
+    for (int chain = 28; chain < 32; chain++) begin
+      reg_write(chain_addr(chain, R_SET_PHASE), 32'(32'h3C00 + chain));
+      reg_write(chain_addr(chain, R_SET_DELAY), 32'(32'h4_1000 + chain));
+      reg_write(chain_addr(chain, R_SET_PHASE), 32'(32'hC300 + chain));
+      set_phase[chain] = 16'(32'hC300 + chain);
+      set_delay[chain] = 20'(32'h4_1000 + chain);
+    end
+    for (int chain = 28; chain < 32; chain++) begin
+      expect_reg(chain_addr(chain, R_SET_PHASE), 32'hFFFF_FFFF, {16'h0, set_phase[chain]},
+                 $sformatf("SET_PHASE of chain %0d after writes back to back with a 40 ns core clock", chain));
+      expect_reg(chain_addr(chain, R_SET_DELAY), 32'hFFFF_FFFF, {12'h0, set_delay[chain]},
+                 $sformatf("SET_DELAY of chain %0d after writes back to back with a 40 ns core clock", chain));
+    end
+    period_ns = nominal;
+    wait_cycles(2);
   endtask
 
   // Captures that must not update a chain.
