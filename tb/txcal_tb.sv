@@ -2035,12 +2035,15 @@ module txcal_tb;
   // APB reset alone in the middle of an access; lanes, loop and sequencer run on.
   task automatic test_apb_reset();
     measurement_t m;
-    setting_t value;
-    logic [31:0] data, loop_word;
+    setting_t value, active, expected;
+    logic [31:0] data, loop_word, freq;
     logic [12:0] unmapped [3];
     bit error;
     int waited;
     unmapped = '{13'h0900, 13'h0C44, 13'h0FFC};
+
+    // a coupler phase that chain 2 measures as 0x1D0E, so that its loop update takes low phase bits that are set
+    path_turn[2] = 16'h1D1B;
     open_offset(1);
     for (int chain = 0; chain < CHAINS; chain += 3) begin
       value.delay = 16'(16'h1800 + chain * 16'h0100);
@@ -2051,6 +2054,9 @@ module txcal_tb;
     write_set_points(2, 20'h08000, 16'h0);
     write_loop(2, 0, 0, 0, 1, 1, 0);
     reg_read(chain_addr(2, R_LOOP), loop_word);
+    reg_read(chain_addr(2, R_ACTIVE), data);
+    reg_read(chain_addr(2, R_ACTIVE_FREQ), freq);
+    active = {data[15:0], data[31:16], freq};
 
     // a measurement with the loop on runs while the APB side is in reset, and its result comes in it
     start_when_free(2, m);
@@ -2079,7 +2085,9 @@ module txcal_tb;
     expect_equal("PHASE of chain 9 after a write cut by the APB reset", data[15:0], shadow[9].phase);
     wait_measurement(m);
     expect_code(m, C_SENT, "measurement across the APB reset");
+    expected = loop_update(2, active, shadow[2], m.delay[19:0], m.phase[15:0]);
     read_shadow(2, m.start_cycle);
+    expect_equal("shadow of chain 2 after its result in the APB reset (delay and phase loop, gain 1)", shadow[2], expected);
     reg_read(chain_addr(2, R_LOOP), data);
     expect_equal("update count of chain 2 across the APB reset", data[31:24], 8'(loop_word[31:24] + 1));
 
