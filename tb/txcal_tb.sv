@@ -1516,8 +1516,10 @@ module txcal_tb;
     return result;
   endfunction
 
-  // Loop steps on several chains, each capture started during the previous correlation.
-  task automatic loop_steps(input int chains [$]);
+  // Loop steps on several chains, each capture started during the previous correlation. With at_marker set,
+  // the first chain's start reaches its partition while a marker of that chain is between its snapshot and
+  // the activation of the snapshot.
+  task automatic loop_steps(input int chains [$], input bit at_marker = 1'b0);
     measurement_t started [$];
     measurement_t m;
     setting_t active [$];
@@ -1534,7 +1536,10 @@ module txcal_tb;
       loop_before.push_back(word);
     end
     foreach (chains[c]) begin
-      start_when_free(chains[c], m);
+      if (at_marker && c == 0)
+        start_in_marker_window(chains[c], int'(active[c].delay[15:12]), m);
+      else
+        start_when_free(chains[c], m);
       started.push_back(m);
       if (c == 0)
         close_offset();
@@ -1562,6 +1567,57 @@ module txcal_tb;
   endtask
 
   measurement_t last_steps [4];
+
+  // MEASUREMENT START TIMING
+  // A start is aimed at a span of a few core cycles from latencies measured on the RTL. MEAS_START
+  // reaches the sequencer REQUEST_LATENCY core cycles after the setup edge of its APB write, one more when
+  // that edge falls late in a core cycle, and the partition 4 cycles after that. Another latency only moves
+  // the start, and the checks hold wherever it lands.
+  localparam int REQUEST_LATENCY = 95;
+
+  function automatic real core_position(real t);
+    return (t - period_ns / 2.0) / period_ns;
+  endfunction
+
+  function automatic int request_cycle(real setup);
+    real position;
+    position = core_position(setup);
+    return int'($floor(position)) + REQUEST_LATENCY + (position - $floor(position) >= 0.47 ? 1 : 0);
+  endfunction
+
+  function automatic bit clear_of_half(real setup);
+    real fraction;
+    fraction = core_position(setup) - $floor(core_position(setup));
+    return fraction < 0.34 || fraction > 0.6;
+  endfunction
+
+  // A marked sample enters its lane 3 cycles after the pins and its snapshot goes active 4 (d + 2) cycles
+  // later, at integer delay d. The start is aimed inside that span, 3 cycles from either end.
+  task automatic start_in_marker_window(input int chain, input int delay, output measurement_t m);
+    logic [31:0] status;
+    int lane, slot, arrival, frame, mark_cycle;
+    bit found;
+    lane = chain / 4;
+    slot = chain % 4;
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    coupler_chain = chain;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge pclk);
+
+      // a write posted now is set up at the next pclk edge
+      arrival = request_cycle($realtime + 10.0) + 4;
+      frame = gen_frame[lane];
+      do begin
+        mark_cycle = cyc + 1 + 4 * (frame - gen_frame[lane]) + (slot - gen_chain[lane]);
+        frame++;
+      end while (!(marker_frame(lane, frame - 1) && mark_cycle + 4 * delay + 9 >= arrival));
+      found = arrival >= mark_cycle + 7 && clear_of_half($realtime + 10.0);
+    end
+    start_now(chain, status, m);
+  endtask
 
   // CHAIN REGISTER SWEEPS
   // Every chain's set points, and its LOOP word, read back against the bench's record. On a lane whose markers
@@ -2386,7 +2442,7 @@ module txcal_tb;
     error_before = 100.0;
     for (int step = 0; step < 2; step++) begin
       if (step == 0) begin
-        loop_steps('{22, 21, 20});
+        loop_steps('{22, 21, 20}, 1'b1);
       end else begin
         gen_markers[5] = 1'b0;
         loop_steps('{22, 21, 20, 23});
