@@ -2575,6 +2575,62 @@ module txcal_tb;
     set_phase[14] = 16'h2222;
     expect_reg(chain_addr(14, R_SET_PHASE), 32'hFFFF, 32'h2222, "SET_PHASE after two writes");
     check_loop_words(0, 7, "after the requests that meet");
+    reuse_round(3, 7);
+  endtask
+
+  // BUFFER TAKEN AGAIN BEFORE ITS RESULT IS APPLIED
+  // A buffer is free once the error detector has finished, while the result still travels to the partition
+  // and through its loop filter, a few cycles longer than a start. A start of another chain of the same
+  // partition that takes the buffer in those cycles must leave the result to its own chain's flags. With
+  // OBS_OFFSET 5 the error detector finishes RESULT_CYCLES after the request, on a cycle of the observation
+  // clock. The second write follows the first by REUSE_PERIODS pclk periods, and the first is placed so that
+  // the second request comes 2 cycles after the buffer is free.
+  localparam int RESULT_CYCLES = 8905;
+  localparam int REUSE_PERIODS = 604;
+
+  task automatic reuse_round(input int chain, input int other);
+    measurement_t m;
+    measurement_t second;
+    logic [31:0] status, loop_before, refused;
+    real setup, again;
+    int done;
+    reg_write(A_OBS_OFFSET, OBS_OFFSET - 1);
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    wait_idle(status);
+    coupler_chain = chain;
+
+    // a write posted at a pclk edge is set up at the next one
+    do begin
+      @(posedge pclk);
+      setup = $realtime + 10.0;
+      again = setup + 10.0 * REUSE_PERIODS;
+      done = request_cycle(setup) + RESULT_CYCLES;
+      done += (4 - done % 4) % 4;
+    end while (!(clear_of_half(setup) && clear_of_half(again) && request_cycle(again) - done == 2));
+    start_now(chain, status, m);
+
+    // the software write goes active at the chain's next marker, long before the result
+    write_setting(chain, R_PHASE, 32'h0000_2D00);
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+
+    if ($realtime < again - 11.0)
+      #(again - 11.0 - $realtime);
+    @(posedge pclk);
+    checks++;
+    if ($realtime > again - 9.99 || $realtime < again - 10.01)
+      fail($sformatf("MEAS_START of chain %0d posted at %0.3f ns, expected %0.3f ns", other, $realtime, again - 10.0));
+    start_now(other, status, second);
+    wait_result(chain, status);
+    expect_equal($sformatf("code of the measurement of chain %0d written during its capture", chain), status[11:8], C_SENT);
+    expect_equal($sformatf("capture busy after MEAS_START of chain %0d as the buffer of chain %0d came free", other, chain),
+                 status[0], 1);
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused,
+               $sformatf("COUNT_REFUSED after MEAS_START of chain %0d as the buffer of chain %0d came free", other, chain));
+    expect_dropped(chain, loop_before, 1'b0,
+                   $sformatf("after a result written during its capture, whose buffer a start of chain %0d took again", other));
+    expect_reg(chain_addr(chain, R_PHASE), 32'hFFFF_FFFF, 32'h0000_2D00,
+               $sformatf("PHASE of chain %0d after its dropped result (software value kept)", chain));
   endtask
 
   // Arithmetic corners: full scale, frequency words, a receive period with markers, delays at the ends.
