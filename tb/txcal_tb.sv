@@ -1516,8 +1516,10 @@ module txcal_tb;
     return result;
   endfunction
 
-  // Loop steps on several chains, each capture started during the previous correlation.
-  task automatic loop_steps(input int chains [$]);
+  // Loop steps on several chains, each capture started during the previous correlation. With at_marker set,
+  // the first chain's start reaches its partition while a marker of that chain is between its snapshot and
+  // the activation of the snapshot.
+  task automatic loop_steps(input int chains [$], input bit at_marker = 1'b0);
     measurement_t started [$];
     measurement_t m;
     setting_t active [$];
@@ -1534,7 +1536,10 @@ module txcal_tb;
       loop_before.push_back(word);
     end
     foreach (chains[c]) begin
-      start_when_free(chains[c], m);
+      if (at_marker && c == 0)
+        start_in_marker_window(chains[c], int'(active[c].delay[15:12]), m);
+      else
+        start_when_free(chains[c], m);
       started.push_back(m);
       if (c == 0)
         close_offset();
@@ -1562,6 +1567,57 @@ module txcal_tb;
   endtask
 
   measurement_t last_steps [4];
+
+  // MEASUREMENT START TIMING
+  // A start is aimed at a span of a few core cycles from latencies measured on the RTL. MEAS_START
+  // reaches the sequencer REQUEST_LATENCY core cycles after the setup edge of its APB write, one more when
+  // that edge falls late in a core cycle, and the partition 4 cycles after that. Another latency only moves
+  // the start, and the checks hold wherever it lands.
+  localparam int REQUEST_LATENCY = 95;
+
+  function automatic real core_position(real t);
+    return (t - period_ns / 2.0) / period_ns;
+  endfunction
+
+  function automatic int request_cycle(real setup);
+    real position;
+    position = core_position(setup);
+    return int'($floor(position)) + REQUEST_LATENCY + (position - $floor(position) >= 0.47 ? 1 : 0);
+  endfunction
+
+  function automatic bit clear_of_half(real setup);
+    real fraction;
+    fraction = core_position(setup) - $floor(core_position(setup));
+    return fraction < 0.34 || fraction > 0.6;
+  endfunction
+
+  // A marked sample enters its lane 3 cycles after the pins and its snapshot goes active 4 (d + 2) cycles
+  // later, at integer delay d. The start is aimed inside that span, 3 cycles from either end.
+  task automatic start_in_marker_window(input int chain, input int delay, output measurement_t m);
+    logic [31:0] status;
+    int lane, slot, arrival, frame, mark_cycle;
+    bit found;
+    lane = chain / 4;
+    slot = chain % 4;
+    do
+      reg_read(A_MEAS_STATUS, status);
+    while (status[0]);
+    coupler_chain = chain;
+    found = 1'b0;
+    while (!found) begin
+      @(posedge pclk);
+
+      // a write posted now is set up at the next pclk edge
+      arrival = request_cycle($realtime + 10.0) + 4;
+      frame = gen_frame[lane];
+      do begin
+        mark_cycle = cyc + 1 + 4 * (frame - gen_frame[lane]) + (slot - gen_chain[lane]);
+        frame++;
+      end while (!(marker_frame(lane, frame - 1) && mark_cycle + 4 * delay + 9 >= arrival));
+      found = arrival >= mark_cycle + 7 && clear_of_half($realtime + 10.0);
+    end
+    start_now(chain, status, m);
+  endtask
 
   // CHAIN REGISTER SWEEPS
   // Every chain's set points, and its LOOP word, read back against the bench's record. On a lane whose markers
@@ -2035,12 +2091,15 @@ module txcal_tb;
   // APB reset alone in the middle of an access; lanes, loop and sequencer run on.
   task automatic test_apb_reset();
     measurement_t m;
-    setting_t value;
-    logic [31:0] data, loop_word;
+    setting_t value, active, expected;
+    logic [31:0] data, loop_word, freq;
     logic [12:0] unmapped [3];
     bit error;
     int waited;
     unmapped = '{13'h0900, 13'h0C44, 13'h0FFC};
+
+    // a coupler phase that chain 2 measures as 0x1D0E, so that its loop update takes low phase bits that are set
+    path_turn[2] = 16'h1D1B;
     open_offset(1);
     for (int chain = 0; chain < CHAINS; chain += 3) begin
       value.delay = 16'(16'h1800 + chain * 16'h0100);
@@ -2051,6 +2110,9 @@ module txcal_tb;
     write_set_points(2, 20'h08000, 16'h0);
     write_loop(2, 0, 0, 0, 1, 1, 0);
     reg_read(chain_addr(2, R_LOOP), loop_word);
+    reg_read(chain_addr(2, R_ACTIVE), data);
+    reg_read(chain_addr(2, R_ACTIVE_FREQ), freq);
+    active = {data[15:0], data[31:16], freq};
 
     // a measurement with the loop on runs while the APB side is in reset, and its result comes in it
     start_when_free(2, m);
@@ -2079,7 +2141,9 @@ module txcal_tb;
     expect_equal("PHASE of chain 9 after a write cut by the APB reset", data[15:0], shadow[9].phase);
     wait_measurement(m);
     expect_code(m, C_SENT, "measurement across the APB reset");
+    expected = loop_update(2, active, shadow[2], m.delay[19:0], m.phase[15:0]);
     read_shadow(2, m.start_cycle);
+    expect_equal("shadow of chain 2 after its result in the APB reset (delay and phase loop, gain 1)", shadow[2], expected);
     reg_read(chain_addr(2, R_LOOP), data);
     expect_equal("update count of chain 2 across the APB reset", data[31:24], 8'(loop_word[31:24] + 1));
 
@@ -2439,7 +2503,7 @@ module txcal_tb;
     error_before = 100.0;
     for (int step = 0; step < 2; step++) begin
       if (step == 0) begin
-        loop_steps('{22, 21, 20});
+        loop_steps('{22, 21, 20}, 1'b1);
       end else begin
         gen_markers[5] = 1'b0;
         loop_steps('{22, 21, 20, 23});
@@ -2572,6 +2636,62 @@ module txcal_tb;
     set_phase[14] = 16'h2222;
     expect_reg(chain_addr(14, R_SET_PHASE), 32'hFFFF, 32'h2222, "SET_PHASE after two writes");
     check_loop_words(0, 7, "after the requests that meet");
+    reuse_round(3, 7);
+  endtask
+
+  // BUFFER TAKEN AGAIN BEFORE ITS RESULT IS APPLIED
+  // A buffer is free once the error detector has finished, while the result still travels to the partition
+  // and through its loop filter, a few cycles longer than a start. A start of another chain of the same
+  // partition that takes the buffer in those cycles must leave the result to its own chain's flags. With
+  // OBS_OFFSET 5 the error detector finishes RESULT_CYCLES after the request, on a cycle of the observation
+  // clock. The second write follows the first by REUSE_PERIODS pclk periods, and the first is placed so that
+  // the second request comes 2 cycles after the buffer is free.
+  localparam int RESULT_CYCLES = 8905;
+  localparam int REUSE_PERIODS = 604;
+
+  task automatic reuse_round(input int chain, input int other);
+    measurement_t m;
+    measurement_t second;
+    logic [31:0] status, loop_before, refused;
+    real setup, again;
+    int done;
+    reg_write(A_OBS_OFFSET, OBS_OFFSET - 1);
+    reg_read(chain_addr(chain, R_LOOP), loop_before);
+    reg_read(A_COUNT_REFUSED, refused);
+    wait_idle(status);
+    coupler_chain = chain;
+
+    // a write posted at a pclk edge is set up at the next one
+    do begin
+      @(posedge pclk);
+      setup = $realtime + 10.0;
+      again = setup + 10.0 * REUSE_PERIODS;
+      done = request_cycle(setup) + RESULT_CYCLES;
+      done += (4 - done % 4) % 4;
+    end while (!(clear_of_half(setup) && clear_of_half(again) && request_cycle(again) - done == 2));
+    start_now(chain, status, m);
+
+    // the software write goes active at the chain's next marker, long before the result
+    write_setting(chain, R_PHASE, 32'h0000_2D00);
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+
+    if ($realtime < again - 11.0)
+      #(again - 11.0 - $realtime);
+    @(posedge pclk);
+    checks++;
+    if ($realtime > again - 9.99 || $realtime < again - 10.01)
+      fail($sformatf("MEAS_START of chain %0d posted at %0.3f ns, expected %0.3f ns", other, $realtime, again - 10.0));
+    start_now(other, status, second);
+    wait_result(chain, status);
+    expect_equal($sformatf("code of the measurement of chain %0d written during its capture", chain), status[11:8], C_SENT);
+    expect_equal($sformatf("capture busy after MEAS_START of chain %0d as the buffer of chain %0d came free", other, chain),
+                 status[0], 1);
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF, refused,
+               $sformatf("COUNT_REFUSED after MEAS_START of chain %0d as the buffer of chain %0d came free", other, chain));
+    expect_dropped(chain, loop_before, 1'b0,
+                   $sformatf("after a result written during its capture, whose buffer a start of chain %0d took again", other));
+    expect_reg(chain_addr(chain, R_PHASE), 32'hFFFF_FFFF, 32'h0000_2D00,
+               $sformatf("PHASE of chain %0d after its dropped result (software value kept)", chain));
   endtask
 
   // Arithmetic corners: full scale, frequency words, a receive period with markers, delays at the ends.
