@@ -289,9 +289,11 @@ Software first switches the coupler to the antenna of chain c, then writes c
 to ``MEAS_START``. The sequencer refuses the request, and records the reason in
 ``MEAS_STATUS``, when the chain's pending flag is set, when its lane is not
 aligned or the chain's last sample was not valid, or when a capture is in
-progress or no capture buffer is free. A buffer is free again once the error
-detector has finished with its capture. Otherwise it sends ``meas_start`` for
-the chain and starts a capture.
+progress or no capture buffer is free. A buffer is free again 8 core cycles
+after the error detector has finished with its capture, once the partition
+has judged the result against the buffer's drop flag, so a later start that
+takes the buffer cannot overtake that result. Otherwise it sends
+``meas_start`` for the chain and starts a capture.
 
 A capture takes 1,024 consecutive samples of chain c at the top's sample input
 (before any delay or rotation), and, after ``OBS_OFFSET`` observation samples,

@@ -237,8 +237,11 @@ Top units
   datapaths are enough.
 - ``meas_seq`` runs one measurement for each software write of a chain number.
   Software switches the coupler to that chain's antenna first. A buffer is
-  free again only when the error detector has finished with its capture, so
-  two measurements in flight never share a buffer.
+  free again only 8 cycles after the error detector has finished with its
+  capture. By then the partition has judged the result against the buffer's
+  drop flag, four cycles after a start on the same bus would have reached that
+  flag, so two measurements in flight never share a buffer and a start never
+  overtakes the result of its buffer.
 - ``apb_regs`` is the APB3 slave in ``pclk`` with a request and acknowledge
   crossing to ``clk``. Core registers are reached through it, and partition
   registers through ``cfg_bus``. The configuration bus crosses up to 300 um of

@@ -215,6 +215,30 @@ module meas_seq
 
   assign corr_go = any_full & ~correlating & ~corr_start & ~err_busy & ~err_start & ~abandon;
 
+  // RESULT RETIREMENT
+  // A result passes the partition's loop filter before its drop flag is read, four cycles more than
+  // a start on the same bus takes to reach that flag. The buffer is therefore held for RETIRE_CYCLES
+  // after the error detector's result, so that a start which takes it again cannot reach the flag
+  // first. Results are a correlation apart, so one held buffer index serves.
+  localparam int RETIRE_CYCLES = 8;
+
+  logic [RETIRE_CYCLES-1:0] retire_line;
+  logic                     retire_buffer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abandon) begin
+      retire_line <= '0;
+    end else begin
+      retire_line <= RETIRE_CYCLES'({retire_line, err_result});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (err_result) begin
+      retire_buffer <= corr_buffer_held;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buffer_state     <= {FREE, FREE};
@@ -287,15 +311,15 @@ module meas_seq
           corr_buffer               <= full_buffer;
           corr_chain                <= buffer_chain[full_buffer];
         end
-        // A buffer is free again only when the error detector has finished with its capture. The
-        // measurement bus tags each start and result with its buffer, so two measurements in flight
-        // must never share one.
+        // The measurement bus tags each start and result with its buffer, so two measurements in
+        // flight must never share one. A buffer is free again only once the partition has judged
+        // its result against the buffer's drop flag.
         if (correlating && corr_done) begin
           correlating <= 1'b0;
           err_start   <= 1'b1;
         end
-        if (err_result) begin
-          buffer_state[corr_buffer_held] <= FREE;
+        if (retire_line[RETIRE_CYCLES-1]) begin
+          buffer_state[retire_buffer] <= FREE;
         end
       end
     end
