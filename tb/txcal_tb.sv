@@ -2637,28 +2637,32 @@ module txcal_tb;
     expect_reg(chain_addr(14, R_SET_PHASE), 32'hFFFF, 32'h2222, "SET_PHASE after two writes");
     check_loop_words(0, 7, "after the requests that meet");
     reuse_round(3, 7);
+    reuse_round(3, 3);
   endtask
 
-  // BUFFER TAKEN AGAIN BEFORE ITS RESULT IS APPLIED
-  // A buffer is free once the error detector has finished, while the result still travels to the partition
-  // and through its loop filter, a few cycles longer than a start. A start of another chain of the same
-  // partition that takes the buffer in those cycles must leave the result to its own chain's flags. With
-  // OBS_OFFSET 5 the error detector finishes RESULT_CYCLES after the request, on a cycle of the observation
-  // clock. The second write follows the first by REUSE_PERIODS pclk periods, and the first is placed so that
-  // the second request comes 2 cycles after the buffer is free.
+  // START AS A RESULT LEAVES ITS BUFFER
+  // The result of a buffer reaches the partition's drop flag a few cycles after a start on the same bus
+  // would. A second start, of another chain of the same partition or of the same chain, is placed just
+  // after the error detector finishes, where a buffer freed at once would be taken again, and the result
+  // must still be judged by the changes after its own start. With OBS_OFFSET 5 the error detector finishes
+  // RESULT_CYCLES after the request, on a cycle of the observation clock. The second write follows the
+  // first by REUSE_PERIODS pclk periods, and the first is placed so that the second request comes 2 cycles
+  // after that.
   localparam int RESULT_CYCLES = 8905;
   localparam int REUSE_PERIODS = 604;
 
   task automatic reuse_round(input int chain, input int other);
     measurement_t m;
     measurement_t second;
-    logic [31:0] status, loop_before, refused;
+    setting_t active, expected;
+    logic [31:0] status, loop_before, other_before, refused, word, freq, delay, phase;
     real setup, again;
     int done;
     reg_write(A_OBS_OFFSET, OBS_OFFSET - 1);
     reg_read(chain_addr(chain, R_LOOP), loop_before);
     reg_read(A_COUNT_REFUSED, refused);
     wait_idle(status);
+    reg_read(chain_addr(other, R_LOOP), other_before);
     coupler_chain = chain;
 
     // a write posted at a pclk edge is set up at the next one
@@ -2692,6 +2696,30 @@ module txcal_tb;
                    $sformatf("after a result written during its capture, whose buffer a start of chain %0d took again", other));
     expect_reg(chain_addr(chain, R_PHASE), 32'hFFFF_FFFF, 32'h0000_2D00,
                $sformatf("PHASE of chain %0d after its dropped result (software value kept)", chain));
+
+    // the second result, nothing changed since its start
+    reg_read(chain_addr(other, R_ACTIVE), word);
+    reg_read(chain_addr(other, R_ACTIVE_FREQ), freq);
+    active = {word[15:0], word[31:16], freq};
+    wait_idle(status);
+    expect_equal($sformatf("code of MEAS_START = %0d as the buffer of chain %0d came free", other, chain), status[11:8], C_SENT);
+    expect_equal($sformatf("chain of the last result after MEAS_START = %0d as the buffer of chain %0d came free", other, chain),
+                 status[20:16], other);
+    reg_read(A_MEAS_DELAY, delay);
+    reg_read(A_MEAS_PHASE, phase);
+    expected = loop_update(other, active, shadow[other], delay[19:0], phase[15:0]);
+    reg_read(chain_addr(other, R_LOOP), word);
+    expect_equal($sformatf("LOOP.dropped of chain %0d after the result of MEAS_START = %0d as the buffer of chain %0d came free",
+                           other, other, chain), word[18], 0);
+    expect_equal($sformatf("update count of chain %0d after the result of MEAS_START = %0d as the buffer of chain %0d came free",
+                           other, other, chain), word[31:24], 8'(other_before[31:24] + 1));
+    keep_result(other);
+    read_shadow(other, second.start_cycle);
+    expect_equal($sformatf("shadow of chain %0d after the result of MEAS_START = %0d as the buffer of chain %0d came free",
+                           other, other, chain), shadow[other], expected);
+    wait_marker_out(other);
+    expect_reg(chain_addr(other, R_ACTIVE), 32'hFFFF_FFFF, {expected.phase, expected.delay},
+               $sformatf("ACTIVE of chain %0d at the marker after its result", other));
   endtask
 
   // Arithmetic corners: full scale, frequency words, a receive period with markers, delays at the ends.
