@@ -25,8 +25,19 @@ lane edge pairing (R11)     the three other ways of writing the multicycle    ex
 lane edge pairing           the RTL with the divider one register late, and   ``lane edge pairing: lane 0 cycle 278``
 assertion                   with data and slot one register late, from        on every lane, every run fails
                             ``tests/cases``
+drop rule at a buffer       the sequencer freeing a capture buffer at the     run contention fails, 6 errors, first
+taken again (contention)    error detector's result, as before commit         ``LOOP.dropped of chain 3 after a result
+                            e49ba16, ``meas_seq_free_at_result.patch``        written during its capture, whose buffer
+                                                                              a start of chain 3 took again is 0x0,
+                                                                              expected 0x1``
 Farrow coefficient design   the interface note with C2[2] = -438              mismatch printed, exit 1
 ==========================  ================================================  ==========================================
+
+The round of the contention run that catches the buffer case starts chain 3 a second time 2 cycles
+after the error detector's result, and waits for both results. On the RTL of commit e49ba16 the
+contention run passes, as do the other eleven runs and the five of the extra bench. The round takes
+the contention run from 26 us to 46 us of simulated time, and from about 4 s to 7 s of processor
+time.
 
 Checks of the routed levels
 ---------------------------
