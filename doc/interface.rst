@@ -292,8 +292,9 @@ aligned or the chain's last sample was not valid, or when a capture is in
 progress or no capture buffer is free. A buffer is free again 8 core cycles
 after the error detector has finished with its capture, once the partition
 has judged the result against the buffer's drop flag, so a later start that
-takes the buffer cannot overtake that result. Otherwise it sends
-``meas_start`` for the chain and starts a capture.
+takes the buffer cannot overtake that result. During those 8 cycles the buffer
+is not free, and a start takes the other buffer if that one is free.
+Otherwise it sends ``meas_start`` for the chain and starts a capture.
 
 A capture takes 1,024 consecutive samples of chain c at the top's sample input
 (before any delay or rotation), and, after ``OBS_OFFSET`` observation samples,
