@@ -367,15 +367,18 @@ give the lane's place in the partition (lane k mod 2) at the partition's pins.
 What is open
 ------------
 
-The design is not signed off. One item of the top's sign-off stays open in ``signoff/pending``:
+The design is not signed off. Two items of the top's sign-off stay open in ``signoff/pending``:
 
 - Lane window through the partition's views. The top's run times each lane bit and its clock as
   two arcs of the partition's Liberty view, each with its own early and late bound of the clock
   path that both share inside the partition, because a Liberty view carries no common clock path.
-  It reads -17.9 ps of setup and -18.0 ps of hold at SS, -6.8 and -4.6 ps at TT, and -1.1 ps of setup at FF.
-  The flat timing of both levels and the partition's own sign-off meet the window, so chip-level
-  timing of the lane outputs must be done flat, as in the section on views.
+  It reads -15.1 ps of setup and -16.3 ps of hold at SS, -5.3 and -3.9 ps at TT, and -0.06 ps of
+  setup at FF. The flat timing of both levels and the partition's own sign-off meet the window, so
+  chip-level timing of the lane outputs must be done flat, as in the section on views.
+- Mutants in the top's control logic. The benches catch 12 of 20 against the bar of 14. None of
+  the eight survivors changes what is seen at the ports, as read in the RTL, but the sign-off
+  tool's proofs do not finish at the top's size (``runs/mutants.rst``).
 
 The flow's reports after placement and after routing show the same lane window for the same
-reason, and are listed with it. Every other item of both levels' sign-off passes, and the own
-checks of ``make signoff`` pass.
+reason, and are listed with it. The top's layout of the current RTL has had only its timing,
+clocks, power and IR drop signed off, beside the own checks (``runs/signoff_runs.rst``).

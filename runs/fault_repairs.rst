@@ -107,13 +107,39 @@ column of a reference capture macro's pin registers, where the legalizer found n
 wider than half its fenced column now stays out of the column's group (commit 21fe8a5), and the
 top then placed and routed with 0 router markers.
 
+A buffer taken again before its result was judged
+-------------------------------------------------
+
+A check written for a surviving mutant found a sixth case of the first fault. The sequencer freed
+a capture buffer with the error detector's result, and the result then passes the partition's
+loop filter before it reads the buffer's drop flag, four cycles more than a start on the same bus
+takes to reach that flag. A second ``MEAS_START`` of the same chain whose request came in those
+cycles took the buffer, and its start cleared the flag that a software write during the first
+capture had set, so the first result was applied. The sequencer now holds a buffer for 8 cycles
+after its result (commit e49ba16), and the interface note says so under Measurement.
+
+The ``contention`` run shows it: chain 3 is written during its capture and started again 2 cycles
+after the error detector's result. ``tests/bench_case.sh`` with
+``tests/cases/meas_seq_free_at_result.patch`` (the sequencer of commit 0c3140d) printed::
+
+  test=contention: ERROR at 39858.100 ns: LOOP.dropped of chain 3 after a result written during
+  its capture, whose buffer a start of chain 3 took again is 0x0, expected 0x1
+
+with 6 errors in all (the update count 0x1, ``PHASE`` 0xded2 for 0x2d00, and the second result
+dropped). The run passes with the sequencer of commit e49ba16. The top was laid out again for this change
+alone; the partition's layout is unchanged (its DEF is identical).
+
 Not run and open
 ----------------
 
 Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the five runs were
-not run on netlists. At a release only the design's own runs count for mutants, and at the top
-they catch 25 of 30 drawn mutants (limit 26) and 11 of 20 in control logic (limit 14) on the
-repaired RTL; the survivors are listed in ``signoff/pending`` and need better tests in those
-runs. The handshake's back-to-back case (a second reset of one side within a few cycles of
-releasing its request) is handled by the request logic (``again``), but no run times a reset
-into that window.
+not run on netlists. At the top the benches catch 28 of 30 drawn mutants (limit 26) and 12 of 20
+in control logic (limit 14) on the repaired RTL. The survivors, and why no check at the ports
+shows them, are in ``runs/mutants.rst``, and the miss stands in ``signoff/pending``. The
+handshake's back-to-back case (a second reset of one side within a few cycles of releasing its
+request) is handled by the request logic (``again``), but no run times a reset into that window.
+The round for the buffer case aims its second start with latencies measured on the RTL (95 core
+cycles from a register write's setup edge to the sequencer's request, 8,905 from the request to
+the error detector's result at ``OBS_OFFSET`` 5), and only 2 cycles after the result was run, not
+0, 1 or 3. A change of those latencies would move the start out of the window without failing
+the run.

@@ -71,3 +71,76 @@ An earlier draw during the work, on the two-bank delay line with both banks in o
 two survivors in the delay line: the reset of its valid bits inverted and stuck at 0. As read in
 the RTL, valid bits leave the bank before the first aligned marker run can read them, so only a marker run
 within 80 cycles of a reset would show them, and the bench sends none that early.
+
+Repaired RTL of release 1.1.3
+-----------------------------
+
+The repairs of the drop rule, the crossings' reset handshake and the marker runs changed the RTL
+of ``chan_settings``, ``meas_seq``, ``apb_regs``, ``obs_capture``, ``lane`` and the new
+``reset_link``, and the top's draw moved with them. In the sign-off of commit 21fe8a5 the top's
+benches caught 25 of 30 and 11 of 20 in control logic, while the partition's passed both bars
+(28 of 30 over all modules in the run of commit 1d2f7cb). The run of commit 1d2f7cb on this machine
+(``--only mutants``, 2,128 s at ``-j 8``) drew the same mutants and read the same figures.
+
+The testbench then got new checks in the design's own runs, each aimed at a survivor and judged
+by the interface note. ``workload`` is unchanged.
+
+=========  ==============================================  ===============  ===================================
+survivor   change                                          run              check
+=========  ==============================================  ===============  ===================================
+16, all    APB side of the register crossing runs while    ``apb_reset``    APB resets of 0.3 to 2.0 ns with no
+           its reset request waits                                          ``pclk`` edge inside, then a write
+                                                                            and read back at the first edge
+6, all     ``req_seen`` taken one state late               ``apb_reset``    12 writes back to back with the
+                                                                            core clock at 40 ns, slower than
+                                                                            ``pclk`` (the handshakes need no
+                                                                            relation between the clocks)
+20, all    bit 2 of partition 0's phase error stuck at 0   ``apb_reset``    chain 2's loop update across the
+                                                                            APB reset checked exactly, with a
+                                                                            measured phase whose bit 2 is set
+94, ctrl   a write counted as waiting at every snapshot    ``loop``         chain 22's first loop step started
+           without one (chain 22)                                           between its marker's snapshot and
+                                                                            the snapshot's activation
+101, ctrl  every start of partition 0 taken as chain 3's   ``contention``   a start of chain 7 two cycles after
+                                                                            chain 3's buffer came free
+=========  ==============================================  ===============  ===================================
+
+The check for survivor 101 found a fault in the RTL itself. A second start of the same chain that
+took the buffer in the four cycles between the error detector's result and the partition's
+judgement of it cleared the drop flag of the first result (``runs/fault_repairs.rst``). With the
+repair (commit e49ba16) a start can no longer reach a buffer's flag before that buffer's result,
+so survivor 101 is out of reach again, and the ``contention`` run now holds a round of the same
+chain as well.
+
+The mutant run of commit e49ba16 (the new checks and the repair; an uncommitted configuration
+with ``patience = 10``, otherwise that of ``signoff/txcal.toml``, 2,474 s at ``-j 6``) caught 28 of 30 over all modules, which passes, and 12 of 20 in control logic, against
+the bar of 14. The survivors and why no check at the ports shows them, as read in the RTL:
+
+- 3, ``lane_delay``: the reset write of ``line_mark`` stuck at 1 is overridden by the shift write
+  of the same process whenever reset is off.
+- 8, ``corr_err``: the extra shift step while finishing writes ``shifted_x``, ``shifted_y``,
+  ``angle`` and ``remainder``, which the next measurement's first steps rewrite before any read.
+- 90, ``apb_regs``: the request's address and data are read by the core when the request arrives
+  and by the APB side when it is acknowledged, both before the transfer can complete, and APB3
+  holds them stable until then.
+- 92, ``obs_capture``: a start clears the sample index, and every capture reloads the stamp at its
+  first sample taken without a start.
+- 95, ``ref_capture``: each odd write reads the even sample taken at the even take before it, and
+  the extra load at an odd take is overwritten before it is used.
+- 100, ``meas_seq``: a capture in flight with the crossing held is abandoned in the same cycle, so
+  a done taken then finds no capture to finish.
+- 102, ``corr_err``: the peak is the lowest lag of the largest power, so the denominator is at
+  least 1 whenever the edge check has passed (the same argument as the coverage exclusion).
+- 103, ``meas_seq``: the error detector latches ``err_buffer`` only at its start, and the held
+  buffer index does not change between the end of a correlation and that start.
+- 104, ``txcal_chan``: the top's ``cfg_valid`` is cleared by the core reset one cycle before the
+  partition's, so partition 3's register loads 0 in reset either way.
+
+The sign-off tool replaces a survivor that a proof shows to change no output. At the top each
+such proof is a flattened design of about 370,000 cells, and every proof log of both runs is
+empty: each proof ends at its 20 s processor limit, which stayed at 20 s with ``patience = 10``.
+So no survivor of the top is ever replaced, and the control bar counts every one of them against
+the bench. An attempt to prove survivor 95 equivalent with the project's equivalence tool (the
+mutated RTL synthesized, against the reference of the unchanged RTL) ended inconclusive after
+5 minutes, since the tool asks for the resets to be named and found no relation for 726
+registers of the independently synthesized netlist. The miss stands in ``signoff/pending``.

@@ -71,4 +71,7 @@ trial AE  txcal       routed, ECO    +44.3     --        -18.1     +3.4  1,241  
 9433525   txcal       placement      --        --        --        --    --        --     --             fault_repairs.rst; repaired RTL, DPL-0036 in a reference capture column
 e7d4c95   txcal_chan  sign-off       +16.1     0         +3.7      +0.9  --        0      12,577         signoff_runs.rst; repaired RTL, placement repair with the lane window widened, SIGNOFF PASS, 73.5 mW
 21fe8a5   txcal       sign-off       +17.1     0         -15.1     +7.3  --        0      7,244 (top)    signoff_runs.rst; repaired RTL, SIGNOFF FAIL (mutants 25/30, 11/20), 373.0 mW, SLVT 5.78%
+1d2f7cb   txcal_chan  sign-off       +16.1     0         +3.7      +0.9  --        0      12,577         signoff_runs.rst; new machine, e7d4c95's layout, SIGNOFF FAIL on record alone (release 1.1.2's csv)
+e49ba16   txcal       routed, GDS    +25.6     --        -15.3     +2.7  --        0      --             fault_repairs.rst; buffer held 8 cycles after its result, flat hold FF +2.94 ps, SLVT 10.38%
+e49ba16   txcal       sign-off part  +19.2     0         -15.1     +2.0  --        --     --             signoff_runs.rst; slack, clocks, power, IR only, 79.4 mW top (373.5 mW block); mutants 28/30, 12/20
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

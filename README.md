@@ -14,18 +14,22 @@ band.
 
 ![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. `main` holds release 1.1.2 with five functional repairs (the
-tracking loop's drop rule, the register crossing's resets, lane alignment with a muted chain), the
-sign of the top flow's scan-output hold margin and the narrowed open rows of the top's timing
-(`runs/fault_repairs.rst`). Its layouts (commit e7d4c95) were built twice from clean checkouts with
-`make signoff`; the second run read **SIGNOFF PASS** for the partition. The top's run of the same
-layout (commit 21fe8a5, whose design files differ only in the extra bench's file list) failed on
-`mutants` alone besides its `tool:` row: the new RTL brought a new draw, and the top's benches
-catch 25 of 30 mutants (limit 26) and 11 of 20 in control logic (limit 14). That miss stands in
-`signoff/pending` with its survivors, and no release 1.1.3 was made. The lane window through the
-partition's Liberty views stays open (`tool:`), and the flat timing of both levels stands in for
-it, with every lane bit within its 40 ps window at the top's pins at SS and FF. Every own check of
-the new layouts passed. `runs/signoff_runs.rst` holds the runs' excerpts.
+The design is **not signed off**. `main` holds release 1.1.2 with six functional repairs (the
+tracking loop's drop rule, also where a start took a capture buffer before its previous result
+was judged, the register crossing's resets, lane alignment with a muted chain), the sign of the
+top flow's scan-output hold margin and the narrowed open rows of the top's timing
+(`runs/fault_repairs.rst`). The partition's layout is that of commit e7d4c95, and a sign-off run
+of commit 1d2f7cb on this machine passed every check but `record`, which compares with release
+1.1.2's figures. The top was laid out again for the last repair (commit e49ba16). Its flow and
+every own check passed, and a sign-off run of its timing, clocks, power and IR drop met every
+item but the `tool:` row. The top's other sign-off checks (DRC, LVS, gate-level simulation,
+coverage and the rest) were not run on that layout. The top's benches catch 28 of 30 mutants (limit 26) but 12 of 20 in
+control logic (limit 14). None of the eight survivors there can be shown at the ports, as read
+in the RTL (`runs/mutants.rst`), and the sign-off tool's proofs that would replace such mutants
+do not finish at the top's size. That miss stands in `signoff/pending`, and no release 1.1.3 was
+made. The lane window through the partition's Liberty views stays open (`tool:`), and the flat
+timing of both levels stands in for it, with every lane bit within its 40 ps window at the top's
+pins at SS and FF. `runs/signoff_runs.rst` holds the runs' excerpts.
 
 Releases are named by their commit; the repository holds no tag.
 
@@ -47,49 +51,49 @@ utilization stay as frozen at RTL freeze (die 423.792 x 264.060 um, 111,907 um2,
 change needs a reason from a report, a review or a failing test, written in its commit.
 
 The layouts of `main` meet every limit that release 1.1.2 met. Against release 1.1.2 the flat
-setup on the lane window is +1.24 ps (+0.52), the flat hold at FF +5.73 ps (+3.4), the top's SLVT
-share 5.78% (17.29%), since the placement repair of both levels now sees the lane window widened,
-and the block takes 373.0 mW (374.1). Some figures moved the wrong way within their limits: the
-partition's hold at FF is +0.91 ps (+3.73, an input hold from `smp1_data[31]`), the flat hold at
-SS +0.57 ps (+0.71), the core insertion 564.4 ps (549.7), the forwarded insertion up to 658.3 ps
-(644.2), the partition's skew 48.7 ps (45.7) and its VDD drop 0.698% (0.535%).
+setup on the lane window is +1.24 ps (+0.52), the top's SLVT share 10.38% (17.29%), since the
+placement repair of both levels now sees the lane window widened, and the block takes 373.5 mW
+(374.1). Some figures moved the wrong way within their limits: the partition's hold at FF is
++0.91 ps (+3.73, an input hold from `smp1_data[31]`), the flat hold +0.57 ps at SS (+0.71) and
++2.94 ps at FF (+3.4), the core insertion 568.5 ps (549.7), the forwarded insertion up to
+662.2 ps (644.2), the partition's skew 48.7 ps (45.7) and its VDD drop 0.698% (0.535%).
 The partition takes 73.5 mW, above the 62 mW that four delay-line banks were expected to give:
 four banks need 70.03% of the frozen partition's core at the start, and two banks fit
 (`runs/power_recovery.rst`).
 
 ## Targets
 
-Measured figures are those of the layouts of commit e7d4c95 (`main`, not released), routed and
-extracted, with 5% derates and one corner per session: the own checks `tests/flat_timing.tcl`,
-`tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
-`flow/txcal_chan/outline.tcl`, the partition's sign-off run of commit e7d4c95 and the top's of
-commit 21fe8a5 (the same layout), recorded in `runs/signoff_runs.rst`, and the testbench's
-`workload` run.
+Measured figures are those of the partition's layout of commit e7d4c95 and the top's of commit
+e49ba16 (`main`, not released), routed and extracted, with 5% derates and one corner per session:
+the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`,
+`tests/slvt_share.sh` and `flow/txcal_chan/outline.tcl`, the partition's sign-off run of commit
+1d2f7cb and the top's run of commit e49ba16 (`--only slack,electrical,clocks,power,ir`), recorded
+in `runs/signoff_runs.rst`, and the testbench's `workload` run.
 
 | target | specification | measured | where |
 |---|---|---|---|
 | core clock, partition | 678 ps | met: setup +3.75 ps at SS (lane outputs; core registers +16.1 ps); hold +2.93 ps at SS, +0.91 ps at FF; shift hold +0.91 ps at FF | partition sign-off |
-| core clock, block, flat | 678 ps | met: setup +1.24 ps at SS; hold +0.57 ps at SS, +5.73 ps at FF; shift mode hold +24.3 ps at SS, +5.73 ps at FF | `flat_timing.tcl` |
+| core clock, block, flat | 678 ps | met: setup +1.24 ps at SS; hold +0.57 ps at SS, +2.94 ps at FF; shift mode hold +24.3 ps at SS, +2.94 ps at FF | `flat_timing.tcl` |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
 | lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.4 / +18.8 ps at SS, -19.2 / +10.0 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
 | lane bit to clock at the partition's pins | +-40 ps | -29.0 / +16.5 ps at SS, -17.6 / +8.5 ps at FF | `lane_skew.tcl`, partition sign-off |
 | lane window through the partition's views | +-40 ps | setup -15.1 ps, hold -16.3 ps at SS; -5.3 / -3.9 ps at TT; setup -0.06 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
-| core insertion delay | 650 ps | 564.4 ps | `clock_tree.tcl` |
-| forwarded insertion delay | 765 ps | 650.0 to 658.3 ps | `clock_tree.tcl` |
+| core insertion delay | 650 ps | 568.5 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 656.3 to 662.2 ps | `clock_tree.tcl` |
 | skew in a partition | 60 ps (plan 50 ps) | 48.7 ps | `clock_tree.tcl` |
-| skew across the block | 120 ps | 59.0 ps | `clock_tree.tcl` |
-| port registers from their mean | 33.9 ps (5% of the period) | 21.2 ps at SS, 22.5 ps at FF top; 15.8 ps partition | sign-off `clocks` |
-| clock slew at registers | 60 ps at TT | 51.8 ps partition, 35.2 ps top | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 4.69% partition, 5.78% top | `slvt_share.sh` |
+| skew across the block | 120 ps | 56.9 ps | `clock_tree.tcl` |
+| port registers from their mean | 33.9 ps (5% of the period) | 18.1 ps at SS, 18.4 ps at FF top; 15.8 ps partition | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 51.8 ps partition, 32.6 ps top | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.69% partition, 10.38% top | `slvt_share.sh` |
 | partition starting utilization | 68% | 68.89% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
-| synthesized cells | 62,000 partition, 35,000 top | 69,471 partition, 39,908 top | sign-off `size` |
-| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.698% VDD, 0.516% VSS partition; 0.645% VDD, 0.610% VSS top | sign-off `ir` |
-| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.5 mW a partition, 373.0 mW the block with the four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1.2: 73.6 and 374.1 mW) | sign-off `power` |
-| routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` |
-| coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
+| synthesized cells | 62,000 partition, 35,000 top | 69,471 partition, 39,691 top | sign-off `size` |
+| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.698% VDD, 0.516% VSS partition; 0.733% VDD, 0.778% VSS top | sign-off `ir` |
+| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.5 mW a partition, 373.5 mW the block: the top's own 79.4 mW, which its `--only` run counts alone, and four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1.2: 73.6 and 374.1 mW) | sign-off `power` |
+| routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | partition sign-off `routing`, `tests/routed_check.sh` at the top |
+| coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top (run of commit 21fe8a5) | sign-off `coverage` |
 
 ## Layout of the repository
 
@@ -123,6 +127,8 @@ mutants, layout). On this machine, with an empty home folder, a clean clone of c
 1.0.1) 30 minutes 7 seconds alone. A clean clone of commit 9575078 (release 1.1.1's design) took 32 minutes
 35 seconds beside a whole sign-off run, on an earlier machine, and one of commit ef395a8 (release
 1.1.2's design and record) about 25 minutes alone on this machine (19 passed, 0 failed each).
+A clean clone of commit 5e0244c took 45 minutes 43 seconds beside a partial sign-off run of the
+top (19 passed, 0 failed).
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
