@@ -105,6 +105,12 @@ survivor   change                                          run              chec
                                                                             chain 3's buffer came free
 =========  ==============================================  ===============  ===================================
 
+The checks for survivors 94 and 101 aim their starts with latencies measured on the RTL (95 core
+cycles from a register write's setup edge to the sequencer's request, 8,905 from the request to the
+error detector's result at ``OBS_OFFSET`` 5), in windows of about 25 and 3 cycles. A change of
+those latencies moves the starts out of their windows without failing the runs, and the mutants
+would then survive again. The check for survivor 6 runs the core clock at 40 ns for 12 writes.
+
 The check for survivor 101 found a fault in the RTL itself. A second start of the same chain that
 took the buffer in the four cycles between the error detector's result and the partition's
 judgement of it cleared the drop flag of the first result (``runs/fault_repairs.rst``). With the
