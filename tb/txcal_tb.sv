@@ -2685,6 +2685,9 @@ module txcal_tb;
     checks++;
     if ($realtime > again - 9.99 || $realtime < again - 10.01)
       fail($sformatf("MEAS_START of chain %0d posted at %0.3f ns, expected %0.3f ns", other, $realtime, again - 10.0));
+
+    // the first capture ended long ago, so the coupler follows the second chain
+    coupler_chain = other;
     start_now(other, status, second);
     wait_result(chain, status);
     expect_equal($sformatf("code of the measurement of chain %0d written during its capture", chain), status[11:8], C_SENT);
