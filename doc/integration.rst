@@ -380,5 +380,5 @@ The design is not signed off. Two items of the top's sign-off stay open in ``sig
   tool's proofs do not finish at the top's size (``runs/mutants.rst``).
 
 The flow's reports after placement and after routing show the same lane window for the same
-reason, and are listed with it. The top's layout of the current RTL has had only its timing,
-clocks, power and IR drop signed off, beside the own checks (``runs/signoff_runs.rst``).
+reason, and are listed with it. The top's layout of the current RTL has had a sign-off run that
+had not ended when these notes were written (``runs/signoff_runs.rst``).

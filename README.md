@@ -22,8 +22,10 @@ top flow's scan-output hold margin and the narrowed open rows of the top's timin
 of commit 1d2f7cb on this machine passed every check but `record`, which compares with release
 1.1.2's figures. The top was laid out again for the last repair (commit e49ba16). Its flow and
 every own check passed, and a sign-off run of its timing, clocks, power and IR drop met every
-item but the `tool:` row. The top's other sign-off checks (DRC, LVS, gate-level simulation,
-coverage and the rest) were not run on that layout. The top's benches catch 28 of 30 mutants (limit 26) but 12 of 20 in
+item but the `tool:` row. A whole sign-off run of that layout, not finished when this was written,
+passed every other check that had ended, LVS and coverage among them, but failed the gate-level
+runs of `contention` from one random start: a testbench round left the coupler on the wrong
+chain, which commit cd91370 mends, and the gate-level runs were not repeated after it. The top's benches catch 28 of 30 mutants (limit 26) but 12 of 20 in
 control logic (limit 14). None of the eight survivors there can be shown at the ports, as read
 in the RTL (`runs/mutants.rst`), and the sign-off tool's proofs that would replace such mutants
 do not finish at the top's size. That miss stands in `signoff/pending`, and no release 1.1.3 was
