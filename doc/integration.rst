@@ -168,8 +168,8 @@ stage. The divider and the 33 data and slot registers of the lane are one flop t
 clock buffer, each followed by the same inverter and port buffer, and the port strip of the top
 repeats that buffer at the die pin. The forwarded insertion above is the latency of the lane clock
 at its pin. The clock is held low while its lane is in core reset, not yet aligned or waiting for
-chain 0's first marker, and then it rises with chains 0 and 2 (the note "TXCAL interface", section
-Lane output).
+the first marker of any chain to reach its output, and from the next output of chain 0 on it rises
+with chains 0 and 2 (the note "TXCAL interface", section Lane output).
 
 ``obs_clk`` comes with the observation data from the ADC and is asynchronous to the core. Its
 input registers sit next to the pin at the east edge. The measurement's time stamps assume that it

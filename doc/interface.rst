@@ -150,12 +150,15 @@ Lane output
 -----------
 
 ``tx<k>_data`` and ``tx<k>_slot`` change on every edge of ``tx<k>_clk``, at the
-same instant as the clock. The forwarded clock starts on a rising edge, and a
-training lane sends its first word, with the first output after alignment that
-carries a marker of chain 0, normally that of the next symbol start. Until then
+same instant as the clock. After alignment the lane waits for the first output
+that carries a marker of any chain, normally chain 0's marker at the next symbol
+start. The forwarded clock starts on a rising edge, and a training lane sends
+its first word, with the first output of chain 0 from that output on. Until then
 the lane sends zeros with ``tx<k>_slot`` and the clock low. Markers of chains 1
 to 3 that reach the output before it are not sent, but their snapshots go
-active. From then on the clock rises with the outputs of chains 0 and 2 and
+active. A lane whose chain 0 is sent with valid low therefore starts with the
+chain 0 output after the first marker of chain 1, 2 or 3, and sends those
+chains' markers from their next symbol start on. From then on the clock rises with the outputs of chains 0 and 2 and
 falls with those of chains 1 and 3. A later realignment leaves the clock
 running, so chain 0 may then fall on a falling edge. The training word below
 lets the converter find chain 0 after alignment and after every realignment.

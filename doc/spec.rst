@@ -163,8 +163,9 @@ Each partition holds two lanes, each a column of these units.
   the divide-by-2 register that makes ``tx<k>_clk``, and the PRBS-15 training
   generator. The output registers run on ``clk``, so the data change on both
   edges of the forwarded clock. After alignment the lane starts with the
-  output that carries chain 0's first marker, and the divider with it, so
-  the clock rises with chains 0 and 2.
+  first chain 0 output at or after the first output that carries a marker of
+  any chain, and the divider with it, so the clock rises with chains 0 and 2
+  also while chain 0 is muted.
 
 The training word 0x8000_7FFF in chain 0's slot contains a run of 16 zeros. A
 PRBS-15 sequence has no run of zeros longer than 14, so the word cannot appear

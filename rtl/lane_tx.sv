@@ -14,16 +14,17 @@ module lane_tx
 );
 
   logic        running;
+  logic        marker_seen;   // a marker reached the output since alignment
   logic        first;
   logic        sending;
   logic [14:0] prbs;
   logic [14:0] prbs_next;
   logic [31:0] prbs_word;
 
-  // The first marker of chain 0 after alignment starts the lane on a rising edge. Markers of
-  // the other chains before it are not sent, so that a chain 0 muted at a symbol start cannot
-  // start the clock on another chain.
-  assign first   = slot & (chain == 2'd0);
+  // The lane starts on a rising edge with the first chain 0 output at or after the first marker
+  // of any chain. Chain 0 may be muted, so its own marker may never come. Markers of the other
+  // chains before the start are not sent, so that the clock never starts on another chain.
+  assign first   = (slot | marker_seen) & (chain == 2'd0);
   assign sending = running | first;
 
   // PRBS-15, 32 bits a word, most significant bit first
@@ -46,13 +47,15 @@ module lane_tx
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
-      tx_clk  <= 1'b0;
-      tx_data <= '0;
-      tx_slot <= 1'b0;
+      running     <= 1'b0;
+      marker_seen <= 1'b0;
+      tx_clk      <= 1'b0;
+      tx_data     <= '0;
+      tx_slot     <= 1'b0;
     end else begin
-      running <= sending;
-      tx_clk  <= running ? !tx_clk : first;
+      running     <= sending;
+      marker_seen <= marker_seen | slot;
+      tx_clk      <= running ? !tx_clk : first;
 
       if (!sending) begin
         tx_data <= '0;
