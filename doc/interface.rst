@@ -508,7 +508,10 @@ These follow from the implementation and are visible at the ports.
   counter. With no measurement unfinished, it records nothing.
 - An accepted start does not change the last code or chain in
   ``MEAS_STATUS``. Bit 1 of ``MEAS_STATUS`` is set while a capture waits for
-  the correlator, a correlation runs or the error detector works. A start
+  the correlator, a correlation runs or the error detector works, without a
+  break from the end of the capture. It clears only once the result's code and
+  chain, ``MEAS_DELAY``, ``MEAS_PHASE`` and the counters can be read, so a read
+  with bits 1:0 both low shows the last result. A start
   takes the lowest-numbered free buffer.
 - The reference capture starts at the observed lane's next chain 0 slot after
   the request and takes chain c from that sample index on. A reference sample

@@ -167,7 +167,8 @@ module meas_seq
   end
 
   assign accept    = request & ~refuse;
-  assign in_flight = capturing | any_full | correlating | err_busy;
+  // The error detector's busy rises a cycle after err_start, so err_start fills the gap
+  assign in_flight = capturing | any_full | correlating | err_start | err_busy;
   assign abandon   = ~link_run & in_flight;
 
   // DONE TOGGLE
@@ -374,7 +375,9 @@ module meas_seq
   end
 
   assign capture_busy    = capturing;
-  assign correlator_busy = any_full | correlating | err_busy;
+  // Held through err_start, before the error detector's busy rises, and through err_result, before the
+  // last code is written, so that bits 1:0 of MEAS_STATUS never read idle ahead of the result.
+  assign correlator_busy = any_full | correlating | err_start | err_busy | err_result;
 
   // MEASUREMENT BUS
   // A start goes out at once. A result that meets a start waits one cycle.
