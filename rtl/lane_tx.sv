@@ -54,7 +54,9 @@ module lane_tx
       tx_slot     <= 1'b0;
     end else begin
       running     <= sending;
-      marker_seen <= marker_seen | slot;
+      if (slot) begin
+        marker_seen <= 1'b1;
+      end
       tx_clk      <= running ? !tx_clk : first;
 
       if (!sending) begin
