@@ -196,3 +196,117 @@ recorded until their records are in runs/.
        cycle.
      - bench run contention
      - passed
+
+Review of the reset handshake and the marker-run rule
+-----------------------------------------------------
+
+Two repairs changed the architecture after the plan was fixed: the reset
+handshake of the clock-domain crossings, which replaced a fixed count of core
+cycles after a reset, and the marker-run rule, by which only a run of four
+marked valid samples aligns a lane and a lane starts at the first chain 0
+output after any marker. They were reviewed as the plan was, by a reviewer who
+had no part in them and worked from the requirements, the specification and
+the interface note alone. The review reported five faults of the handshake (H1
+to H5), three of the marker rule (M1 to M3) and eleven places where the
+documents were silent. Each fault was then read against the RTL. None needed
+an RTL change; four needed the documents to say what the RTL does, one a new
+limit on the reset width, and three are kept as stated behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 14 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - H1
+     - A side that was reset clears its toggles and releases its request at
+       one edge. If the other side sees the request fall a cycle before the
+       cleared toggle, it stops clearing and takes the stale toggle as a new
+       start, commit or answer (a phantom capture, a write applied again).
+     - high
+     - None needed in the RTL: the request passes a two-stage synchronizer and
+       at least one more register before the other side's clear ends, a
+       toggle only its synchronizer, and every received toggle's synchronizer
+       and copy are held at zero while clearing. The specification now says
+       so.
+     - bench runs core_reset_short (short core resets after ``OBS_OFFSET``
+       and ``MEAS_START`` writes), apb_reset_commit, core_reset, obs_reset
+     - passed
+   * - H2
+     - Read literally, a side freezes while its own request waits, so two
+       requests raised together (both resets at power-up) are never answered.
+     - medium
+     - The RTL clears and acknowledges whenever it sees the other side's
+       request, own request or not. The specification's wording is corrected.
+     - every bench run (both resets together at bring-up), bench run
+       core_reset
+     - passed
+   * - H3
+     - In the first cycles after an APB reset the APB side cannot tell an APB
+       reset alone from both resets together, so ``BLOCK_STATUS`` and the
+       error answer cannot both follow the documents.
+     - medium
+     - The RTL reads the domains' state through synchronizers that the APB
+       reset does not clear, and a core access after an APB reset waits until
+       the crossing runs, then is served or ends with ``apb_slverr``. The
+       interface note now says so.
+     - bench run apb_reset (APB reset alone, access in its first cycle); an
+       access in the first cycle after both resets together is not run
+     - passed in part
+   * - H4
+     - A second short reset while the first reset's acknowledge is still seen
+       raises no request, so the other side never sees it.
+     - low
+     - None needed in the RTL: such a reset is kept and raises the request
+       once the acknowledge has fallen. The specification now says so.
+     - no run times a reset into that window
+     - open
+   * - H5
+     - A reset pulse narrower than the synchronizer flop can take may leave
+       it undecided, so "a pulse of any width" cannot be met.
+     - low
+     - The interface note asks for pulses of at least 0.3 ns at the pin.
+     - bench runs apb_reset (0.3 ns), core_reset_short (0.6 ns)
+     - passed
+   * - M1
+     - While one chain of a lane is muted at every symbol start, an aligned
+       lane never realigns, so a slip of the precoder's interleave goes unseen
+       and settings go to the wrong chains.
+     - medium
+     - None: muting must never realign a lane, and a muted chain's marker
+       cannot be trusted. The interface note states that the slip is seen at
+       the next symbol start with four marked valid samples.
+     - bench run muted_chain
+     - stated
+   * - M2
+     - A realignment gives three chains their neighbours' settings for a
+       symbol and clears their pending flags.
+     - low
+     - None: a realignment means the interleave slipped and the samples in
+       flight are already misnumbered. It is counted in ``LANE_STATUS``, and
+       the interface note's table of requests that meet gives the outcome.
+     - bench run align
+     - stated
+   * - M3
+     - A lane in training sends nothing until the precoder sends a symbol
+       start, so the converter cannot train before traffic.
+     - low
+     - None: chain 0's slot, which carries the training word, is known only
+       after alignment. The interface note (Lane output) states when the lane
+       starts.
+     - bench runs align, muted_start
+     - stated
+
+Of the silent places, the value a received toggle is cleared to and the
+outcome of an access after an APB reset are now stated. A run of five to seven
+marked samples is excluded by the 24-sample marker spacing, and the first
+alignment after a reset is not counted, both by the existing text. The other
+seven (the end of the restart window for refusal code 5, whether a core reset
+alone changes ``BLOCK_STATUS`` bit 1, the capture number's width, clocks
+stopped during a reset, the resets needed after test mode, whether the sample
+registers clear in reset, and which copy of the lane's alignment the sequencer
+reads) were not answered in this round.

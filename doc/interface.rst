@@ -145,6 +145,9 @@ be at least 24 chain samples apart.
 
 All lanes must carry chain 0 in the same core cycle. A lane aligned at another
 phase can measure its chains' delays one sample apart from the other lanes'.
+While one chain of a lane is muted at every symbol start, a slip of the
+precoder's interleave is not seen, and the lane keeps its numbering until the
+next symbol start with four marked valid samples.
 
 Lane output
 -----------
@@ -445,8 +448,11 @@ access to any address but ``BLOCK_STATUS``, unmapped addresses included,
 completes in its first access cycle with ``apb_slverr`` high, and a write has
 no effect. An access that a core reset cuts also ends with ``apb_slverr`` high.
 An access that starts while the register crossing restarts after an APB reset
-alone waits with ``apb_ready`` low and is then served normally. ``apb_slverr``
-is low in every other case.
+waits with ``apb_ready`` low until the crossing runs again. It is then served
+normally, or ends with ``apb_slverr`` high when the core was in reset
+meanwhile. ``BLOCK_STATUS`` is read through a synchronizer that an APB reset
+does not clear, so it shows the domains' state about two ``pclk`` cycles
+earlier. ``apb_slverr`` is low in every other case.
 
 Requests that meet
 ------------------
@@ -490,8 +496,9 @@ These follow from the implementation and are visible at the ports.
 
 - A domain counts as out of reset, and ``BLOCK_STATUS`` shows it, once both
   sides of its crossing have seen its reset end. That is the register crossing
-  for the core and the capture crossing for the observation domain. A reset of
-  any length is seen by the other side, and a crossing restarts only once both
+  for the core and the capture crossing for the observation domain. Every
+  allowed reset is seen by the other side, also one that comes while the
+  handshake of the last reset is ending, and a crossing restarts only once both
   of its domains are out of reset.
 - A core-domain write is applied when its APB transfer completes, also when
   ``presetn`` falls right after the completion. A write cut by an APB reset
@@ -529,8 +536,9 @@ Resets
 ------
 
 Each domain has its own reset, asserted asynchronously and released through a
-synchronizer in its domain. A reset pulse of any width, even one with no clock
-edge inside it, resets its domain.
+synchronizer in its domain. A reset pulse at least 0.3 ns wide at the pin, even
+one with no clock edge inside it, resets its domain. A narrower pulse can leave
+the synchronizer undecided and is not allowed.
 
 No port accepts a transfer while the logic behind it is in reset: the lanes
 send zeros with the forwarded clocks low, the observation input drops samples,

@@ -84,12 +84,23 @@ side's reset of the crossing lasts until the other side has seen it:
   acknowledges it at the edge at which it clears its own crossing registers.
 - A side clears its crossing registers only while it sees the other side's
   request or the acknowledge of its own, so the other side is held and cannot
-  take the clearing for a transfer.
-- While its own request waits for the acknowledge, a side freezes its crossing
-  registers. It sends no toggle and takes none.
+  take the clearing for a transfer. Clearing sets every toggle it sends, and
+  the synchronizer and copy of every toggle it receives, to zero, the value
+  that the sender clears its toggle to.
+- While its own request waits for the acknowledge and it sees no request of
+  the other side, a side freezes its crossing registers. It sends no toggle
+  and takes none. A side that sees the other side's request clears and
+  acknowledges also while its own request waits, so two requests raised
+  together are both answered.
 - A side releases its request once its domain is out of reset and the
   acknowledge has come, and runs again once the acknowledge has fallen. A
-  request is raised only while no acknowledge is seen.
+  request is raised only while no acknowledge is seen. A reset that comes
+  while the released request's acknowledge is still seen is kept, and raises
+  the request once that acknowledge has fallen.
+- The other side's request passes a two-stage synchronizer and then at least
+  one more register before it ends that side's clear, while a toggle passes
+  only its two-stage synchronizer. A toggle cleared at the edge that releases
+  the request has therefore settled before the receiving side runs again.
 - A domain in reset does not see the other side's request, so a crossing
   restarts only once both of its domains are out of reset.
 
