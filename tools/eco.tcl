@@ -41,6 +41,9 @@ repair_routed_timing -rounds 3 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_marg
 if { [info exists ::env(LANE_WINDOW_TCL)] } {
   lane_window_restore 1
 }
+if { [info exists ::env(ECO_EDITS_TCL)] } {
+  source $::env(ECO_EDITS_TCL)
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
