@@ -43,3 +43,4 @@ export POST_FINAL_REPORT_TCL  = $(PROJECT_ROOT)/flow/common/final_timing.tcl
 # sign-off's agree to a few tenths of a ps.
 export ECO_SETUP_MARGIN = 2
 export ECO_HOLD_MARGIN  = 2
+export ECO_EDITS_TCL    = $(PROJECT_ROOT)/flow/txcal_chan/eco_edits.tcl
