@@ -117,8 +117,9 @@ reason = "every address that reaches the partitions decodes to a chain or lane b
 figure = "power_mw"
 max = 386
 
-# Runs of the repaired drop rule, register crossing resets and marker runs, beside the design's twelve
+# Runs of the repaired drop rule, register crossing resets, marker runs, lane start and measurement
+# status, beside the design's twelve
 [[extra_bench]]
 top = "txcal_tb"
 files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
-plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain"]
+plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain", "+test=muted_start", "+test=status_poll"]

@@ -59,8 +59,8 @@ reason = "the layout replaces the flip-flops by scan flip-flops and stitches the
 figure = "power_mw"
 max = 77
 
-# Runs of the repaired drop rule and marker runs, beside the design's twelve
+# Runs of the repaired drop rule, marker runs and lane start, beside the design's twelve
 [[extra_bench]]
 top = "txcal_tb"
 files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
-plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=muted_chain"]
+plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=muted_chain", "+test=muted_start"]

@@ -210,19 +210,22 @@ module txcal_tb;
   int          marks         [LANES][4][$];
   int          run_start     [LANES][$];
 
-  // Quiet window: zero data, slot and clock from quiet_from until the first marker of the lane's chain 0 that
-  // enters after the fourth sample of the first run of four marked valid samples starting from quiet_after on.
-  // Markers of the other chains in between stay quiet too.
+  // Quiet window: zero data, slot and clock from quiet_from until the lane's first chain 0 output at or after the
+  // output of the first marker, of any chain, that enters after the fourth sample of the first run of four marked
+  // valid samples starting from quiet_after on. Markers of chains 1 to 3 that reach the output before it stay
+  // quiet too.
   bit          quiet_on      [LANES];
   int          quiet_from    [LANES];
   int          quiet_end     [LANES];
   int          quiet_after   [LANES];
   bit          quiet_wait    [LANES];
   int          align_chain   [LANES];    // bench chain that the lane numbers chain 0 after alignment
-  bit          first_wait    [LANES];    // aligned, waiting for the first marker of chain 0
+  bit          first_wait    [LANES];    // aligned, waiting for the first marker of any chain
   int          first_input   [LANES];    // input cycle of that marker, or -1
+  int          first_chain   [LANES];    // lane chain of that marker
   int          first_frame   [LANES];
   int          first_word_at [LANES];    // output cycle of the first word after a core reset, or -1
+  bit          training_on   [LANES];    // LANE_CTRL.train as the bench last wrote it
 
   function automatic int random_rail(int amplitude);
     return int'($urandom_range(2 * amplitude)) - amplitude;
@@ -300,10 +303,11 @@ module txcal_tb;
         marks[lane][chain].push_back(frame);
       if (valid && slot && chain == 0)
         run_start[lane].push_back(cyc);
-      if (first_wait[lane] && valid && slot && chain == align_chain[lane]) begin
+      if (first_wait[lane] && valid && slot) begin
         first_input[lane] = cyc;
+        first_chain[lane] = (chain - align_chain[lane] + 4) % 4;
         first_frame[lane] = frame;
-        quiet_end[lane] = cyc + (latency > 0 ? latency : 9) - 1;
+        quiet_end[lane] = cyc + (latency > 0 ? latency : 9) + (4 - first_chain[lane]) % 4 - 1;
         first_wait[lane] = 1'b0;
       end
       mark_run[lane] = (valid && slot) ? mark_run[lane] + 1 : 0;
@@ -322,6 +326,7 @@ module txcal_tb;
   int          latency;                   // core cycles from smp pins to tx pins, zero delay
   int          lane_latency  [LANES];
   bit          clk_running   [LANES];
+  int          clk_started   [LANES];     // cycle at which the forwarded clock last started
   bit          clk_phase_on  [LANES];
   bit          prev_clk      [LANES];
   bit          prev_slot     [LANES];
@@ -346,31 +351,52 @@ module txcal_tb;
     fail(message);
   endfunction
 
-  // The first word after a core reset is the output that carries the first marker of the lane's chain 0 after
-  // alignment. It goes out with the marker's snapshot, which the lane reference picks as at any marker, and a
-  // zero phase accumulator.
+  // The first word after a core reset is the lane's first chain 0 output at or after the output of the first
+  // marker after alignment. After a marker of chain 0 it is that marker's output, with the marker's snapshot,
+  // which the lane reference picks as at any marker, and a zero phase accumulator. After a marker of chains 1
+  // to 3 it is chain 0's next output, unmarked, with chain 0's active copy still zero. A training lane sends
+  // its training word there instead.
+  function automatic int first_word_cycle(int lane);
+    return first_input[lane] + latency + (4 - first_chain[lane]) % 4;
+  endfunction
+
   function automatic void check_first_word(int lane);
     int expected;
     word_queue_t words;
     bit matched;
+    bit marked;
     string allowed;
-    expected = first_input[lane] + latency;
+    string what;
+    expected = first_word_cycle(lane);
     checks++;
     first_checked++;
-    if (first_word_at[lane] != expected) begin
-      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (the output of the first chain 0 marker after the aligning run, %0d cycles from its input)",
-                      lane, first_word_at[lane], expected, latency));
+    if (first_word_at[lane] < 0) begin
+      alignment_fault(lane, $sformatf("lane %0d: no first word after the core reset by cycle %0d, expected one at cycle %0d (chain 0's first output from that of the first marker after the aligning run, of lane chain %0d, input at cycle %0d)",
+                      lane, cyc, expected, first_chain[lane], first_input[lane]));
+    end else if (first_word_at[lane] != expected) begin
+      alignment_fault(lane, $sformatf("lane %0d: first word after the core reset left at cycle %0d, expected %0d (chain 0's first output from that of the first marker after the aligning run, of lane chain %0d, %0d cycles from its input)",
+                      lane, first_word_at[lane], expected, first_chain[lane], latency));
     end else begin
-      words = first_marker_outputs(lane, align_chain[lane], first_frame[lane], first_input[lane]);
+      marked = training_on[lane] || first_chain[lane] == 0;
+      if (training_on[lane]) begin
+        words.push_back(32'h8000_7FFF);
+        what = "the training word";
+      end else if (first_chain[lane] == 0) begin
+        words = first_marker_outputs(lane, align_chain[lane], first_frame[lane], first_input[lane]);
+        what = "the chain 0 marker output";
+      end else begin
+        words.push_back(expected_output(lane, align_chain[lane], rec_frame[lane][expected - latency + 8], setting_t'(0), 32'h0));
+        what = "chain 0's unmarked output";
+      end
       matched = 1'b0;
       allowed = "";
       foreach (words[w]) begin
         matched |= out_data[lane][expected] == words[w];
         allowed = {allowed, $sformatf(" 0x%h", words[w])};
       end
-      if (align_chain[lane] != 0 || !matched || !out_slot[lane][expected])
-        alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected the chain 0 marker output%s with slot 1 (bench chain %0d)",
-                        lane, out_data[lane][expected], out_slot[lane][expected], allowed, align_chain[lane]));
+      if (align_chain[lane] != 0 || !matched || out_slot[lane][expected] != marked)
+        alignment_fault(lane, $sformatf("lane %0d: first word after alignment is 0x%h with slot %0d, expected %s%s with slot %0d (bench chain %0d)",
+                        lane, out_data[lane][expected], out_slot[lane][expected], what, allowed, marked, align_chain[lane]));
     end
     first_word_at[lane] = -1;
     first_input[lane] = -1;
@@ -400,6 +426,7 @@ module txcal_tb;
       end else if (tx_clk[lane] && !quiet_on[lane] && rst_n) begin
         clk_running[lane] = 1'b1;
         clk_phase_on[lane] = 1'b1;
+        clk_started[lane] = cyc;
       end
 
       if (latency > 0 && cyc - latency + 8 >= 0) begin
@@ -413,7 +440,9 @@ module txcal_tb;
         txf_last[lane][chain] = rec_frame[lane][index];
       end
 
-      if (first_word_at[lane] >= 0 && first_input[lane] >= 0 && latency > 0 && cyc >= first_input[lane] + latency)
+      // a lane that has not started a few cycles after its first word was due is reported too
+      if (first_input[lane] >= 0 && latency > 0 && cyc >= first_word_cycle(lane) &&
+          (first_word_at[lane] >= 0 || cyc >= first_word_cycle(lane) + 4))
         check_first_word(lane);
 
       if (lane_latency[lane] == 0 && clk_running[lane] && tx_slot[lane] && !prev_slot[lane]) begin
@@ -431,9 +460,10 @@ module txcal_tb;
 
   // LANE EDGE PAIRING
   // The lane window multicycle holds only while one clk edge launches each forwarded clock edge and the word
-  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with its
-  // slot marker and the first rising clock edge, and from then on each clk edge sends one word and one edge.
-  // Which word that is, and when it leaves, is checked against the first chain 0 marker after alignment.
+  // that it frames, so that pairing is checked at the pins. After a core reset the first word leaves with the
+  // first rising clock edge, and with its slot marker unless the first marker after alignment was of chains 1
+  // to 3 on a lane out of training. From then on each clk edge sends one word and one edge. Which word that
+  // is, and when it leaves, is checked against the first marker after alignment.
   localparam int PAIR_HOLD = 16;          // core cycles for a core reset to reach every lane register
 
   int pair_hold     [LANES];              // cycles left before the lane is judged after a core reset
@@ -486,7 +516,7 @@ module txcal_tb;
   // Sampled at the falling core edge, where each value is the one that the last rising edge launched
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pairing
     wire quiet      = !tx_clk[lane] && !tx_slot[lane] && tx_data[lane] == 32'h0;
-    wire first_word = tx_clk[lane] && tx_slot[lane];
+    wire first_word = tx_clk[lane] && (tx_slot[lane] || (first_chain[lane] != 0 && !training_on[lane]));
 
     lane_edge_pairing: assert property (@(negedge clk)
       rst_n && pair_hold[lane] == 0 |->
@@ -725,6 +755,7 @@ module txcal_tb;
       quiet_wait[lane]  = 1'b0;
       first_wait[lane]  = 1'b0;
       first_input[lane] = -1;
+      first_chain[lane] = 0;
       first_word_at[lane] = -1;
       clk_running[lane] = 1'b0;
       clk_phase_on[lane] = 1'b0;
@@ -3243,6 +3274,33 @@ module txcal_tb;
     end
   endtask
 
+  // Lane outputs from one cycle to another. Muted chains send zero words without markers, and every other chain
+  // sends at least the given number of markers.
+  function automatic void check_muted_output(int lane, int from, int to, bit [3:0] muted, int least, string what);
+    int sent [4];
+    int chain;
+    bit reported;
+    sent = '{0, 0, 0, 0};
+    reported = 1'b0;
+    checks++;
+    for (int cycle = from; cycle < to; cycle++) begin
+      chain = int'(rec_chain[lane][cycle - latency + 8]);
+      sent[chain] += out_slot[lane][cycle];
+      if (muted[chain] && (out_data[lane][cycle] != 32'h0 || out_slot[lane][cycle]) && !reported) begin
+        fail($sformatf("lane %0d %s: muted chain %0d sends 0x%h with slot %0d at cycle %0d", lane, what, chain,
+                       out_data[lane][cycle], out_slot[lane][cycle], cycle));
+        reported = 1'b1;
+      end
+    end
+    for (int chain = 0; chain < 4; chain++)
+      if (!muted[chain]) begin
+        checks++;
+        if (sent[chain] < least)
+          fail($sformatf("lane %0d %s: chain %0d sent %0d markers from cycle %0d to %0d, expected at least %0d", lane, what,
+                         chain, sent[chain], from, to, least));
+      end
+  endfunction
+
   // One chain of each lane sent with valid low, its symbol starts included, while the other chains keep their
   // numbers and settings. Each lane mutes each of its chains in turn, with the slot marker kept on the muted
   // samples on half of the lanes and dropped on the others.
@@ -3303,8 +3361,9 @@ module txcal_tb;
     for (int lane = 0; lane < LANES; lane++)
       gen_invalid[lane] = 4'h0;
 
-    // Lanes 0 and 4 mute chain 0 again right after the aligning run. Until chain 0's next marker they stay
-    // quiet, while the markers of chains 1 to 3 reach the output unsent and their snapshots go active.
+    // Lanes 0 and 4 mute chain 0 again right after the aligning run. They start unmarked with chain 0's output
+    // after the first marker of chain 1, whose snapshot goes active like those of the unsent markers of chains
+    // 2 and 3, and send the markers of chains 1 to 3 from their next symbol start on.
     waited = 0;
     while (!(first_wait[0] && first_wait[4]) && waited < 2000) begin
       @(posedge clk);
@@ -3319,11 +3378,18 @@ module txcal_tb;
       write_setting(chain, R_PHASE, 32'(chain * 32'h2F00));
       write_setting(16 + chain, R_PHASE, 32'(chain * 32'h3A00));
     end
+    wait_aligned();
     wait_cycles(3 * 48 * 4 + latency + POSTED);
     for (int lane = 0; lane < LANES; lane += 4) begin
       expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
                  $sformatf("LANE_STATUS of lane %0d, aligned with its chain 0 muted since", lane));
-      expect_equal($sformatf("forwarded clock of lane %0d running before a marker of its chain 0", lane), clk_running[lane], 0);
+      expect_equal($sformatf("forwarded clock of lane %0d running with its chain 0 muted since the aligning run", lane),
+                   clk_running[lane], 1);
+      expect_equal($sformatf("forwarded clock of lane %0d rising with chains 0 and 2, its chain 0 muted since the aligning run", lane),
+                   clk_phase_on[lane], 1);
+      if (clk_running[lane])
+        check_muted_output(lane, clk_started[lane], cyc, 4'h1, (cyc - clk_started[lane]) / (4 * 48) - 1,
+                           "with its chain 0 muted since the aligning run");
       for (int chain = 1; chain < 4; chain++)
         expect_reg(chain_addr(lane * 4 + chain, R_ACTIVE), 32'hFFFF_FFFF, {shadow[lane * 4 + chain].phase, 16'h0},
                    $sformatf("ACTIVE of chain %0d after its unsent markers", lane * 4 + chain));
@@ -3337,6 +3403,275 @@ module txcal_tb;
                  $sformatf("LANE_STATUS of lane %0d once all four chains start a symbol", lane));
     write_distinct_settings(2);
     wait_cycles(1500);
+  endtask
+
+  // After a core reset each lane aligns on its first symbol start and then sends chain 0 with valid low, on some
+  // lanes chains 0 and 1 or 0 to 2, from right after the aligning run or from the next symbol start on. Each
+  // lane must start with chain 0's output after the first marker of a live chain reaches the output, in
+  // training too, and send the live chains with their markers and settings. Lane 3 stays live.
+  task automatic test_muted_start();
+    bit [3:0] muted [LANES];
+    bit       at_once [LANES];
+    int       waited, checked_before;
+    muted   = '{4'h1, 4'h1, 4'h1, 4'h0, 4'h1, 4'h3, 4'h1, 4'h7};
+    at_once = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+    start_jitter(24, 48);
+    for (int lane = 0; lane < LANES; lane++) begin
+      gen_garbage[lane] = 1'b1;
+      gen_slot_low[lane] = lane % 3 == 1;
+    end
+    wait_cycles(SYMBOL * 4 * 2);
+
+    // Markers are held off across the core reset, so that training is on before the lanes align
+    for (int lane = 0; lane < LANES; lane++)
+      gen_markers[lane] = 1'b0;
+    wait_cycles(SYMBOL * 4);
+    assert_core_reset();
+    wait_cycles(60);
+    release_now();
+    wait_core_up();
+    for (int lane = 0; lane < LANES; lane++) begin
+      training_on[lane] = lane % 4 == 2;
+      reg_write(lane_addr(lane, R_LANE_CTRL), {31'h0, training_on[lane]});
+    end
+    wait_cycles(POSTED);
+    checked_before = first_checked;
+    wait_clear_of_markers();
+    for (int lane = 0; lane < LANES; lane++)
+      gen_markers[lane] = 1'b1;
+
+    // alignment, then the muted chains
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+    end while (!first_wait[0] && waited < 2000);
+    checks++;
+    if (waited >= 2000)
+      fail("the lanes did not align on the first symbol start after the core reset");
+    for (int lane = 0; lane < LANES; lane++)
+      if (at_once[lane])
+        gen_invalid[lane] = muted[lane];
+    while (!(gen_chain[0] == 0 && marker_frame(0, gen_frame[0])))
+      @(negedge clk);
+    for (int lane = 0; lane < LANES; lane++)
+      gen_invalid[lane] = muted[lane];
+    wait_aligned();
+    for (int lane = 0; lane < LANES; lane++)
+      if (training_on[lane])
+        close_segment(lane);
+
+    // settings of their own on the lanes out of training, with a frequency on every chain 2
+    for (int chain = 0; chain < CHAINS; chain++)
+      if (!training_on[chain / 4]) begin
+        write_setting(chain, R_DELAY, 32'((chain % 4) * 32'h1300 + (chain / 4) * 32'h0123 + 32'h0400));
+        write_setting(chain, R_PHASE, 32'((chain * 32'h0B57 + 32'h1000) & 32'hFFFF));
+        if (chain % 4 == 2)
+          write_setting(chain, R_FREQ, 32'(32'h0002_1000 + chain * 32'h0000_0301));
+      end
+    wait_cycles(1200);
+
+    expect_equal("first words checked after the core reset", first_checked - checked_before, LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_reg(lane_addr(lane, R_LANE_STATUS), 32'hFFFF_FFFF, 32'h1,
+                 $sformatf("LANE_STATUS of lane %0d, muted chains 0x%h since alignment", lane, muted[lane]));
+      expect_equal($sformatf("forwarded clock of lane %0d running, muted chains 0x%h since alignment", lane, muted[lane]),
+                   clk_running[lane], 1);
+      expect_equal($sformatf("forwarded clock of lane %0d rising with chains 0 and 2, muted chains 0x%h since alignment", lane,
+                             muted[lane]), clk_phase_on[lane], 1);
+      if (!clk_running[lane])
+        continue;
+      if (training_on[lane])
+        check_training(lane, clk_started[lane], cyc);
+      else
+        check_muted_output(lane, clk_started[lane], cyc, muted[lane], (cyc - clk_started[lane]) / (4 * 48) - 1,
+                           $sformatf("with chains 0x%h muted since alignment", muted[lane]));
+      for (int chain = 0; chain < 4; chain++)
+        if (muted[lane][chain] && !training_on[lane])
+          expect_reg(chain_addr(lane * 4 + chain, R_ACTIVE), 32'hFFFF_FFFF, 32'h0,
+                     $sformatf("ACTIVE of chain %0d, muted since alignment (no marker taken)", lane * 4 + chain));
+    end
+  endtask
+
+  // MEAS_STATUS POLLS
+  // A read samples MEAS_STATUS in one core cycle. With the core clock at a quarter of the pclk rate the two
+  // clocks keep one phase, every read takes as many core cycles as the last, and a measurement started at the
+  // same point of the interleave runs cycle for cycle like the one before. Each measurement of the sweep starts
+  // its poll one core cycle later than the one before, so that together the polls read every core cycle from
+  // the end of the capture to the result.
+  localparam real POLL_CORE_NS = 40.0;
+  localparam int  POLL_SHIFTS  = 24;      // most shifts the sweep runs
+
+  int          poll_spacing;              // most core cycles between two reads of one poll
+  int          poll_capture_seen;         // core cycles from MEAS_START to the read that sees the capture ended
+  logic [31:0] poll_delay;                // MEAS_DELAY and MEAS_PHASE of the last result with code 1
+  logic [31:0] poll_phase;
+
+  // Move to the poll clock at a time that leaves every core edge 1.5 ns or more from a pclk edge
+  task automatic poll_clock();
+    real edge_time;
+    real position;
+    do begin
+      @(posedge clk);
+      #(0.1);
+      edge_time = $realtime - 0.1 + period_ns / 2.0;
+      position = (edge_time - 3.1) / 5.0;
+      position = position - $floor(position);
+    end while (position < 0.3 || position > 0.7);
+    period_ns = POLL_CORE_NS;
+    wait_cycles(4);
+  endtask
+
+  task automatic polled_measurement(input int chain, input int shift, input int code);
+    measurement_t m;
+    logic [31:0] status, sent, failed, data;
+    int lane, reads, written, last_read, spacing, seen;
+    string what;
+    lane = chain / 4;
+    what = $sformatf("chain %0d, poll shifted by %0d core cycles", chain, shift);
+    reg_read(A_COUNT_SENT, sent);
+    reg_read(A_COUNT_FAILED, failed);
+    reg_read(A_MEAS_STATUS, m.status_before);
+    coupler_chain = chain;
+    coupler_mute = code == C_PEAK;
+
+    // every start at the same point of the interleave
+    do
+      @(negedge clk);
+    while (gen_chain[lane] != 0);
+    m.chain = chain;
+    m.start_cycle = cyc;
+    m.frame_at_start = gen_frame[lane];
+    m.obs_at_start = obs_count;
+    reg_write(A_MEAS_START, chain);
+    written = cyc;
+
+    // start of the capture, which can come after the first read, then its end
+    reads = 0;
+    do begin
+      reg_read(A_MEAS_STATUS, status);
+      reads++;
+    end while (!status[0] && reads < 20);
+    checks++;
+    if (!status[0])
+      fail($sformatf("%s: MEAS_STATUS never showed the capture busy after MEAS_START", what));
+    reads = 0;
+    do begin
+      reg_read(A_MEAS_STATUS, status);
+      reads++;
+    end while (status[0] && reads < 2000);
+    seen = cyc - written;
+    if (poll_capture_seen < 0)
+      poll_capture_seen = seen;
+    checks++;
+    if (seen != poll_capture_seen)
+      fail($sformatf("%s: the capture end was seen %0d core cycles after MEAS_START, %0d in the first measurement, so the polls do not sweep one core cycle at a time",
+                     what, seen, poll_capture_seen));
+
+    // every read until bit 1 clears
+    wait_cycles(shift + 1);
+    reads = 0;
+    spacing = 0;
+    last_read = cyc;
+    while (status[1] && reads < 20000) begin
+      reg_read(A_MEAS_STATUS, status);
+      reads++;
+      if (reads > 1 && cyc - last_read > spacing)
+        spacing = cyc - last_read;
+      last_read = cyc;
+      if (status[0]) begin
+        fail($sformatf("%s: capture busy during the poll, with no request made", what));
+        break;
+      end
+    end
+    if (spacing > poll_spacing)
+      poll_spacing = spacing;
+
+    // the first read with bits 1:0 low shows this result, and so do the registers read after it
+    reg_read(A_MEAS_DELAY, m.delay);
+    reg_read(A_MEAS_PHASE, m.phase);
+    m.status = status;
+    m.code = int'(status[11:8]);
+    m.done_cycle = cyc;
+    $display("%s: capture end seen %0d core cycles after MEAS_START, %0d reads at most %0d core cycles apart until MEAS_STATUS 0x%h at %0d core cycles",
+             what, seen, reads, spacing, status, cyc - written);
+    expect_equal($sformatf("MEAS_STATUS bits 1:0 at the end of the poll, %s", what), status[1:0], 0);
+    expect_equal($sformatf("last chain in MEAS_STATUS at the first read with bits 1:0 low, %s", what), status[20:16], chain);
+    expect_equal($sformatf("last code in MEAS_STATUS at the first read with bits 1:0 low, %s", what), status[11:8], code);
+    if (code == C_SENT) begin
+      checks++;
+      if (m.delay[19:0] == poll_delay[19:0] || m.phase[15:0] == poll_phase[15:0])
+        fail($sformatf("%s: MEAS_DELAY 0x%h and MEAS_PHASE 0x%h do not both differ from the last result's, so a stale read would pass",
+                       what, m.delay, m.phase));
+    end else begin
+      expect_equal($sformatf("MEAS_DELAY after the first read with bits 1:0 low (unchanged by code %0d), %s", code, what),
+                   m.delay, poll_delay);
+      expect_equal($sformatf("MEAS_PHASE after the first read with bits 1:0 low (unchanged by code %0d), %s", code, what),
+                   m.phase, poll_phase);
+    end
+    reg_read(A_COUNT_SENT, data);
+    expect_equal($sformatf("COUNT_SENT after the first read with bits 1:0 low, %s", what), data, 32'(sent + (code == C_SENT)));
+    reg_read(A_COUNT_FAILED, data);
+    expect_equal($sformatf("COUNT_FAILED after the first read with bits 1:0 low, %s", what), data,
+                 32'(failed + (code >= C_REF_INVALID && code <= C_RANGE)));
+
+    // A stale result leaves the measurement in the error detector, so the sweep waits for it to end
+    if (status[20:16] != 5'(chain) || status[11:8] != 4'(code))
+      wait_cycles(2000);
+    reg_read(A_CORR_CYCLES, m.corr_cycles);
+    reg_read(A_REF_ENERGY, m.energy);
+    reg_read(A_PEAK_POWER, m.peak_power);
+    m.energy_min = ref_energy_min;
+    m.peak_min = peak_min;
+    m.offset_valid = offset_valid;
+    analyse_body(m);
+    if (m.code == C_SENT) begin
+      keep_result(chain);
+      poll_delay = m.delay;
+      poll_phase = m.phase;
+    end
+    coupler_mute = 1'b0;
+  endtask
+
+  // Measurements polled from the end of the capture until MEAS_STATUS bit 1 clears. Each result differs from
+  // the one before in its chain and in its code or its MEAS_DELAY and MEAS_PHASE: chains 13 and 22 are sent
+  // with coupler paths two and four samples longer than that of chain 9, which sets the offset, and chain 26
+  // fails with the coupler silent.
+  task automatic test_status_poll();
+    int shifts;
+    real nominal;
+    path_int[13] = PATH_DELAY + 2;
+    path_int[22] = PATH_DELAY + 4;
+    set_offset(9);
+    poll_delay = 32'h0;
+    poll_phase = 32'h0;
+    poll_spacing = 0;
+    poll_capture_seen = -1;
+    nominal = period_ns;
+    poll_clock();
+
+    shifts = 1;
+    for (int shift = 0; shift < shifts; shift++) begin
+      polled_measurement(shift % 2 == 0 ? 13 : 22, shift, C_SENT);
+      if (shift % 3 == 2)
+        polled_measurement(26, shift, C_PEAK);
+      if (shift == 0) begin
+        shifts = poll_spacing;
+        checks++;
+        if (shifts > POLL_SHIFTS) begin
+          fail($sformatf("MEAS_STATUS reads are up to %0d core cycles apart, more than the %0d shifts of the sweep",
+                         poll_spacing, POLL_SHIFTS));
+          shifts = POLL_SHIFTS;
+        end
+      end
+    end
+    $display("MEAS_STATUS polled every core cycle from the capture end to the result over %0d measurements (reads at most %0d core cycles apart)",
+             shifts, poll_spacing);
+    checks++;
+    if (poll_spacing > shifts)
+      fail($sformatf("reads up to %0d core cycles apart in a sweep of %0d shifts leave core cycles unread", poll_spacing, shifts));
+    period_ns = nominal;
+    wait_cycles(4);
   endtask
 
   // MAIN
@@ -3405,11 +3740,14 @@ module txcal_tb;
       align_chain[lane] = 0;
       first_wait[lane] = 1'b0;
       first_input[lane] = -1;
+      first_chain[lane] = 0;
       first_frame[lane] = 0;
       first_word_at[lane] = -1;
+      training_on[lane] = 1'b0;
       align_reported[lane] = 0;
       lane_latency[lane] = 0;
       clk_running[lane] = 1'b0;
+      clk_started[lane] = -1;
       clk_phase_on[lane] = 1'b0;
       prev_clk[lane] = 1'b0;
       prev_slot[lane] = 1'b0;
@@ -3439,9 +3777,10 @@ module txcal_tb;
       test = "workload";
     $display("test %s, core clock %0.3f ns", test, period_ns);
 
+    // the polls of status_poll run the core clock at 40 ns through whole measurements
     fork
       begin
-        #(400_000.0);
+        #(test == "status_poll" ? 12_000_000.0 : 400_000.0);
         $display("BENCH FAIL watchdog: test %s did not finish", test);
         $finish;
       end
@@ -3477,6 +3816,8 @@ module txcal_tb;
       "apb_reset_commit": test_apb_reset_commit();
       "core_reset_short": test_core_reset_short();
       "muted_chain":      test_muted_chain();
+      "muted_start":      test_muted_start();
+      "status_poll":      test_status_poll();
       default:       fail($sformatf("unknown test %s", test));
     endcase
     check_lanes();
