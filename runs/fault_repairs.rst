@@ -129,6 +129,82 @@ with 6 errors in all (the update count 0x1, ``PHASE`` 0xded2 for 0x2d00, and the
 dropped). The run passes with the sequencer of commit e49ba16. The top was laid out again for this change
 alone; the partition's layout is unchanged (its DEF is identical).
 
+Lane start with chain 0 muted, and a gap in the correlator's busy bit
+---------------------------------------------------------------------
+
+Two more faults were found at the ports in the RTL of commit 52d29f4, both legal input by the
+interface note. The first came with the marker-run repair, the second was already in release
+1.1.2.
+
+A lane aligned by a full symbol start whose chain 0 was then sent with valid low never started.
+``lane_tx`` started its output registers and the clock divider on the first output that carried
+chain 0's marker, the aligning run takes no snapshot and so carries no marker, and a muted chain's
+markers are ignored. ``tx<k>_clk`` stayed low and the data zero while chains 1 to 3 ran, in
+training too. ``lane_tx`` now remembers that a marker of any chain has reached the output since
+the core reset, and starts with the first chain 0 output from then on (commit d6b72c6, written
+as a set in a branch in commit cb86a2d). With chain 0 live its own marker comes first, so the
+start is unchanged.
+
+Bit 1 of ``MEAS_STATUS`` read 0 for one core cycle at the end of each correlation, because the
+sequencer clears ``correlating`` as it pulses ``err_start`` and the error detector's ``busy``
+rises a cycle later, and for one cycle at the result, before the last code is written. A poll
+that hit either cycle took the previous measurement's code, chain, ``MEAS_DELAY`` and
+``MEAS_PHASE`` as the result. ``correlator_busy`` now holds through ``err_start`` and
+``err_result``, and the abandon term ``in_flight`` through ``err_start`` (commit bb31c93).
+
+Both columns are ``tests/bench.sh`` with the testbench of commit 9545d88; the first column was
+built from the RTL and file list of commit 52d29f4.
+
+=====================  ==============================================  ================  ================
+case                   run                                             52d29f4           9545d88
+=====================  ==============================================  ================  ================
+chain 0 muted after    ``muted_start``                                 FAIL, 22 errors   PASS, 1.1 s
+alignment              ``muted_chain`` (its chain 0 part)              FAIL, 7 errors    PASS, 3.9 s
+idle read before the   ``status_poll``                                 FAIL, 11 errors   PASS, 10.0 s
+result
+=====================  ==============================================  ================  ================
+
+::
+
+  muted_start  ERROR at 1903.146 ns: lane 0: no first word after the core reset by cycle 2806,
+               expected one at cycle 2802 (chain 0's first output from that of the first marker
+               after the aligning run, of lane chain 1, input at cycle 2777)
+  status_poll  ERROR at 1090118.100 ns: last chain in MEAS_STATUS at the first read with bits 1:0
+               low, chain 13, poll shifted by 2 core cycles is 0x16, expected 0xd
+
+``status_poll`` runs the core clock at 40 ns, four ``pclk`` periods, and shifts the start of its
+back-to-back reads by one core cycle in each of six measurements, so that together they read
+every core cycle. On commit 52d29f4 it hits the gap at the end of the correlation.
+
+Starting utilization and the partition's ECO
+--------------------------------------------
+
+Written as an OR of the flag and the marker, the new ``lane_tx`` made the partition synthesize to
+70,411 cells and a starting utilization of 69.25%, outside the frozen 68% +- 1, although only two
+registers were added: the mapping of the adders moved. Set by the marker in a branch, the same
+logic gives 69,547 cells and 68.94% (69,471 and 68.89% on commit 52d29f4).
+
+The partition laid out from that netlist missed in three places that its flow's repair did not
+mend. Its sign-off (``--only slack``) read hold at FF -0.2 ps on ``cfg_write_q``, and the repair
+on the routed layout undid each of its rounds, since rerouting lost more hold elsewhere (-8.2 and
+-12.2 ps); aiming it at 8 ps of hold and 6 ps of setup did the same. The block's flat timing
+read hold at FF -7.7, -1.8 and +0.2 ps on three Farrow sum registers of lane 1 in every partition
+(``g_rail[0].b3_f3[1..3]``, launched and captured from separate branches of the partition's tree),
+and setup at SS -0.8 ps in partition 1 from the NCO's quadrant register, which drives 20 loads.
+The routed ECO now sources ``flow/txcal_chan/eco_edits.tcl``, which puts a BUFx2 in front of each
+of those four D pins, makes the quadrant register SDFHx4 and routes the changed nets. Tried on
+the routed partition with the top unchanged:
+
+=============================  =========  =========
+figure                         before     after
+=============================  =========  =========
+partition hold, sign-off FF    -0.2 ps    +1.56 ps
+partition setup, sign-off SS   +3.5 ps    +3.5 ps
+flat setup, func SS            -0.8 ps    +0.7 ps
+flat hold, func SS             +1.9 ps    +1.9 ps
+flat hold, func FF             -7.7 ps    +2.3 ps
+=============================  =========  =========
+
 Not run and open
 ----------------
 

@@ -74,4 +74,9 @@ e7d4c95   txcal_chan  sign-off       +16.1     0         +3.7      +0.9  --     
 1d2f7cb   txcal_chan  sign-off       +16.1     0         +3.7      +0.9  --        0      12,577         signoff_runs.rst; new machine, e7d4c95's layout, SIGNOFF FAIL on record alone (release 1.1.2's csv)
 e49ba16   txcal       routed, GDS    +25.6     --        -15.3     +2.7  --        0      --             fault_repairs.rst; buffer held 8 cycles after its result, flat hold FF +2.94 ps, SLVT 10.38%
 e49ba16   txcal       sign-off part  +19.2     0         -15.1     +2.0  --        --     --             signoff_runs.rst; slack, clocks, power, IR only, 79.4 mW top (373.5 mW block); mutants 28/30, 12/20
+d6b72c6   txcal_chan  synthesis      --        --        --        --    --        --     10,689 (syn)   fault_repairs.rst; lane start flag as an OR, 70,411 cells, start utilization 69.25% outside 68 +- 1
+cb86a2d   txcal_chan  synthesis      --        --        --        --    --        --     10,636 (syn)   fault_repairs.rst; lane start flag set in a branch, 69,547 cells, start utilization 68.94%
+cb86a2d   txcal_chan  routed, ECO    +13.4     --        +2.9      -0.1  --        0      --             fault_repairs.rst; lane start repair, sign-off hold FF -0.2 ps, flat hold FF -7.7 ps, flat setup -0.8 ps
+9545d88   txcal_chan  routed, ECO    +13.4     --        +2.9      +1.4  --        0      --             fault_repairs.rst; hold pads and NCO flop in the ECO, sign-off slack hold FF +1.56 ps
+9545d88   txcal       routed, ECO    +22.2     --        -13.6     +6.2  --        0      --             fault_repairs.rst; MEAS_STATUS busy held, flat setup +0.7 ps, hold +1.9 / +2.3 ps, SLVT 12.39%
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================
