@@ -146,7 +146,16 @@ The sign-off tool replaces a survivor that a proof shows to change no output. At
 such proof is a flattened design of about 370,000 cells, and every proof log of both runs is
 empty: each proof ends at its 20 s processor limit, which stayed at 20 s with ``patience = 10``.
 So no survivor of the top is ever replaced, and the control bar counts every one of them against
-the bench. An attempt to prove survivor 95 equivalent with the project's equivalence tool (the
+the bench. Reading the proof's own netlist of the top (``proof.blif`` of that run, 1,334,323 AND
+nodes and 73,714 latches) and hashing it took 24.5 s of processor time alone in ``yosys-abc``, so
+at this size the proof ends before its input is read. An attempt to prove survivor 95 equivalent with the project's equivalence tool (the
 mutated RTL synthesized, against the reference of the unchanged RTL) ended inconclusive after
 5 minutes, since the tool asks for the resets to be named and found no relation for 726
-registers of the independently synthesized netlist. The miss stands in ``signoff/pending``.
+registers of the independently synthesized netlist. A second attempt took survivor 103 alone
+with the partitions and SRAMs cut out: both versions of the top's RTL read with Yosys, clocks made
+ordinary inputs (``clk2fflogic``, so that the three asynchronous clocks and the clock gates are
+modelled), joined into one miter from zero start (30,360 latches, 268,496 AND nodes). ABC's
+``dprove`` and ``&scorr`` with ``dprove`` found no difference in the first 19 cycles, and none of
+the three engines (with ``pdr``) proved the miter in 8 to 25 minutes before they were stopped, so
+the attempt is inconclusive.
+The miss stands in ``signoff/pending``.
