@@ -10,10 +10,12 @@ the top ``txcal``, whose logic and 14 SRAM macros fill the south band.
 
 We hand over both levels as layout, abstract, timing views, netlist, parasitics and constraints,
 together with the lane pin order and a per-lane table of bit-to-clock skew. These notes describe
-release 1.1, whose RTL changed from release 1.0 to lower the power (the delay line and the SRAM
-wrappers); its ports and function are those of release 1.0. The design is not signed off.
+release 1.1.3. Its RTL differs from release 1.1 (which lowered the power) by repairs of the
+tracking loop's drop rule, the crossings' reset handshake, lane alignment and lane start with a
+muted chain, and the measurement status; its ports are those of release 1.0. The design is not
+signed off.
 
-The figures in these notes were measured on the layouts of commit 83ffda5 (release 1.1.2), routed and extracted,
+The figures in these notes were measured on the layouts of commit 9545d88 (release 1.1.3), routed and extracted,
 at SS with 5% OCV unless a line says otherwise, by the project's own checks and the whole
 sign-off runs of ``make signoff`` (``runs/signoff_runs.rst``).
 
@@ -113,11 +115,11 @@ counted from its supply pins. The drop in the chip grid above the M9 straps is n
 =========  =====  ===================================================================
 level      share  static drop
 =========  =====  ===================================================================
-partition  0.8%   0.535% on VDD, 0.589% on VSS
-top        1.2%   0.64% on VDD, 0.61% on VSS
+partition  0.8%   0.573% on VDD, 0.568% on VSS
+top        1.2%   0.581% on VDD, 0.614% on VSS
 =========  =====  ===================================================================
 
-The top's worst points are a clock buffer of its register tree (VDD) and the supply point of ``u_chan2`` (VSS). The two levels' worst drops add up to at most 1.2%
+The top's worst points are the supply points of ``u_chan1`` (VDD) and ``u_chan2`` (VSS). The two levels' worst drops add up to at most 1.2%
 against the 2%; the drop of the top's mesh under the partitions was last measured on release 1.0
 (3.4 to 4.6 mV, 8.6 mV or 1.23% at a partition cell with both levels), when the partitions drew
 more current.
@@ -141,20 +143,20 @@ one buffer under the clock pin of each partition, in the middle of its south edg
 partition a trunk of three buffers reaches the core centre, with a balanced tree below it. A branch
 at the root of the H-tree feeds the top's registers, delayed so that they arrive with the mean
 register arrival of the partitions. In the clock tree check the partition's mean register latency
-behind its clock pin is 283.6 ps at SS. The top's tree is balanced to the mean that the SS view
+behind its clock pin is 282.5 ps at SS. The top's tree is balanced to the mean that the SS view
 session writes into ``build/txcal_chan/abstract/clock_latency.txt``, a file that is not among the
 views.
 
 ===============================================  =================  =======  ===========
 figure at SS                                     measured           limit    plan budget
 ===============================================  =================  =======  ===========
-core insertion, latest register                  552.2 ps           650 ps   580 ps
-forwarded insertion, at the ``tx<k>_clk`` pins   645.4 to 654.1 ps  765 ps   710 ps
-skew across the block                            59.0 ps            120 ps   110 ps
-skew in a partition                              45.7 ps            60 ps    50 ps
-spread of the top's registers                    53.4 ps
-port registers from their mean arrival           27.0 ps            33.9 ps
-clock slew at the partition's registers, TT      56.8 ps            60 ps
+core insertion, latest register                  565.3 ps           650 ps   580 ps
+forwarded insertion, at the ``tx<k>_clk`` pins   656.5 to 664.9 ps  765 ps   710 ps
+skew across the block                            56.7 ps            120 ps   110 ps
+skew in a partition                              44.8 ps            60 ps    50 ps
+spread of the top's registers                    52.3 ps
+port registers from their mean arrival           23.9 ps            33.9 ps
+clock slew at the partition's registers, TT      55.5 ps            60 ps
 ===============================================  =================  =======  ===========
 
 Insertion is counted from the ``clk`` pin.
@@ -235,7 +237,7 @@ chains, one line a flop from scan input to scan output, is written at stitching 
 ``build/txcal/scan_chains.txt``, with the chains of the partitions under their top-level numbers.
 It is not among the views.
 
-The flat timing of the shift mode meets hold by +22.84 ps at SS and +4.18 ps at FF. The scan shift
+The flat timing of the shift mode meets hold by +20.3 ps at SS and +2.4 ps at FF. The scan shift
 simulation (``make check-scan``) shifts through all chains of both routed netlists without cell
 delays. It checks connection, order, length and inversion, not timing. The constraints hold no
 capture mode.
@@ -309,9 +311,9 @@ Timing at the ports
 
 The flat check times the whole block at SS and FF with the partition's netlist and parasitics in
 each copy, 5% derates on all cells and the top's functional SDC, which holds the port budgets
-below. It meets setup by +0.43 ps at SS and hold by +0.54 ps at SS and +4.18 ps at FF. These worst
-slacks are the late and early edges of the lane window less the uncertainties
-(40 - 20 - 19.57 ps and 40 - 8 - 31.46 ps).
+below. It meets setup by +0.7 ps at SS, at the lane window (40 - 20 - 19.3 ps), and hold by
++1.9 ps at SS, also at the lane window, and +2.3 ps at FF, on a Farrow register inside the
+partitions.
 
 ==============================  ===================  =========================  ===================
 ports                           budget               counted from               flat timing
@@ -320,14 +322,14 @@ ports                           budget               counted from               
 ``apb_*`` inputs                0 to 4.0 ns          ``pclk`` at the registers  met
 ``apb_*`` outputs               0 to 4.5 ns          ``pclk`` at the registers  met
 ``obs_data``, ``obs_valid``     0.45 to 1.20 ns      ``obs_clk`` at the pin     met
-``tx<k>_data``, ``tx<k>_slot``  +-40 ps, both edges  ``tx<k>_clk`` at the pin   -31.3 / +19.5 ps at
-                                                                                SS, -18.9 / +10.3
+``tx<k>_data``, ``tx<k>_slot``  +-40 ps, both edges  ``tx<k>_clk`` at the pin   -30.1 / +19.3 ps at
+                                                                                SS, -17.7 / +10.4
                                                                                 ps at FF
 ==============================  ===================  =========================  ===================
 
-On its own layout the partition meets setup by +3.25 ps at SS, at the lane window, and hold by
-+3.05 ps at SS and +3.73 ps at FF. Its lane bits lie between -28.9 and +17.0 ps of their clock at
-its pins at SS. Paths through the SRAMs are estimates, as noted above.
+On its own layout the partition meets setup by +3.5 ps at SS, at the lane window, and hold by
++1.6 ps at FF. Its lane bits lie between -27.7 and +17.1 ps of their clock at its pins at SS and
+between -16.1 and +8.8 ps at FF. Paths through the SRAMs are estimates, as noted above.
 
 Power
 -----
@@ -338,15 +340,16 @@ run, which moves eight samples per core cycle. Each SRAM macro is taken at 3 mW,
 ===============================  ========  ===============================================
 part                             power     layout
 ===============================  ========  ===============================================
-one partition                    73.6 mW   partition of commit 83ffda5 (release 1.0: 79.0)
-block, with its four partitions  374.1 mW  commit 83ffda5 (release 1.0: 454.0)
+one partition                    74.1 mW   partition of commit 9545d88 (release 1.0: 79.0)
+block, with its four partitions  375.2 mW  commit 9545d88 (release 1.0: 454.0)
 ===============================  ========  ===============================================
 
-The block's figure counts each partition with the 73.6 mW of the partition's own run, 294.3 mW
-for the four, and the top's cells and SRAMs with 79.8 mW, of which 42 mW is the SRAMs' assumed
+The block's figure counts each partition with the 74.1 mW of the partition's own run, 296.2 mW
+for the four, and the top's cells and SRAMs with 78.9 mW, of which 42 mW is the SRAMs' assumed
 power. Each SRAM port is clocked only in the cycles that access it, and the delay line shifts each
 of its two banks on every other cycle. ``runs/power_recovery.rst`` gives the power by unit and
-kind, and ``runs/power_breakdown_1.1.2.rst`` the same for release 1.1.2. Activity comes from a simulation without cell delays, so glitch power is not included.
+kind, and ``runs/power_breakdown_1.1.2.rst`` the same for release 1.1.2 (not made again for
+release 1.1.3). Activity comes from a simulation without cell delays, so glitch power is not included.
 
 Lane pin order and skew
 -----------------------
@@ -355,7 +358,7 @@ The order and places of the lane pins on the north edge are given in the documen
 order", which ``make pin-order`` writes from the routed top.
 
 The table below is generated by ``make lane-skew-table`` from the lane skew checks of both levels
-at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit 83ffda5. The
+at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit 9545d88. The
 same figures are in ``runs/lane_skew.csv``. Skew is the arrival of a bit at its pin less that of the same lane clock edge at its
 pin, and a negative figure is a bit ahead of its clock. The early figure pairs early data with a
 late clock and the late figure late data with an early clock, with credit for the shared clock
@@ -372,13 +375,13 @@ The design is not signed off. Two items of the top's sign-off stay open in ``sig
 - Lane window through the partition's views. The top's run times each lane bit and its clock as
   two arcs of the partition's Liberty view, each with its own early and late bound of the clock
   path that both share inside the partition, because a Liberty view carries no common clock path.
-  It reads -15.1 ps of setup and -16.3 ps of hold at SS, -5.3 and -3.9 ps at TT, and -0.06 ps of
-  setup at FF. The flat timing of both levels and the partition's own sign-off meet the window, so
+  It reads -13.4 ps of setup and -12.5 ps of hold at SS and -4.1 and -0.7 ps at TT, and meets at
+  FF. The flat timing of both levels and the partition's own sign-off meet the window, so
   chip-level timing of the lane outputs must be done flat, as in the section on views.
 - Mutants in the top's control logic. The benches catch 12 of 20 against the bar of 14. None of
-  the eight survivors changes what is seen at the ports, as read in the RTL, but the sign-off
-  tool's proofs do not finish at the top's size (``runs/mutants.rst``).
+  the eight survivors changes what is seen at the ports, as read in the RTL, but neither the
+  sign-off tool nor an own proof decided their equivalence at the top's size
+  (``runs/mutants.rst``).
 
 The flow's reports after placement and after routing show the same lane window for the same
-reason, and are listed with it. The top's layout of the current RTL has had a sign-off run that
-had not ended when these notes were written (``runs/signoff_runs.rst``).
+reason, and are listed with it.

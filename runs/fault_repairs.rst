@@ -208,8 +208,8 @@ flat hold, func FF             -7.7 ps    +2.3 ps
 Not run and open
 ----------------
 
-Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the five runs were
-not run on netlists. At the top the benches catch 28 of 30 drawn mutants (limit 26) and 12 of 20
+Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the seven runs of
+the extra bench were not run on netlists. At the top the benches catch 28 of 30 drawn mutants (limit 26) and 12 of 20
 in control logic (limit 14) on the repaired RTL. The survivors, and why no check at the ports
 shows them, are in ``runs/mutants.rst``, and the miss stands in ``signoff/pending``. The
 handshake's back-to-back case (a second reset of one side within a few cycles of releasing its
@@ -219,3 +219,9 @@ cycles from a register write's setup edge to the sequencer's request, 8,905 from
 the error detector's result at ``OBS_OFFSET`` 5), and only 2 cycles after the result was run, not
 0, 1 or 3. A change of those latencies would move the start out of the window without failing
 the run.
+``status_poll`` rests on an exact ratio of four ``pclk`` periods to one core period and on six
+measurements that behave alike from start to start, which the run checks; it never polls at the
+real core frequency. With ``err_result`` taken out of the busy term alone it still fails (4
+errors, a trial build), so both idle cycles are caught. ``muted_start`` takes the first marker
+after a core reset to reach the output at zero integer delay, which holds after a reset, and
+expects the training sequence to start from all ones at the lane's first word.

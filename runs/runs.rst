@@ -79,4 +79,6 @@ cb86a2d   txcal_chan  synthesis      --        --        --        --    --     
 cb86a2d   txcal_chan  routed, ECO    +13.4     --        +2.9      -0.1  --        0      --             fault_repairs.rst; lane start repair, sign-off hold FF -0.2 ps, flat hold FF -7.7 ps, flat setup -0.8 ps
 9545d88   txcal_chan  routed, ECO    +13.4     --        +2.9      +1.4  --        0      --             fault_repairs.rst; hold pads and NCO flop in the ECO, sign-off slack hold FF +1.56 ps
 9545d88   txcal       routed, ECO    +22.2     --        -13.6     +6.2  --        0      --             fault_repairs.rst; MEAS_STATUS busy held, flat setup +0.7 ps, hold +1.9 / +2.3 ps, SLVT 12.39%
+9545d88   txcal_chan  sign-off       +18.3     0         +3.5      +1.6  --        0      12,594         signoff_runs.rst; release 1.1.3, clean make signoff, SIGNOFF PASS, 74.1 mW, IR 0.573%
+9545d88   txcal       sign-off       +26.9     0         -13.4     +5.6  --        0      7,329 (top)    signoff_runs.rst; release 1.1.3, SIGNOFF OPEN (tool: lane window; mutants 28/30, 12/20), 375.2 mW
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

@@ -14,24 +14,21 @@ band.
 
 ![Routed top level](runs/txcal_final.png)
 
-The design is **not signed off**. `main` holds release 1.1.2 with six functional repairs (the
-tracking loop's drop rule, also where a start took a capture buffer before its previous result
-was judged, the register crossing's resets, lane alignment with a muted chain), the sign of the
-top flow's scan-output hold margin and the narrowed open rows of the top's timing
-(`runs/fault_repairs.rst`). The partition's layout is that of commit e7d4c95, and a sign-off run
-of commit 1d2f7cb on this machine passed every check but `record`, which compares with release
-1.1.2's figures. The top was laid out again for the last repair (commit e49ba16). Its flow and
-every own check passed, and a sign-off run of its timing, clocks, power and IR drop met every
-item but the `tool:` row. A whole sign-off run of that layout, not finished when this was written,
-passed every other check that had ended, LVS and coverage among them, but failed the gate-level
-runs of `contention` from one random start: a testbench round left the coupler on the wrong
-chain, which commit cd91370 mends, and the gate-level runs were not repeated after it. The top's benches catch 28 of 30 mutants (limit 26) but 12 of 20 in
-control logic (limit 14). None of the eight survivors there can be shown at the ports, as read
-in the RTL (`runs/mutants.rst`), and the sign-off tool's proofs that would replace such mutants
-do not finish at the top's size. That miss stands in `signoff/pending`, and no release 1.1.3 was
-made. The lane window through the partition's Liberty views stays open (`tool:`), and the flat
-timing of both levels stands in for it, with every lane bit within its 40 ps window at the top's
-pins at SS and FF. `runs/signoff_runs.rst` holds the runs' excerpts.
+The design is **not signed off**. Release 1.1.3 (the design files of commit 9545d88) repairs
+seven functional faults of release 1.1.2 and its successors at the ports: the tracking loop's drop
+rule, also where a start took a capture buffer before its previous result was judged, the
+register crossing's resets, lane alignment and lane start with a muted chain, and a one-cycle idle
+read of `MEAS_STATUS` before a result, together with the sign of the top flow's scan-output hold
+margin (`runs/fault_repairs.rst`). Both levels were laid out again, the partition with a scripted
+ECO on its routed layout. A clean `make signoff` of commit 9545d88 on this machine gave SIGNOFF
+PASS for the partition and SIGNOFF OPEN for the top, and every own check passed, with every lane bit
+within its 40 ps window at the top's pins at SS and FF. Two items of the top stay open in
+`signoff/pending`. The lane window through the partition's Liberty views (`tool:`) is met by the
+flat timing of both levels, which stands in for it. The top's benches catch 12 of 20 mutants in
+control logic against the bar of 14 (28 of 30 over all modules, limit 26). None of the eight
+survivors can be shown at the ports, as read in the RTL, and neither the sign-off tool nor an own
+miter decided their equivalence at the top's size (`runs/mutants.rst`). `runs/signoff_runs.rst`
+holds the runs' excerpts.
 
 Releases are named by their commit; the repository holds no tag.
 
@@ -43,7 +40,8 @@ Releases are named by their commit; the repository holds no tag.
 | 1.1.1 | a706991 | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and a minimum output delay of +45 ps at the core-clock scan outputs in the flow's SDC, which gave the flow's hold repair 45 ps more slack there, not less (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
 | 1.1.2 | 3a97fb3 | release 1.1.1 with the lane window kept out of the top's timing repairs, 10 ps more hold asked of the flow at the sample inputs and the routed-layout ECO at the top (`runs/lane_margin.rst`); top SLVT share 17.29% against 22.94%, block power 374.1 mW; the design files of commit 83ffda5, whose clean `make signoff` wrote `runs/signoff.csv` |
 
-Release 1.1.2 stays buildable from commit 83ffda5, and release 1.0.1 from its commit; `runs/signoff.csv` is still release 1.1.2's record. `make
+Release 1.1.3 is built by `make` from commit 9545d88; release 1.1.2 stays buildable from commit
+83ffda5, and release 1.0.1 from its commit. `runs/signoff.csv` is release 1.1.3's record. `make
 views` builds each level's GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode, and
 `doc/integration.rst` says what each is good for.
 
@@ -52,50 +50,50 @@ reason from the power breakdown of release 1.0). The outline and the partition's
 utilization stay as frozen at RTL freeze (die 423.792 x 264.060 um, 111,907 um2, 1.605:1). An RTL
 change needs a reason from a report, a review or a failing test, written in its commit.
 
-The layouts of `main` meet every limit that release 1.1.2 met. Against release 1.1.2 the flat
-setup on the lane window is +1.24 ps (+0.52), the top's SLVT share 10.38% (17.29%), since the
-placement repair of both levels now sees the lane window widened, and the block takes 373.5 mW
-(374.1). Some figures moved the wrong way within their limits: the partition's hold at FF is
-+0.91 ps (+3.73, an input hold from `smp1_data[31]`), the flat hold +0.57 ps at SS (+0.71) and
-+2.94 ps at FF (+3.4), the core insertion 568.5 ps (549.7), the forwarded insertion up to
-662.2 ps (644.2), the partition's skew 48.7 ps (45.7) and its VDD drop 0.698% (0.535%).
-The partition takes 73.5 mW, above the 62 mW that four delay-line banks were expected to give:
-four banks need 70.03% of the frozen partition's core at the start, and two banks fit
-(`runs/power_recovery.rst`).
+Release 1.1.3 meets every limit that release 1.1.2 met but the top's control mutant bar, which
+the repaired RTL's new draw misses. Against release 1.1.2 the flat setup on the lane window is
++0.7 ps (+0.52), the flat hold at SS +1.9 ps (+0.71), the top's SLVT share 12.39% (17.29%) and
+the block takes 375.2 mW (374.1). Some figures moved the wrong way within their limits: the
+partition's hold at FF is +1.56 ps (+3.73), the flat hold at FF +2.3 ps (+3.4), the core
+insertion 565.3 ps (549.7), the forwarded insertion up to 664.9 ps (644.2) and the partition's
+VDD drop 0.573% (0.535%). The partition takes 74.1 mW, above the 62 mW that four delay-line banks
+were expected to give: four banks need 70.03% of the frozen partition's core at the start, and two
+banks fit (`runs/power_recovery.rst`).
 
 ## Targets
 
-Measured figures are those of the partition's layout of commit e7d4c95 and the top's of commit
-e49ba16 (`main`, not released), routed and extracted, with 5% derates and one corner per session:
-the own checks `tests/flat_timing.tcl`, `tests/clock_tree.tcl`, `tests/lane_skew.tcl`,
-`tests/slvt_share.sh` and `flow/txcal_chan/outline.tcl`, the partition's sign-off run of commit
-1d2f7cb and the top's run of commit e49ba16 (`--only slack,electrical,clocks,power,ir`), recorded
-in `runs/signoff_runs.rst`, and the testbench's `workload` run.
+Measured figures are those of release 1.1.3, the layouts of commit 9545d88, routed and extracted,
+with 5% derates and one corner per session: the own checks `tests/flat_timing.tcl`,
+`tests/clock_tree.tcl`, `tests/lane_skew.tcl`, `tests/slvt_share.sh` and
+`flow/txcal_chan/outline.tcl`, the clean `make signoff` of commit 9545d88 recorded in
+`runs/signoff_runs.rst` and `runs/signoff.csv`, and the testbench's `workload` run.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| core clock, partition | 678 ps | met: setup +3.75 ps at SS (lane outputs; core registers +16.1 ps); hold +2.93 ps at SS, +0.91 ps at FF; shift hold +0.91 ps at FF | partition sign-off |
-| core clock, block, flat | 678 ps | met: setup +1.24 ps at SS; hold +0.57 ps at SS, +2.94 ps at FF; shift mode hold +24.3 ps at SS, +2.94 ps at FF | `flat_timing.tcl` |
+| core clock, partition | 678 ps | met: setup +3.47 ps at SS (lane outputs; core registers +18.3 ps); hold +4.1 ps at SS (lane outputs), +1.56 ps at FF; shift hold +1.56 ps at FF | partition sign-off |
+| core clock, block, flat | 678 ps | met: setup +0.7 ps at SS; hold +1.9 ps at SS, +2.3 ps at FF; shift mode hold +20.3 ps at SS, +2.4 ps at FF | `flat_timing.tcl` |
+| core clock, top through the partition's views | 678 ps | met: setup +26.9 ps at SS; hold +28.3 ps at SS, +5.6 ps at FF | top sign-off |
 | samples moved per core cycle | at least 8 | 8.000 | bench run `workload` |
 | latency, smp pins to tx pins, zero delay | at most 23 cycles | 22 | bench run `workload` |
 | correlator, 16 lags over 1,024 samples | at most 4,200 cycles | 4,061 | bench run `workload` |
-| lane bit to clock at the top's pins | +-40 ps at SS and FF | -31.4 / +18.8 ps at SS, -19.2 / +10.0 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
-| lane bit to clock at the partition's pins | +-40 ps | -29.0 / +16.5 ps at SS, -17.6 / +8.5 ps at FF | `lane_skew.tcl`, partition sign-off |
-| lane window through the partition's views | +-40 ps | setup -15.1 ps, hold -16.3 ps at SS; -5.3 / -3.9 ps at TT; setup -0.06 ps at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
-| core insertion delay | 650 ps | 568.5 ps | `clock_tree.tcl` |
-| forwarded insertion delay | 765 ps | 656.3 to 662.2 ps | `clock_tree.tcl` |
-| skew in a partition | 60 ps (plan 50 ps) | 48.7 ps | `clock_tree.tcl` |
-| skew across the block | 120 ps | 56.9 ps | `clock_tree.tcl` |
-| port registers from their mean | 33.9 ps (5% of the period) | 18.1 ps at SS, 18.4 ps at FF top; 15.8 ps partition | sign-off `clocks` |
-| clock slew at registers | 60 ps at TT | 51.8 ps partition, 32.6 ps top | sign-off `clocks` |
-| SLVT share | at most 25% of cells | 4.69% partition, 10.38% top | `slvt_share.sh` |
-| partition starting utilization | 68% | 68.89% of the fixed core | `outline.tcl` |
+| lane bit to clock at the top's pins | +-40 ps at SS and FF | -30.1 / +19.3 ps at SS, -17.7 / +10.4 ps at FF, every lane (`doc/lane_skew_table.rst`) | `lane_skew.tcl` |
+| lane bit to clock at the partition's pins | +-40 ps | -27.7 / +17.1 ps at SS, -16.1 / +8.8 ps at FF | `lane_skew.tcl`, partition sign-off |
+| lane window through the partition's views | +-40 ps | setup -13.4 ps, hold -12.5 ps at SS; -4.1 / -0.7 ps at TT; met at FF (open, `tool:`; the flat lane skew above stands in) | top sign-off |
+| core insertion delay | 650 ps | 565.3 ps | `clock_tree.tcl` |
+| forwarded insertion delay | 765 ps | 656.5 to 664.9 ps | `clock_tree.tcl` |
+| skew in a partition | 60 ps (plan 50 ps) | 44.8 ps | `clock_tree.tcl` |
+| skew across the block | 120 ps | 56.7 ps | `clock_tree.tcl` |
+| port registers from their mean | 33.9 ps (5% of the period) | 23.9 ps at SS, 22.0 ps at FF top; 18.3 ps partition | sign-off `clocks` |
+| clock slew at registers | 60 ps at TT | 55.5 ps partition, 34.0 ps top | sign-off `clocks` |
+| SLVT share | at most 25% of cells | 4.59% partition, 12.39% top | `slvt_share.sh` |
+| partition starting utilization | 68% | 68.94% of the fixed core | `outline.tcl` |
 | die outline | about 1.6:1 | 423.792 x 264.060 um, 1.605:1, fixed | `flow/txcal/outline.tcl` |
-| synthesized cells | 62,000 partition, 35,000 top | 69,471 partition, 39,691 top | sign-off `size` |
-| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.698% VDD, 0.516% VSS partition; 0.733% VDD, 0.778% VSS top | sign-off `ir` |
-| power, workload at TT | at most 386 mW block (goal of release 1.1) | 73.5 mW a partition, 373.5 mW the block: the top's own 79.4 mW, which its `--only` run counts alone, and four partitions (release 1.0: 79.0 and 454.0 mW; release 1.1.2: 73.6 and 374.1 mW) | sign-off `power` |
-| routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | partition sign-off `routing`, `tests/routed_check.sh` at the top |
-| coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top (run of commit 21fe8a5) | sign-off `coverage` |
+| synthesized cells | 62,000 partition, 35,000 top | 69,547 partition, 39,957 top | sign-off `size` |
+| static IR drop | 0.8% partition, 1.2% top, 2% in all | 0.573% VDD, 0.568% VSS partition; 0.581% VDD, 0.614% VSS top | sign-off `ir` |
+| power, workload at TT | at most 386 mW block (goal of release 1.1) | 74.1 mW a partition, 375.2 mW the block (release 1.0: 79.0 and 454.0 mW; release 1.1.2: 73.6 and 374.1 mW) | sign-off `power` |
+| routing layers | M1-M6 partition, M1-M7 top | routed so, 0 router markers at both levels | sign-off `routing` and `drc` |
+| coverage, lines and branches | 90% | 100% partition; 99.9% of lines and branches top | sign-off `coverage` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 28 and 18 partition; 28 and 12 top (open) | sign-off `mutants` |
 
 ## Layout of the repository
 
@@ -130,12 +128,15 @@ mutants, layout). On this machine, with an empty home folder, a clean clone of c
 35 seconds beside a whole sign-off run, on an earlier machine, and one of commit ef395a8 (release
 1.1.2's design and record) about 25 minutes alone on this machine (19 passed, 0 failed each).
 A clean clone of commit 5e0244c took 45 minutes 43 seconds beside a partial sign-off run of the
-top (19 passed, 0 failed).
+top (19 passed, 0 failed). A clean clone of commit efedf06 (release 1.1.3's design) took 66 minutes 30 seconds beside
+the clean `make signoff` of commit 9545d88 (19 passed, 0 failed).
 
 `make` builds both levels to GDS and writes each level's hand-off views into `build/views/`
 (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC). `make signoff` does that from a clean
 checkout, then runs the `signoff` command at both levels and the own checks; on this machine
-(15 cores) it took 1 hour 53 minutes for commit 83ffda5, with another such run beside it for its first hour (1 hour 7 minutes for commit 9575078 and 2 hours 5 minutes for commit e1eb0d8 on earlier machines). The tools needed are
+(15 cores) it took 2 hours 29 minutes for commit 9545d88, with the CI run and layout trials
+beside it, and 1 hour 53 minutes for commit 83ffda5 (1 hour 7 minutes for commit 9575078 and
+2 hours 5 minutes for commit e1eb0d8 on earlier machines). The tools needed are
 the installed `signoff` command, the synthesis, layout, simulation and equivalence tools named in
 `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`), Verilator,
 OpenROAD (pictures) and Python 3 with numpy and pytest. `build/` holds every generated file.
