@@ -204,9 +204,9 @@ Two repairs changed the architecture after the plan was fixed: the reset
 handshake of the clock-domain crossings, which replaced a fixed count of core
 cycles after a reset, and the marker-run rule, by which only a run of four
 marked valid samples aligns a lane and a lane starts at the first chain 0
-output after any marker. They were reviewed as the plan was, by a reviewer who
-had no part in them and worked from the requirements, the specification and
-the interface note alone. The review reported five faults of the handshake (H1
+output after any marker. They were reviewed as the plan was, apart from their
+design and from the requirements, the specification and the interface note
+alone. The review reported five faults of the handshake (H1
 to H5), three of the marker rule (M1 to M3) and eleven places where the
 documents were silent. Each fault was then read against the RTL. None needed
 an RTL change; four needed the documents to say what the RTL does, one a new
