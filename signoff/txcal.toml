@@ -122,4 +122,4 @@ max = 386
 [[extra_bench]]
 top = "txcal_tb"
 files = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeregfile_128x64.sv", "tb/txcal_tb_pkg.sv", "tb/txcal_tb.sv"]
-plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain", "+test=muted_start", "+test=status_poll"]
+plusargs = ["+test=drop_inflight", "+test=drop_unapplied", "+test=apb_reset_commit", "+test=core_reset_short", "+test=muted_chain", "+test=muted_start", "+test=status_poll", "+test=reset_twice"]

@@ -3266,6 +3266,215 @@ module txcal_tb;
     expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, "COUNT_FAILED 5,000 cycles after the last short core reset");
   endtask
 
+  // Both resets together, released at once, and an access at the first pclk edge after the release. It may
+  // wait and be served, or end with slverr, and a write refused with slverr has no effect.
+  task automatic both_resets_round(input int round);
+    logic [31:0] data, value;
+    real phase;
+    bit write, error;
+    int waited;
+    string what;
+    wait_frame(0, 4);
+    core_reset_now();
+    presetn = 1'b0;
+    wait_cycles(60);
+    phase = 0.3 + 1.57 * real'(round);
+    @(posedge pclk);
+    #(phase);
+    presetn = 1'b1;
+    release_now();
+
+    write = round % 2 == 0;
+    value = 32'(32'h0003_0C00 + 32'h0111 * round);
+    what = $sformatf("%s at the first pclk edge after both resets released %0.2f ns after a pclk edge",
+                     write ? "a write of REF_ENERGY_MIN" : "a read of PEAK_MIN", phase);
+    if (write)
+      apb_access(1'b1, A_REF_ENERGY_MIN, value, data, error, waited);
+    else
+      apb_access(1'b0, A_PEAK_MIN, 32'h0, data, error, waited);
+    $display("%s: slverr %0d after %0d access cycles", what, error, waited);
+    checks++;
+    if (waited >= 400)
+      fail($sformatf("%s got no answer", what));
+    else if (!write && !error && data != 32'h1)
+      fail($sformatf("%s served with 0x%h, expected the reset value 0x1", what, data));
+    wait_core_up();
+    if (write)
+      expect_reg(A_REF_ENERGY_MIN, 32'hFFFF_FFFF, error ? 32'h0000_1000 : value, $sformatf("REF_ENERGY_MIN after %s", what));
+    wait_aligned();
+  endtask
+
+  // A crossing write, a short core reset, and a second one while the first reset's handshake ends
+  real twice_core_first;
+  real twice_core_last;
+
+  task automatic twice_core_round(input int round);
+    logic [12:0] addr;
+    logic [31:0] value, reset_value, data;
+    real after, gap, first_width, second_width, released, took;
+    bit error;
+    int chain, first_position, second_position, waited, polls;
+    string what;
+    chain = (round * 5 + 2) % CHAINS;
+    case (round % 3)
+      0: begin
+        addr = A_REF_ENERGY_MIN;
+        value = 32'h0002_3450;
+        reset_value = 32'h0000_1000;
+      end
+      1: begin
+        addr = A_PEAK_MIN;
+        value = 32'h0000_0077;
+        reset_value = 32'h0000_0001;
+      end
+      default: begin
+        addr = chain_addr(chain, R_SET_PHASE);
+        value = 32'h0000_4321;
+        reset_value = 32'h0;
+      end
+    endcase
+    reg_write(addr, value);
+
+    // the write spans a marker run, so that both resets fall inside the next symbol
+    wait_frame(0, SYMBOL - 14);
+    after = 4.0 * real'((round * 7) % 12) / 11.0;
+    first_width = 0.6 + 1.4 * real'((round * 5) % 8) / 7.0;
+    second_width = 0.3 + 2.4 * real'((round * 3) % 8) / 7.0;
+    gap = 4.0 + 3.7 * real'(round);
+    if (round % 2 == 0) begin
+      reg_write(A_OBS_OFFSET, 32'h55);
+      what = "OBS_OFFSET = 0x55";
+    end else begin
+      reg_write(A_MEAS_START, chain);
+      what = $sformatf("MEAS_START = %0d", chain);
+    end
+    what = $sformatf("%s, a %0.2f ns core reset %0.2f ns after it and a %0.2f ns one %0.2f ns after that", what,
+                     first_width, after, second_width, gap);
+    #(after);
+    first_position = gen_frame[0] % SYMBOL;
+    core_reset_now();
+    #(first_width);
+    release_now();
+    #(gap);
+    core_reset_now();
+    #(second_width);
+    release_now();
+    released = $realtime;
+    second_position = gen_frame[0] % SYMBOL;
+    checks++;
+    if (first_position < 4 || second_position < first_position || second_position > SYMBOL - 5)
+      fail($sformatf("round %0d: the core resets came %0d to %0d chain samples into a symbol, too close to a marker run",
+                     round, first_position, second_position));
+
+    // A read that the port takes at the fifth pclk edge after the release shows the core as it was before the
+    // third edge. The APB side cannot have seen the second reset end by then (synchronizer and one register
+    // after the request falls), so the read must show the core in reset. Earlier reads may still show the
+    // state before the reset.
+    repeat (3) @(posedge pclk);
+    polls = 0;
+    do begin
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+      if (polls == 0)
+        expect_equal($sformatf("BLOCK_STATUS bit 0 at the fifth pclk edge after %s", what), data[0], 0);
+      polls++;
+    end while (!data[0] && polls < 100);
+    took = $realtime - released;
+    if (!data[0])
+      fail($sformatf("BLOCK_STATUS bit 0 stayed low after %s", what));
+    if (round == 0 || took < twice_core_first)
+      twice_core_first = took;
+    if (round == 0 || took > twice_core_last)
+      twice_core_last = took;
+
+    expect_reg(A_OBS_OFFSET, 32'hFFFF_FFFF, 32'h0, $sformatf("OBS_OFFSET after %s", what));
+    expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, $sformatf("MEAS_STATUS after %s", what));
+    expect_reg(A_COUNT_REFUSED, 32'hFFFF_FFFF, 32'h0, $sformatf("COUNT_REFUSED after %s", what));
+    expect_reg(addr, 32'hFFFF_FFFF, reset_value, $sformatf("register 0x%04h, written before %s", addr, what));
+    wait_aligned();
+  endtask
+
+  // A completed crossing write, a short APB reset, and a second one while the first reset's handshake ends.
+  // The settings stay, and a write at the first pclk edge after the second reset is served.
+  int twice_apb_lost;
+  int twice_apb_fastest;
+  int twice_apb_slowest;
+
+  task automatic twice_apb_round(input int round);
+    logic [31:0] value, next, data;
+    real after, gap, first_width, second_width;
+    bit error;
+    int chain, waited;
+    string what;
+    chain = 16 + round % 16;
+    value = 32'(16'h1357 + 16'h0B0B * round);
+    next = 32'(20'h2_468A + 20'h0_1313 * round);
+    after = 6.0 * real'((round * 5) % 12) / 11.0;
+    first_width = 0.3 + 1.7 * real'((round * 3) % 8) / 7.0;
+    second_width = 0.3 + 1.2 * real'((round * 5) % 8) / 7.0;
+    gap = 16.0 + 2.1 * real'(round);
+    what = $sformatf("a %0.2f ns APB reset %0.2f ns after a completed write and a %0.2f ns one %0.2f ns after that",
+                     first_width, after, second_width, gap);
+
+    reg_write(chain_addr(chain, R_SET_PHASE), value);
+    set_phase[chain] = value[15:0];
+    #(after);
+    presetn = 1'b0;
+    #(first_width);
+    presetn = 1'b1;
+    #(gap);
+    presetn = 1'b0;
+    #(second_width);
+    presetn = 1'b1;
+
+    apb_access(1'b1, chain_addr(chain, R_SET_DELAY), next, data, error, waited);
+    expect_equal($sformatf("slverr of a write of SET_DELAY of chain %0d at the first pclk edge after %s", chain, what),
+                 error, 0);
+    // A lost access holds the port until the next APB reset. One is given, so that the later rounds still run.
+    if (waited >= 400) begin
+      twice_apb_lost++;
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      presetn = 1'b1;
+      return;
+    end
+    if (twice_apb_fastest == 0 || waited < twice_apb_fastest)
+      twice_apb_fastest = waited;
+    if (waited > twice_apb_slowest)
+      twice_apb_slowest = waited;
+    if (!error)
+      set_delay[chain] = next[19:0];
+    apb_access(1'b0, chain_addr(chain, R_SET_DELAY), 32'h0, data, error, waited);
+    expect_equal($sformatf("slverr of the read back of SET_DELAY of chain %0d after %s", chain, what), error, 0);
+    expect_equal($sformatf("SET_DELAY of chain %0d written at the first pclk edge after %s", chain, what), data,
+                 {12'h0, set_delay[chain]});
+    expect_reg(chain_addr(chain, R_SET_PHASE), 32'hFFFF_FFFF, {16'h0, set_phase[chain]},
+               $sformatf("SET_PHASE of chain %0d, written before %s", chain, what));
+  endtask
+
+  // Second short resets swept over the end of the first reset's handshake
+  task automatic test_reset_twice();
+    for (int round = 0; round < 6; round++)
+      both_resets_round(round);
+
+    for (int round = 0; round < 24; round++)
+      twice_core_round(round);
+    $display("core up %0.1f to %0.1f ns after the second core reset", twice_core_first, twice_core_last);
+
+    // captures cut by the resets may still end in the observation domain; none of them may be recorded
+    wait_cycles(5000);
+    expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, 32'h0, "MEAS_STATUS 5,000 cycles after the last core reset");
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, 32'h0, "COUNT_SENT 5,000 cycles after the last core reset");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, 32'h0, "COUNT_FAILED 5,000 cycles after the last core reset");
+    reg_write(A_OBS_OFFSET, OBS_OFFSET);
+
+    for (int round = 0; round < 24; round++)
+      twice_apb_round(round);
+    $display("first write after the second APB reset: %0d to %0d access cycles, %0d of 24 lost", twice_apb_fastest,
+             twice_apb_slowest, twice_apb_lost);
+    expect_reg(A_OBS_OFFSET, 32'hFFFF, OBS_OFFSET, "OBS_OFFSET after the APB resets");
+    expect_reg(A_BLOCK_STATUS, 32'h3, 32'h3, "BLOCK_STATUS after the APB resets");
+  endtask
+
   // a delay and phase of its own on every chain, so that a chain numbered wrongly is seen at the pins
   task automatic write_distinct_settings(input int salt);
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -3815,6 +4024,7 @@ module txcal_tb;
       "drop_unapplied":   test_drop_unapplied();
       "apb_reset_commit": test_apb_reset_commit();
       "core_reset_short": test_core_reset_short();
+      "reset_twice":      test_reset_twice();
       "muted_chain":      test_muted_chain();
       "muted_start":      test_muted_start();
       "status_poll":      test_status_poll();
