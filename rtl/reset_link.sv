@@ -70,12 +70,14 @@ module reset_link #(
 
   // CROSSING STATE
   // Cleared only while the other side is held, frozen while the own request
-  // waits for its acknowledge, and running otherwise.
+  // waits for its acknowledge, and running otherwise. A kept reset freezes it
+  // too, or the crossing would run for the one cycle before its request rises
+  // and send an access that the new handshake then clears.
   assign clear = peer_reset | peer_acknowledge_seen;
-  assign run   = rst_n & !request & !clear;
+  assign run   = rst_n & !request & !again & !clear;
 
   always_ff @(posedge clk) begin
-    up <= rst_n & !request & !peer_acknowledge_seen;
+    up <= rst_n & !request & !again & !peer_acknowledge_seen;
   end
 
 endmodule
