@@ -208,9 +208,10 @@ output after any marker. They were reviewed as the plan was, apart from their
 design and from the requirements, the specification and the interface note
 alone. The review reported five faults of the handshake (H1
 to H5), three of the marker rule (M1 to M3) and eleven places where the
-documents were silent. Each fault was then read against the RTL. None needed
-an RTL change; four needed the documents to say what the RTL does, one a new
-limit on the reset width, and three are kept as stated behaviour.
+documents were silent. Each fault was then read against the RTL and given a
+run. One needed an RTL change, which its run showed (H4), four needed the
+documents to say what the RTL does, one a new limit on the reset width, and
+three are kept as stated behaviour.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +255,23 @@ limit on the reset width, and three are kept as stated behaviour.
        reset does not clear, and a core access after an APB reset waits until
        the crossing runs, then is served or ends with ``apb_slverr``. The
        interface note now says so.
-     - bench run apb_reset (APB reset alone, access in its first cycle); an
-       access in the first cycle after both resets together is not run
-     - passed in part
+     - bench runs apb_reset (APB reset alone, access in its first cycle),
+       reset_twice (access at the first ``pclk`` edge after both resets
+       together, six release phases)
+     - passed
    * - H4
      - A second short reset while the first reset's acknowledge is still seen
        raises no request, so the other side never sees it.
-     - low
-     - None needed in the RTL: such a reset is kept and raises the request
-       once the acknowledge has fallen. The specification now says so.
-     - no run times a reset into that window
-     - open
+     - high
+     - The RTL keeps such a reset and raises the request once the
+       acknowledge has fallen. Its run showed that the crossing still ran for
+       the one cycle in between, so an APB access that waited for the
+       restart was sent, cleared by the new handshake and never answered.
+       The crossing now stays frozen while a kept reset waits. The
+       specification and the interface note say so.
+     - bench run reset_twice (second core and APB resets swept over the end
+       of the first one's handshake)
+     - passed
    * - H5
      - A reset pulse narrower than the synchronizer flop can take may leave
        it undecided, so "a pulse of any width" cannot be met.

@@ -448,8 +448,9 @@ access to any address but ``BLOCK_STATUS``, unmapped addresses included,
 completes in its first access cycle with ``apb_slverr`` high, and a write has
 no effect. An access that a core reset cuts also ends with ``apb_slverr`` high.
 An access that starts while the register crossing restarts after an APB reset
-waits with ``apb_ready`` low until the crossing runs again. It is then served
-normally, or ends with ``apb_slverr`` high when the core was in reset
+waits with ``apb_ready`` low until the crossing runs again, also when a
+second APB reset comes while the first one's handshake is ending. It is then
+served normally, or ends with ``apb_slverr`` high when the core was in reset
 meanwhile. ``BLOCK_STATUS`` is read through a synchronizer that an APB reset
 does not clear, so it shows the domains' state about two ``pclk`` cycles
 earlier. ``apb_slverr`` is low in every other case.

@@ -96,7 +96,10 @@ side's reset of the crossing lasts until the other side has seen it:
   acknowledge has come, and runs again once the acknowledge has fallen. A
   request is raised only while no acknowledge is seen. A reset that comes
   while the released request's acknowledge is still seen is kept, and raises
-  the request once that acknowledge has fallen.
+  the request once that acknowledge has fallen. The crossing stays frozen
+  from that reset until the new request is answered, so no transfer leaves
+  in the cycle between the acknowledge's fall and the new request, and the
+  domain does not count as out of reset in that cycle.
 - The other side's request passes a two-stage synchronizer and then at least
   one more register before it ends that side's clear, while a toggle passes
   only its two-stage synchronizer. A toggle cleared at the edge that releases
