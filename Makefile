@@ -188,6 +188,15 @@ check-scan: $(CHAN)/final.def $(TOP)/final.def
 	tests/scan_shift.sh txcal_chan
 	tests/scan_shift.sh txcal
 
+# Own proofs that survivors of the top's mutant check change no output of the smallest unit that
+# holds them, and that a caught mutant gives a difference. The open cases are survivors that no
+# proof has decided; they fail and stay out of the sign-off target.
+.PHONY: mutant-proofs mutant-proofs-open
+mutant-proofs:
+	tests/mutant_proof.sh $(CHECKS)/mutant_proofs tests/cases/mutants/*.patch
+mutant-proofs-open:
+	tests/mutant_proof.sh $(CHECKS)/mutant_proofs_open tests/cases/mutants/open/*.patch
+
 # SIGN-OFF
 # Every level from its sources to GDS and views, then the sign-off command at each level and the
 # own checks. Every step runs, and the target fails if any of them failed.
@@ -206,6 +215,7 @@ signoff: views
 	$(MAKE) check-top || status=1; \
 	$(MAKE) check-slvt || status=1; \
 	$(MAKE) check-scan || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	tools/eqcheck.sh txcal_chan $(CHAN)/final.v || status=1; \
 	tools/eqcheck.sh txcal $(TOP)/final.v || status=1; \
 	exit $$status

@@ -63,6 +63,7 @@ mutant_lane() {
   step chan_mutants signoff_only signoff/txcal_chan.toml mutants build/ci/chan_mutants 5 &
   step top_mutants signoff_only signoff/txcal.toml mutants build/ci/top_mutants 5 &
   wait
+  step mutant_proofs env PROOF_JOBS=4 make mutant-proofs
 }
 
 # LAYOUT AT FULL SIZE THROUGH ROUTING
@@ -104,7 +105,7 @@ wait
 # VERDICTS IN ORDER
 order=(model_tests farrow_design chan_function top_function four_state
   chan_layout chan_early chan_scan_shift chan_equivalence top_layout top_early floorplan_targets pin_order
-  placed_slack routed top_scan_shift top_equivalence chan_mutants top_mutants)
+  placed_slack routed top_scan_shift top_equivalence chan_mutants top_mutants mutant_proofs)
 passed=0
 failed=0
 failures=()
