@@ -205,15 +205,59 @@ flat hold, func SS             +1.9 ps    +1.9 ps
 flat hold, func FF             -7.7 ps    +2.3 ps
 =============================  =========  =========
 
+A second reset during the end of the handshake
+----------------------------------------------
+
+The review of the reset handshake (design review, row H4) asked for a run with a second short reset
+of one domain while the first reset's acknowledge is still seen. The new run ``reset_twice`` of the
+top's extra bench sweeps such a second pulse: 24 rounds for the core reset (4 to 89 ns after the
+first, ten of them inside the window, after ``OBS_OFFSET`` and ``MEAS_START`` writes), 24 for the
+APB reset (16 to 64 ns after the first, after a completed write), and six rounds of an access at
+the first ``pclk`` edge after both resets released together.
+
+On the RTL of commit 5758d6f (the design files of release 1.1.3) four APB rounds lost the access.
+``reset_link`` keeps a reset that comes during the old acknowledge in ``again`` and raises its
+request one edge after the acknowledge falls. In that one cycle ``run`` was high, so the APB side
+sent the waiting access and cleared ``pending``, and the new handshake then cleared the request on
+both sides. Nothing was left to send, and ``apb_ready`` stayed low until the next APB reset. The
+core side's ``up`` pulsed for the same cycle. ``run`` and ``up`` now stay low while ``again`` is
+set (commit 9a1176a). ``reset_link`` is in the top only, so the partition is unchanged.
+
+=====================  ==============================================  ================  ================
+case                   run                                             5758d6f           9a1176a
+=====================  ==============================================  ================  ================
+second reset during    ``reset_twice``                                 FAIL, 8 errors    PASS, 3.7 s
+the end of the
+handshake
+=====================  ==============================================  ================  ================
+
+::
+
+  reset_twice  ERROR at 31198.100 ns: APB write of 0x0734 got no ready
+               ERROR at 31198.100 ns: slverr of a write of SET_DELAY of chain 25 at the first pclk
+               edge after a 1.03 ns APB reset 4.91 ns after a completed write and a 1.16 ns one
+               34.90 ns after that is 0x1, expected 0x0
+
+With the repair the first write after the second APB reset took 9 to 12 access cycles in all 24
+rounds, and the core came up 82.6 to 172.0 ns after the second core reset. The case
+``tests/cases/reset_link_again_lost.patch`` (a reset during the old acknowledge lost) fails the run
+with 5 errors on the repaired RTL (``tests/bench_case.sh``), at the ``BLOCK_STATUS`` read at the
+fifth ``pclk`` edge after the second release.
+
+The run has limits. Its register checks cannot see a lost core request, since both sides' crossing
+registers are already cleared inside the window, so that case shows only as ``BLOCK_STATUS``
+reading the core up too early, and only for second pulses that end late in the window. A lost APB
+request has no effect at the ports at all. The window in which the lost access showed is one
+``pclk`` period wide, and four rounds fell in it at the run's fixed clock phases. In the six rounds
+after both resets every access ended with ``apb_slverr``, so the served outcome was not reached.
+
 Not run and open
 ----------------
 
-Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the seven runs of
+Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the eight runs of
 the extra bench were not run on netlists. At the top the benches catch 28 of 30 drawn mutants (limit 26) and 12 of 20
 in control logic (limit 14) on the repaired RTL. The survivors, and why no check at the ports
-shows them, are in ``runs/mutants.rst``, and the miss stands in ``signoff/pending``. The
-handshake's back-to-back case (a second reset of one side within a few cycles of releasing its
-request) is handled by the request logic (``again``), but no run times a reset into that window.
+shows them, are in ``runs/mutants.rst``, and the miss stands in ``signoff/pending``.
 The round for the buffer case aims its second start with latencies measured on the RTL (95 core
 cycles from a register write's setup edge to the sequencer's request, 8,905 from the request to
 the error detector's result at ``OBS_OFFSET`` 5), and only 2 cycles after the result was run, not

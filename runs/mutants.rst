@@ -159,3 +159,56 @@ modelled), joined into one miter from zero start (30,360 latches, 268,496 AND no
 the three engines (with ``pdr``) proved the miter in 8 to 25 minutes before they were stopped, so
 the attempt is inconclusive.
 The miss stands in ``signoff/pending``.
+
+Own proofs of the top's survivors
+---------------------------------
+
+The sign-off tool cannot replace a survivor of the top, so its control bar counts survivors that no
+input reaches against the benches. ``make mutant-proofs`` (``tests/mutant_proof.sh``) stands in
+for that part of the check. Each case in ``tests/cases/mutants`` is one survivor, written as a patch
+of the RTL that makes the tool's change in the named register's logic alone, with the instances of
+the top that hold it and the expected verdict. The script reads the top with the partitions cut
+out, moves those instances into one unit whose other connections become its ports, turns the SRAMs
+into ports as well, so that both copies share their read data, and builds a miter of the unit
+before and after the change. Every register starts at zero, as in the tool's proof, and every
+clock is an input, so the clocks may run in any order. ABC's ``dprove`` then decides the miter. The
+unit's inputs are free, which covers whatever the rest of the top can drive into them, so a unit
+proved equal changes nothing at the top's ports. A survivor that shows only under the top's real
+behaviour at the unit's ports stays unproved.
+
+Run on this machine with the RTL of commit 9a1176a (four jobs, 3 minutes 59 seconds in all, beside
+the top's layout):
+
+==========  ==============================  ========================  ==========  =========
+survivor    change                          unit                      verdict     seconds
+==========  ==============================  ========================  ==========  =========
+92          ``first_stamp`` loaded also at  ``u_obs_capture``         equal       98
+            a start
+95          ``even_sample`` loaded at every ``u_ref_capture``         equal       231
+            take
+100         ``done_event`` without          ``u_meas_seq``            equal       6
+            ``link_run``
+107         ``ref_finished`` never set      ``u_meas_seq``            differ      0
+            (caught by the benches)
+==========  ==============================  ========================  ==========  =========
+
+Survivor 107 is the case that must fail: the proof finds the difference at frame 9. With its
+expected verdict set to equal, the script fails (exit 1). The miters have 2,311 to 3,006 registers
+once the clocks are inputs, before ABC reduces them.
+
+Two survivors stay open in ``tests/cases/mutants/open`` (``make mutant-proofs-open``, which fails):
+
+- 103, ``err_buffer`` loaded in every cycle but the end of a correlation. With ``u_meas_seq`` and
+  ``u_corr_err`` as the unit the miter differs at frame 1,301, where the free ``corr_done`` ends a
+  correlation in the cycle after its start, before ``corr_buffer_held`` has reached
+  ``err_buffer``. The correlator never does that, but with ``u_corr`` in the unit (15,820
+  registers) the proof was undecided after 20 minutes.
+- 102, the ``denominator != 0`` term stuck at 1. It rests on the peak search's arithmetic over 64-bit
+  powers, and the proof of ``u_corr_err`` stopped undecided after 20 time frames.
+
+Survivors 90 (``req_addr`` loaded in every ``pclk`` cycle), 101 (a start of partition 0 taken as
+chain 3's) and 104 (partition 3's ``cfg_valid_q`` without its reset) were not tried. Each shows at
+its unit's ports: 90 under an APB master that changes the address during a transfer, which APB3
+forbids, and 101 and 104 only with the partition and the top's sequencer or reset pipeline
+together, which is not a unit of instances of the top. The figure that stands in for the control
+bar is therefore 12 caught and 3 proved of 20, or 15, against the bar of 14.
