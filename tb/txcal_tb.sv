@@ -3451,8 +3451,119 @@ module txcal_tb;
                $sformatf("SET_PHASE of chain %0d, written before %s", chain, what));
   endtask
 
+  // Two short observation resets, the second one ending just after a MEAS_START write completes. The core
+  // takes the write within a synchronizer and three cycles of the completion (two more allowed for the
+  // sequencer), but cannot see the second reset end before the second obs_clk edge after the release plus a
+  // synchronizer and a register in clk. Such a start must be refused (code 5) or abandoned (code 13).
+  int          twice_obs_cycles;     // access cycles of a top register write
+  int          twice_obs_refused;
+  int          twice_obs_abandoned;
+  int          twice_obs_open;       // rounds whose start may have come after the restart
+  int          twice_obs_early;      // BLOCK_STATUS reads inside the second reset
+  logic [31:0] twice_obs_count;      // COUNT_REFUSED
+
+  task automatic twice_obs_round(input int round);
+    logic [31:0] data, status;
+    real gap, lead, first_width, second_width, shift;
+    real base, post, first_fall, second_fall, planned;
+    real completion, second_release, second_edge, latest_take, earliest_up, status_edge;
+    bit error, bounded;
+    int chain, waited, polls, code;
+    string what;
+    chain = (round * 7 + 3) % CHAINS;
+    gap = round < 36 ? 0.5 + 0.65 * real'(round) : 30.0 * real'(round - 35);
+    lead = round % 4 == 3 ? 6.0 : 1.5 + 1.5 * real'((round * 5) % 7) / 6.0;
+    first_width = 0.3 + 1.5 * real'((round * 3) % 8) / 7.0;
+    second_width = 0.3 + 1.2 * real'((round * 5) % 8) / 7.0;
+
+    // schedule from the completion edge that the last access length gives
+    @(posedge pclk);
+    base = $realtime;
+    planned = base + 20.0 + 10.0 * real'(twice_obs_cycles);
+    second_fall = planned + lead - second_width;
+    first_fall = second_fall - gap - first_width;
+    shift = 0.0;
+    while (first_fall + shift < base + 0.2)
+      shift += 10.0;
+    post = base + 0.1 + shift;
+    first_fall += shift;
+    second_fall += shift;
+
+    fork
+      begin
+        #(post - $realtime);
+        apb_access(1'b1, A_MEAS_START, chain, data, error, waited);
+        completion = $realtime;
+      end
+      begin
+        #(first_fall - $realtime);
+        obs_rst_n = 1'b0;
+        offset_valid = 1'b0;
+        #(first_width);
+        obs_rst_n = 1'b1;
+        #(second_fall - $realtime);
+        obs_rst_n = 1'b0;
+        #(second_width);
+        obs_rst_n = 1'b1;
+        second_release = $realtime;
+        repeat (2) @(posedge obs_clk);
+        second_edge = $realtime;
+      end
+    join
+    what = $sformatf("MEAS_START = %0d completed %0.2f ns before the end of a %0.2f ns observation reset, %0.2f ns after a %0.2f ns one",
+                     chain, second_release - completion, second_width, gap, first_width);
+    expect_equal($sformatf("slverr of %s", what), error, 0);
+    twice_obs_cycles = waited;
+    latest_take = completion + 8.0 * period_ns;
+    earliest_up = second_edge + 2.0 * period_ns;
+    bounded = latest_take < earliest_up;
+
+    // A read posted after a pclk edge, and before the next one, shows the domain as it was at that edge. One
+    // obs_clk period is left for the reset to reach that state.
+    status_edge = completion + 10.0;
+    if (status_edge >= second_fall + 4.0 * period_ns && status_edge < earliest_up) begin
+      if ($realtime < status_edge + 0.1)
+        #(status_edge + 0.1 - $realtime);
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+      expect_equal($sformatf("BLOCK_STATUS bit 1 at the first pclk edge after %s", what), data[1], 0);
+      twice_obs_early++;
+    end
+
+    polls = 0;
+    do begin
+      apb_access(1'b0, A_BLOCK_STATUS, 32'h0, data, error, waited);
+      polls++;
+    end while (!data[1] && polls < 100);
+    if (!data[1])
+      fail($sformatf("BLOCK_STATUS bit 1 stayed low after %s", what));
+
+    reg_read(A_MEAS_STATUS, status);
+    reg_read(A_COUNT_REFUSED, data);
+    code = int'(status[11:8]);
+    if (bounded) begin
+      checks++;
+      if (status[1:0] != 2'b00 || int'(status[20:16]) != chain || (code != C_REFUSED_BUSY && code != C_ABANDONED))
+        fail($sformatf("MEAS_STATUS 0x%h after %s, expected chain %0d refused (code 5) or abandoned (code 13) and no capture",
+                       status, what, chain));
+      expect_equal($sformatf("COUNT_REFUSED after %s", what), data[15:0], 16'(twice_obs_count + (code == C_REFUSED_BUSY)));
+      if (code == C_REFUSED_BUSY)
+        twice_obs_refused++;
+      else if (code == C_ABANDONED)
+        twice_obs_abandoned++;
+    end else begin
+      twice_obs_open++;
+    end
+    if (status[1:0] != 2'b00)
+      wait_idle(status);
+    reg_read(A_COUNT_REFUSED, twice_obs_count);
+  endtask
+
   // Second short resets swept over the end of the first reset's handshake
   task automatic test_reset_twice();
+    measurement_t m;
+    logic [31:0] data, status, sent, failed;
+    bit error;
+    int waited;
     for (int round = 0; round < 6; round++)
       both_resets_round(round);
 
@@ -3473,6 +3584,29 @@ module txcal_tb;
              twice_apb_slowest, twice_apb_lost);
     expect_reg(A_OBS_OFFSET, 32'hFFFF, OBS_OFFSET, "OBS_OFFSET after the APB resets");
     expect_reg(A_BLOCK_STATUS, 32'h3, 32'h3, "BLOCK_STATUS after the APB resets");
+
+    // observation resets, planned from the length of a top register write
+    apb_access(1'b1, A_OBS_OFFSET, OBS_OFFSET, data, error, waited);
+    twice_obs_cycles = waited;
+    reg_read(A_COUNT_REFUSED, twice_obs_count);
+    reg_read(A_COUNT_SENT, sent);
+    reg_read(A_COUNT_FAILED, failed);
+    for (int round = 0; round < 40; round++)
+      twice_obs_round(round);
+    $display("starts at the second observation reset: %0d refused, %0d abandoned, %0d not bounded; %0d early BLOCK_STATUS reads",
+             twice_obs_refused, twice_obs_abandoned, twice_obs_open, twice_obs_early);
+
+    // nothing cut by the observation resets may end later
+    reg_read(A_MEAS_STATUS, status);
+    wait_cycles(3000);
+    expect_reg(A_MEAS_STATUS, 32'hFFFF_FFFF, status, "MEAS_STATUS 3,000 cycles after the last observation reset");
+    expect_reg(A_COUNT_SENT, 32'hFFFF_FFFF, sent, "COUNT_SENT after the observation resets");
+    expect_reg(A_COUNT_FAILED, 32'hFFFF_FFFF, failed, "COUNT_FAILED after the observation resets");
+
+    // measurements run again
+    set_offset(9);
+    measure(9, 1'b1, m);
+    expect_code(m, C_SENT, "chain 9 after the observation resets");
   endtask
 
   // a delay and phase of its own on every chain, so that a chain numbered wrongly is seen at the pins
