@@ -10,12 +10,14 @@ the top ``txcal``, whose logic and 14 SRAM macros fill the south band.
 
 We hand over both levels as layout, abstract, timing views, netlist, parasitics and constraints,
 together with the lane pin order and a per-lane table of bit-to-clock skew. These notes describe
-release 1.1.3. Its RTL differs from release 1.1 (which lowered the power) by repairs of the
-tracking loop's drop rule, the crossings' reset handshake, lane alignment and lane start with a
-muted chain, and the measurement status; its ports are those of release 1.0. The design is not
+release 1.1.4. Its RTL differs from release 1.1 (which lowered the power) by repairs of the
+tracking loop's drop rule, the crossings' reset handshake (also for a second short reset during
+the end of the first one's handshake), lane alignment and lane start with a muted chain, and the
+measurement status; its ports are those of release 1.0. Release 1.1.4 laid out only the top
+again, and its partition layout equals that of release 1.1.3. The design is not
 signed off.
 
-The figures in these notes were measured on the layouts of commit 9545d88 (release 1.1.3), routed and extracted,
+The figures in these notes were measured on the layouts of commit 9bb913e (release 1.1.4), routed and extracted,
 at SS with 5% OCV unless a line says otherwise, by the project's own checks and the whole
 sign-off runs of ``make signoff`` (``runs/signoff_runs.rst``).
 
@@ -81,8 +83,8 @@ figure                   ``txcal_chan``        ``txcal``
 =======================  ====================  ==============================
 outline (um)             94.176 x 188.460      423.792 x 264.060
 signal routing layers    M1 to M6              M1 to M7
-standard cells           76,979                47,925, partitions not counted
-SLVT share (limit 25%)   4.53%                 17.29%
+standard cells           76,440                48,136, partitions not counted
+SLVT share (limit 25%)   4.59%                 6.94%
 =======================  ====================  ==============================
 
 The partitions ``u_chan0`` to ``u_chan3`` are placed in orientation R0 with their lower left
@@ -116,10 +118,11 @@ counted from its supply pins. The drop in the chip grid above the M9 straps is n
 level      share  static drop
 =========  =====  ===================================================================
 partition  0.8%   0.573% on VDD, 0.568% on VSS
-top        1.2%   0.581% on VDD, 0.614% on VSS
+top        1.2%   0.632% on VDD, 0.721% on VSS
 =========  =====  ===================================================================
 
-The top's worst points are the supply points of ``u_chan1`` (VDD) and ``u_chan2`` (VSS). The two levels' worst drops add up to at most 1.2%
+The top's worst points are a repair buffer in the south band (VDD) and a clock buffer of the
+top's tree near the southwest corner (VSS). The two levels' worst drops add up to at most 1.3%
 against the 2%; the drop of the top's mesh under the partitions was last measured on release 1.0
 (3.4 to 4.6 mV, 8.6 mV or 1.23% at a partition cell with both levels), when the partitions drew
 more current.
@@ -150,12 +153,12 @@ views.
 ===============================================  =================  =======  ===========
 figure at SS                                     measured           limit    plan budget
 ===============================================  =================  =======  ===========
-core insertion, latest register                  565.3 ps           650 ps   580 ps
-forwarded insertion, at the ``tx<k>_clk`` pins   656.5 to 664.9 ps  765 ps   710 ps
-skew across the block                            56.7 ps            120 ps   110 ps
+core insertion, latest register                  563.6 ps           650 ps   580 ps
+forwarded insertion, at the ``tx<k>_clk`` pins   656.8 to 665.0 ps  765 ps   710 ps
+skew across the block                            54.7 ps            120 ps   110 ps
 skew in a partition                              44.8 ps            60 ps    50 ps
-spread of the top's registers                    52.3 ps
-port registers from their mean arrival           23.9 ps            33.9 ps
+spread of the top's registers                    49.1 ps
+port registers from their mean arrival           23.1 ps            33.9 ps
 clock slew at the partition's registers, TT      55.5 ps            60 ps
 ===============================================  =================  =======  ===========
 
@@ -340,16 +343,16 @@ run, which moves eight samples per core cycle. Each SRAM macro is taken at 3 mW,
 ===============================  ========  ===============================================
 part                             power     layout
 ===============================  ========  ===============================================
-one partition                    74.1 mW   partition of commit 9545d88 (release 1.0: 79.0)
-block, with its four partitions  375.2 mW  commit 9545d88 (release 1.0: 454.0)
+one partition                    74.1 mW   partition of commit 9bb913e (release 1.0: 79.0)
+block, with its four partitions  374.7 mW  commit 9bb913e (release 1.0: 454.0)
 ===============================  ========  ===============================================
 
 The block's figure counts each partition with the 74.1 mW of the partition's own run, 296.2 mW
-for the four, and the top's cells and SRAMs with 78.9 mW, of which 42 mW is the SRAMs' assumed
+for the four, and the top's cells and SRAMs with 78.5 mW, of which 42 mW is the SRAMs' assumed
 power. Each SRAM port is clocked only in the cycles that access it, and the delay line shifts each
 of its two banks on every other cycle. ``runs/power_recovery.rst`` gives the power by unit and
 kind, and ``runs/power_breakdown_1.1.2.rst`` the same for release 1.1.2 (not made again for
-release 1.1.3). Activity comes from a simulation without cell delays, so glitch power is not included.
+releases 1.1.3 and 1.1.4). Activity comes from a simulation without cell delays, so glitch power is not included.
 
 Lane pin order and skew
 -----------------------
@@ -358,7 +361,7 @@ The order and places of the lane pins on the north edge are given in the documen
 order", which ``make pin-order`` writes from the routed top.
 
 The table below is generated by ``make lane-skew-table`` from the lane skew checks of both levels
-at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit 9545d88. The
+at SS and FF, run by ``make signoff`` on the routed and extracted layouts of commit 9bb913e. The
 same figures are in ``runs/lane_skew.csv``. Skew is the arrival of a bit at its pin less that of the same lane clock edge at its
 pin, and a negative figure is a bit ahead of its clock. The early figure pairs early data with a
 late clock and the late figure late data with an early clock, with credit for the shared clock
@@ -370,7 +373,8 @@ give the lane's place in the partition (lane k mod 2) at the partition's pins.
 What is open
 ------------
 
-The design is not signed off. Two items of the top's sign-off stay open in ``signoff/pending``:
+The design is not signed off. Two items of the top's sign-off stay open in ``signoff/pending``,
+both marked ``tool:``:
 
 - Lane window through the partition's views. The top's run times each lane bit and its clock as
   two arcs of the partition's Liberty view, each with its own early and late bound of the clock
@@ -378,10 +382,11 @@ The design is not signed off. Two items of the top's sign-off stay open in ``sig
   It reads -13.4 ps of setup and -12.5 ps of hold at SS and -4.1 and -0.7 ps at TT, and meets at
   FF. The flat timing of both levels and the partition's own sign-off meet the window, so
   chip-level timing of the lane outputs must be done flat, as in the section on views.
-- Mutants in the top's control logic. The benches catch 12 of 20 against the bar of 14. None of
-  the eight survivors changes what is seen at the ports, as read in the RTL, but neither the
-  sign-off tool nor an own proof decided their equivalence at the top's size
-  (``runs/mutants.rst``).
+- Mutants in the top's control logic. The benches catch 12 of 20 against the bar of
+  14. The sign-off tool cannot try a survivor at the top's size, since each of its proofs stops at
+  20 s of processor time. The own proofs of ``make mutant-proofs`` show three of the eight
+  survivors equal at the smallest unit of the top that holds them, which makes 15 of 20. The other
+  five are not shown at the ports, as read in the RTL (``runs/mutants.rst``).
 
 The flow's reports after placement and after routing show the same lane window for the same
 reason, and are listed with it.

@@ -510,7 +510,10 @@ These follow from the implementation and are visible at the ports.
   that no partition answers completes with zero after 12 core cycles. Writes to
   the lag store are ignored.
 - ``MEAS_START`` while the observation domain is in reset, or while the
-  capture crossing restarts after a reset, is refused with code 5. An
+  capture crossing restarts after a reset, is refused with code 5. A start
+  that the sequencer takes before the core side has seen an observation reset
+  (a few cycles of the synchronizers) is accepted and then abandoned with
+  code 13. An
   observation reset abandons every unfinished measurement and records one
   code 13, with the chain of the last accepted request, and advances no
   counter. With no measurement unfinished, it records nothing.

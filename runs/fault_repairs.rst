@@ -256,7 +256,7 @@ Not run and open
 
 Sign-off's ``gatesim`` check runs the design's twelve runs only (24 items), so the eight runs of
 the extra bench were not run on netlists. At the top the benches catch 28 of 30 drawn mutants (limit 26) and 12 of 20
-in control logic (limit 14) on the repaired RTL. The survivors, and why no check at the ports
+in control logic (limit 14) on the repaired RTL, and 27 of 30 and 12 of 20 in release 1.1.4. The survivors, and why no check at the ports
 shows them, are in ``runs/mutants.rst``, and the miss stands in ``signoff/pending``.
 The round for the buffer case aims its second start with latencies measured on the RTL (95 core
 cycles from a register write's setup edge to the sequencer's request, 8,905 from the request to

@@ -212,3 +212,24 @@ its unit's ports: 90 under an APB master that changes the address during a trans
 forbids, and 101 and 104 only with the partition and the top's sequencer or reset pipeline
 together, which is not a unit of instances of the top. The figure that stands in for the control
 bar is therefore 12 caught and 3 proved of 20, or 15, against the bar of 14.
+
+Release 1.1.4
+-------------
+
+The clean ``make signoff`` of commit 9bb913e drew the top's mutants again on the RTL with the
+repaired ``reset_link``. The control draw and its eight survivors are unchanged (12 of 20). The
+draw over all modules gave 27 of 30 (limit 26): survivor 20 is now ``u_capture_link_obs.again``
+stuck at 0 in ``request | !rst_n | again``, so that a second short observation reset during the end
+of the first one's handshake never raises its request and the core side never sees it. No run
+sent such a reset. The run ``reset_twice`` now ends with 40 rounds of two short observation resets
+around a ``MEAS_START`` (commit 27ef8e4). With the same change made to the observation side's
+handshake alone, in a scratch copy, it fails with 5 errors, all in the new rounds, such as::
+
+  ERROR at 37278.100 ns: MEAS_STATUS 0x00020501 after MEAS_START = 9 completed 1.75 ns before the
+  end of a 0.64 ns observation reset, 7.00 ns after a 1.59 ns one, expected chain 9 refused (code 5)
+  or abandoned (code 13) and no capture
+
+Only 3 of the 40 rounds reach the window at the run's clock phases, and the sign-off tool's mutant
+check was not run again on the extended bench, so the draw's figure stays 27 of 30 until the next
+sign-off run. ``make mutant-proofs`` in the same ``make signoff`` proved survivors 92, 95 and 100
+equal in 124, 215 and 5 s and found the caught mutant 107 different.

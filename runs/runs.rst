@@ -81,4 +81,7 @@ cb86a2d   txcal_chan  routed, ECO    +13.4     --        +2.9      -0.1  --     
 9545d88   txcal       routed, ECO    +22.2     --        -13.6     +6.2  --        0      --             fault_repairs.rst; MEAS_STATUS busy held, flat setup +0.7 ps, hold +1.9 / +2.3 ps, SLVT 12.39%
 9545d88   txcal_chan  sign-off       +18.3     0         +3.5      +1.6  --        0      12,594         signoff_runs.rst; release 1.1.3, clean make signoff, SIGNOFF PASS, 74.1 mW, IR 0.573%
 9545d88   txcal       sign-off       +26.9     0         -13.4     +5.6  --        0      7,329 (top)    signoff_runs.rst; release 1.1.3, SIGNOFF OPEN (tool: lane window; mutants 28/30, 12/20), 375.2 mW
+9a1176a   txcal       routed, ECO    +26.5     --        -13.6     +7.5  --        0      --             fault_repairs.rst; reset_link frozen while a kept reset waits, flat checks met, SLVT 6.94%
+9bb913e   txcal_chan  sign-off       +18.3     0         +3.5      +1.6  --        0      12,594         signoff_runs.rst; release 1.1.4, clean make signoff, SIGNOFF PASS, layout as release 1.1.3
+9bb913e   txcal       sign-off       +28.5     0         -13.4     +7.4  --        0      7,303 (top)    signoff_runs.rst; release 1.1.4, SIGNOFF OPEN (tool: lane window; tool: mutants 27/30, 12/20, 15/20 with own proofs), 374.7 mW
 ========  ==========  =============  ========  ========  ========  ====  ========  =====  =============  ===============================================

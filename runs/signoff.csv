@@ -2,20 +2,20 @@ name,figure,value
 txcal,bench_corr_cycles,4061
 txcal,bench_lane_samples_per_cycle,8
 txcal,bench_latency_cycles,22
-txcal,cell_area_um2,7328.58
+txcal,cell_area_um2,7302.96
 txcal,core_area_um2,110425
 txcal,die_area_um2,111907
 txcal,excepted_endpoints,1168
 txcal,exceptions,33
-txcal,hold_slack_ns,-0.01245
+txcal,hold_slack_ns,-0.012445
 txcal,max_delays_ns,13.39
 txcal,multicycles,-1
 txcal,period_ns,0.678
-txcal,power_mw,375.162
+txcal,power_mw,374.741
 txcal,setup_slack_ns,-0.013447
-txcal,synth_cells,39957
+txcal,synth_cells,40197
 txcal,timed_endpoints,39623
-txcal,wire_length_um,511029
+txcal,wire_length_um,511948
 txcal_chan,bench_corr_cycles,4061
 txcal_chan,bench_lane_samples_per_cycle,8
 txcal_chan,bench_latency_cycles,22
