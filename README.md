@@ -43,6 +43,7 @@ Releases are named by their commit; the repository holds no tag.
 | 1.1.1 | a706991 | release 1.1 with the top's lane port buffers BUFx6f in place of BUFx4f and a minimum output delay of +45 ps at the core-clock scan outputs in the flow's SDC, which gave the flow's hold repair 45 ps more slack there, not less (`runs/lane_margin.rst`); block power 373.8 mW; the design files of commit 9575078, whose clean `make signoff` wrote `runs/signoff.csv` |
 | 1.1.2 | 3a97fb3 | release 1.1.1 with the lane window kept out of the top's timing repairs, 10 ps more hold asked of the flow at the sample inputs and the routed-layout ECO at the top (`runs/lane_margin.rst`); top SLVT share 17.29% against 22.94%, block power 374.1 mW; the design files of commit 83ffda5, whose clean `make signoff` wrote `runs/signoff.csv` |
 | 1.1.3 | b61d1e7 | release 1.1.2 with seven functional repairs at the ports (`runs/fault_repairs.rst`), the scan-output hold margin with its sign, and both levels laid out again, the partition with a scripted ECO on its routed layout; top SLVT share 12.39%, block power 375.2 mW, the top's control mutant bar missed (12 of 20 against 14); the design files of commit 9545d88, whose clean `make signoff` wrote `runs/signoff.csv` |
+| 1.1.4 | d3901da | release 1.1.3 with the register and capture crossings frozen while a second reset waits to be sent (`runs/fault_repairs.rst`), the top laid out again; top SLVT share 6.94%, block power 374.7 mW, the top's mutant bar a `tool:` item with own proofs standing in (15 of 20); the design files of commit 9bb913e, whose clean `make signoff` wrote `runs/signoff.csv` |
 
 Release 1.1.4 is built by `make` from commit 9bb913e; release 1.1.3 stays buildable from commit
 9545d88, release 1.1.2 from commit 83ffda5, and release 1.0.1 from its commit. `runs/signoff.csv`
