@@ -229,7 +229,9 @@ handshake alone, in a scratch copy, it fails with 5 errors, all in the new round
   end of a 0.64 ns observation reset, 7.00 ns after a 1.59 ns one, expected chain 9 refused (code 5)
   or abandoned (code 13) and no capture
 
-Only 3 of the 40 rounds reach the window at the run's clock phases, and the sign-off tool's mutant
-check was not run again on the extended bench, so the draw's figure stays 27 of 30 until the next
-sign-off run. ``make mutant-proofs`` in the same ``make signoff`` proved survivors 92, 95 and 100
+Only 3 of the 40 rounds reach the window at the run's clock phases. A run of the sign-off tool's
+mutant check alone on commit e721a3a (``--only mutants``, ``-j 10``) caught survivor 20 with
+``reset_twice`` and read 28 of 30 over all modules and 12 of 20 in control logic, the same eight
+control survivors. The tool notes that the design's own bench alone catches 27 of 30, since the
+extra bench does not count at a release. ``make mutant-proofs`` in the same ``make signoff`` proved survivors 92, 95 and 100
 equal in 124, 215 and 5 s and found the caught mutant 107 different.
